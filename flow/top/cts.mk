@@ -1,8 +1,12 @@
 # CLOCK TREE
-# RVT buffers, as the flops, and clock wires estimated on M5. The tiles' clock
-# pins are balanced by the clock tree paths of their views. The SRAMs leave
-# the clock net before the tree and join it after, ahead of their registers.
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+# Clock wires estimated on M5. The tiles' clock pins are balanced by the clock
+# tree paths of their views. The SRAMs leave the clock net before the tree and
+# join it after, ahead of their registers.
+# Top r4's tree of RVT buffers reached the band's registers at about 1 ns at
+# SS (median 985 ps, 914 to 1,211 ps), so the 5% derates alone cost about
+# 100 ps of hold between branches. The tree's buffers are SLVT, which is
+# faster for the same load; they are a few hundred of the band's cells.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL  = $(FLOW_SCRIPTS)/top_cts.tcl
 
 # TIMING REPAIR

@@ -1,4 +1,12 @@
-export PLACE_DENSITY_LB_ADDON = 0.20
+# The regions below leave the canceller and column store 0 to share the band
+# west of column 1 at about 60% of its free area, so the target density must
+# lie above that. At the stock 0.2 the target was 0.56 and store 0 was pushed
+# out into the channels between the regions (14,000 of its cells); at 0.4
+# (0.73) the placer diverged near the end (GPL-0307). At 0.3 it is 0.68, and
+# with the placer's largest step cut from the stock 1.05 to 1.0, as its
+# message advises, it converged (top r5).
+export PLACE_DENSITY_LB_ADDON = 0.30
+export MAX_PLACE_STEP_COEF    = 1.0
 
 # SCAN CHAINS
 # Eight chains of the band's own flops, on scan ports 32 to 39 after the
@@ -8,4 +16,29 @@ export SCAN_FIRST_PORT = 32
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_RESIZE_TCL                = $(FLOW_SCRIPTS)/scan_enable_tree.tcl
 
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_place_checks.tcl
+# COLUMN REGIONS
+# Top r4 placed column store 1's logic under tile 2 and split store 2's
+# around it, and its global route did not converge where their buses crossed.
+# Global placement now keeps columns 1 to 3, each with its two tiles'
+# decision stores, in an x-range around its own macros, and releases the
+# ranges when it ends (top r5). Column 0 stays free for the canceller to its
+# west. With the columns held apart, the packer split into three clusters
+# beside them and placed at -804 ps; a range for the packer between columns
+# 1 and 2 (TOP_PACKER_BETWEEN = 1 2), with column 0 held too, made the placer
+# diverge (GPL-0307), so it is not set yet.
+export TOP_REGION_COLUMNS = 1 2 3
+export TOP_REGION_WEST    = 30
+export TOP_REGION_EAST    = 30
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_regions.tcl
+export POST_GLOBAL_PLACE_TCL        = $(FLOW_SCRIPTS)/top_global_place_post.tcl
+
+# Routability-driven placement read about 35% of the band's routing tiles as
+# overflowed in top r4 and in r5, with or without the regions, and gave up
+# after a few rounds of inflation without improving; with the regions its
+# last round then diverged (GPL-0307). It is off, and global routing judges
+# the placement.
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# Buffers that timing-driven placement keeps would join no region, so its
+# resizing stays virtual; the resizer after it repairs the placed design.
+export GPL_KEEP_OVERFLOW = 0

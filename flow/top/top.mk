@@ -38,6 +38,8 @@ TOP_FLOORPLAN_INPUTS := flow/top/floorplan.mk \
 	flow/scripts/top_pins.tcl
 
 TOP_PLACE_INPUTS := flow/top/place.mk \
+	flow/scripts/top_regions.tcl \
+	flow/scripts/top_global_place_post.tcl \
 	flow/scripts/scan_stitch.tcl \
 	flow/scripts/scan_enable_tree.tcl \
 	flow/scripts/place_checks.tcl \

@@ -1,0 +1,198 @@
+# COLUMN AND PACKER REGIONS FOR GLOBAL PLACEMENT
+#
+# Top r4's global placement put column store 1's logic under tile 2 and split
+# column store 2's logic on both sides of it, so that both stores' buses to
+# their macros crossed each other in the band, and global routing did not
+# converge there. Each column store named in TOP_REGION_COLUMNS, with the
+# decision stores of its two tiles, is therefore placed inside an x-range of
+# the band around its own macros while global placement runs. The range runs
+# from the column's first sample macro, less its TOP_REGION_WEST margin, to
+# its last decision macro, plus its TOP_REGION_EAST margin (um), over the
+# band's full height.
+#
+# With the columns held apart, the packer split into three clusters, one by
+# each column's landing registers, and its rotators' control then crossed the
+# band (-804 ps placed in a first try). TOP_PACKER_BETWEEN names two columns;
+# the packer is placed in the channel between their regions, so that its
+# output registers stay beside its rotators and the column buses start there.
+#
+# Global placement reads only the macros and tap cells of a region's own
+# group, so those that lie inside a region join its group too.
+#
+# Sourced before the first global placement, where no region exists yet, it
+# creates them. Sourced after the last one, it releases them, so that the
+# resizer and the detailed placer are not held to the ranges.
+
+set block [ord::get_db_block]
+set mode create
+foreach group [$block getGroups] {
+    if {[string match column_region_* [$group getName]] || [$group getName] eq "packer_region"} {
+        set mode release
+    }
+}
+
+proc plain_name {inst} {
+    return [string map {\\ {}} [$inst getName]]
+}
+
+if {$mode eq "release"} {
+    set released 0
+    foreach group [$block getGroups] {
+        if {![string match column_region_* [$group getName]] && [$group getName] ne "packer_region"} {
+            continue
+        }
+        set region [$group getRegion]
+        foreach inst [$group getInsts] {
+            $group removeInst $inst
+        }
+        odb::dbGroup_destroy $group
+        if {$region ne "NULL"} {
+            odb::dbRegion_destroy $region
+        }
+        incr released
+    }
+    set expected [expr {[llength $::env(TOP_REGION_COLUMNS)] + ([info exists ::env(TOP_PACKER_BETWEEN)] ? 1 : 0)}]
+    if {$released != $expected} {
+        utl::error FLW 984 "Released $released regions instead of $expected."
+    }
+    utl::info FLW 985 "Released $released regions."
+    return
+}
+
+# BAND
+set band_bottom {}
+set band_top {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$band_bottom eq "" || [$box yMin] < $band_bottom} { set band_bottom [$box yMin] }
+    if {$band_top eq "" || [$box yMax] > $band_top} { set band_top [$box yMax] }
+}
+
+# TOP_REGION_WEST and TOP_REGION_EAST give one margin for every column, or
+# one a column in the order of TOP_REGION_COLUMNS.
+set dbu [$block getDbUnitsPerMicron]
+proc region_margin {name index} {
+    set margins $::env($name)
+    if {[llength $margins] == 1} {
+        return [expr {round($margins * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    }
+    if {[llength $margins] != [llength $::env(TOP_REGION_COLUMNS)]} {
+        utl::error FLW 986 "$name gives [llength $margins] margins for [llength $::env(TOP_REGION_COLUMNS)] columns."
+    }
+    return [expr {round([lindex $margins $index] * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# MEMBERS
+# A column's logic, its sample macros, and the decision stores of tiles c
+# and c+4 with their macros.
+proc member_column {name} {
+    if {[regexp {^g_column\[(\d+)\]\.} $name -> column]} {
+        return $column
+    }
+    if {[regexp {^g_tile\[(\d+)\]\.u_store/} $name -> tile]} {
+        return [expr {$tile % 4}]
+    }
+    return -1
+}
+
+set column_index -1
+foreach column $::env(TOP_REGION_COLUMNS) {
+    incr column_index
+    set west_margin [region_margin TOP_REGION_WEST $column_index]
+    set east_margin [region_margin TOP_REGION_EAST $column_index]
+    array unset member
+    set x_min {}
+    set x_max {}
+    foreach inst [$block getInsts] {
+        set name [plain_name $inst]
+        if {[member_column $name] != $column} {
+            continue
+        }
+        set member($name) 1
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            if {$x_min eq "" || [$box xMin] < $x_min} { set x_min [$box xMin] }
+            if {$x_max eq "" || [$box xMax] > $x_max} { set x_max [$box xMax] }
+        }
+    }
+    if {$x_min eq ""} {
+        utl::error FLW 981 "Column $column has no macros to place its region by."
+    }
+    set x1 [expr {max([[$block getDieArea] xMin], $x_min - $west_margin)}]
+    set x2 [expr {min([[$block getDieArea] xMax], $x_max + $east_margin)}]
+
+    set region [odb::dbRegion_create $block column_region_$column]
+    odb::dbBox_create $region $x1 $band_bottom $x2 $band_top
+    set group [odb::dbGroup_create $region column_region_$column]
+
+    # Fixed cells and macros inside the range, whoever owns them.
+    set cell_area 0
+    set fixed_area 0
+    set fixed 0
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set inside [expr {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] < $band_top && [$box yMax] > $band_bottom}]
+        set is_member [info exists member([plain_name $inst])]
+        if {[$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER}} {
+            if {$inside} {
+                $group addInst $inst
+                set fixed_area [expr {$fixed_area + double([$box getDX]) * [$box getDY]}]
+                incr fixed
+            } elseif {$is_member} {
+                utl::error FLW 982 "Macro [$inst getName] of column $column lies outside its region."
+            }
+        } elseif {$is_member} {
+            $group addInst $inst
+            set cell_area [expr {$cell_area + double([$box getDX]) * [$box getDY]}]
+        }
+    }
+    set region_area [expr {double($x2 - $x1) * ($band_top - $band_bottom)}]
+    set utilization [expr {100.0 * $cell_area / ($region_area - $fixed_area)}]
+    utl::info FLW 983 [format "Column %d region %.2f to %.2f um: %d cells, %d fixed, utilization %.1f%%." \
+        $column [expr {double($x1) / $dbu}] [expr {double($x2) / $dbu}] \
+        [expr {[llength [$group getInsts]] - $fixed}] $fixed $utilization]
+}
+
+# PACKER
+# Between the regions of the two columns named, over the band's full height.
+if {[info exists ::env(TOP_PACKER_BETWEEN)]} {
+    lassign $::env(TOP_PACKER_BETWEEN) west_column east_column
+    set west_region [$block findRegion column_region_$west_column]
+    set east_region [$block findRegion column_region_$east_column]
+    if {$west_region eq "NULL" || $east_region eq "NULL"} {
+        utl::error FLW 987 "TOP_PACKER_BETWEEN names columns $west_column and $east_column, which have no regions."
+    }
+    set x1 [[lindex [$west_region getBoundaries] 0] xMax]
+    set x2 [[lindex [$east_region getBoundaries] 0] xMin]
+    if {$x2 <= $x1} {
+        utl::error FLW 988 "The regions of columns $west_column and $east_column leave no channel for the packer."
+    }
+    set region [odb::dbRegion_create $block packer_region]
+    odb::dbBox_create $region $x1 $band_bottom $x2 $band_top
+    set group [odb::dbGroup_create $region packer_region]
+    set cell_area 0
+    set fixed_area 0
+    set fixed 0
+    set cells 0
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER}} {
+            if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] < $band_top && [$box yMax] > $band_bottom} {
+                $group addInst $inst
+                set fixed_area [expr {$fixed_area + double([$box getDX]) * [$box getDY]}]
+                incr fixed
+            }
+        } elseif {[string match u_packer/* [plain_name $inst]]} {
+            $group addInst $inst
+            set cell_area [expr {$cell_area + double([$box getDX]) * [$box getDY]}]
+            incr cells
+        }
+    }
+    if {$cells == 0} {
+        utl::error FLW 989 "The packer has no cells to place."
+    }
+    set region_area [expr {double($x2 - $x1) * ($band_top - $band_bottom)}]
+    utl::info FLW 983 [format "Packer region %.2f to %.2f um: %d cells, %d fixed, utilization %.1f%%." \
+        [expr {double($x1) / $dbu}] [expr {double($x2) / $dbu}] $cells $fixed \
+        [expr {100.0 * $cell_area / ($region_area - $fixed_area)}]]
+}
