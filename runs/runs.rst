@@ -95,3 +95,34 @@ Runs
      - not routed
      - not recorded
      - Top r4, clock tree and routing (first pass)
+   * - top r4 global route
+     - top
+     - global route, not converged (stopped with the session)
+     - not timed
+     - not timed
+     - not timed
+     - not converged after 30 + 10 rounds, up to 608 in one routing tile
+     - not routed
+     - not recorded
+     - Top r4, clock tree and routing (first pass)
+   * - top r5
+     - top
+     - detailed placement (column regions)
+     - -804.2
+     - -1,679,239
+     - not timed
+     - 106,447 after 10 rounds on the placed design, at most 23 a routing tile
+     - not routed
+     - 33,756 (own cells, taps in)
+     - Top r5, column regions and a first routed top
+   * - top r5 clock tree
+     - top
+     - clock tree (SLVT), no repair
+     - -885.9
+     - -2,083,765
+     - -299.1 (SS), -175.5 (FF)
+     - not routed
+     - not routed
+     - not recorded
+     - Top r5, column regions and a first routed top
+

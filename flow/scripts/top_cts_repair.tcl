@@ -133,12 +133,17 @@ close $report
 utl::info FLW 944 "$placed_pins SRAM clock pins hang on the register tree."
 
 # SETUP AND HOLD
-# With TOP_HOLD_REPAIR at 0 only setup is repaired here.
+# TOP_SETUP_REPAIR and TOP_HOLD_REPAIR switch the two repairs.
 set cells_before [llength [$block getInsts]]
-if {$::env(TOP_HOLD_REPAIR)} {
+set setup_repair [expr {[info exists ::env(TOP_SETUP_REPAIR)] ? $::env(TOP_SETUP_REPAIR) : 1}]
+if {$setup_repair && $::env(TOP_HOLD_REPAIR)} {
     repair_timing_helper
-} else {
+} elseif {$setup_repair} {
     repair_timing_helper -setup
+} elseif {$::env(TOP_HOLD_REPAIR)} {
+    repair_timing_helper -hold
+} else {
+    utl::warn FLW 946 "Neither setup nor hold is repaired after the tree."
 }
 
 detailed_placement

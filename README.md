@@ -20,11 +20,15 @@ register tables and the review table are in `doc/`. Run records are in
 The design is **not signed off**. The RTL is frozen at commit 0498dc3. Both
 levels have benches that pass, with 100% line and branch coverage. The tile
 is routed to GDS (tile route r2), and its whole `signoff run` passes every
-check but one slew miss on one net. The top is placed at -81.4 ps (top r4),
-and its clock tree is built with setup at -50.4 ps and hold not yet repaired.
-Its global route had not converged when this revision was written (overflow
-left after 30 extra iterations, a second round running), so the top has no
-routed layout, no GDS and no whole `signoff run` yet.
+check but one slew miss on one net. The top's best placement is -81.4 ps
+(top r4), but r4's global route did not converge, because the placer had put
+two column stores' logic across each other's macros. Top r5 holds the column
+stores in ranges during global placement: the worst routing tile of its
+placed design drops from 608 overflow to 23, but 106,447 overflow is left in
+all, its packer split apart (placed at -804.2 ps), and its full global route
+had not finished when this revision was written (commit ce03b1e's flow, see
+`runs/top_r5.rst`). So the top has no routed layout, no GDS and no whole
+`signoff run` yet.
 
 Closed: the specification and review table, the bit-exact and schedule
 models, the RTL of both levels, both benches (all runs pass, both throughput
@@ -49,7 +53,8 @@ and whole sign-off run, flat timing across both levels, the SRAM clock leads (pl
 | tile static IR drop | <= 0.5% | passed (sign-off `ir`) | tile route r2 |
 | top placed WNS at SS | >= -47 ps | -81.4 ps (TNS -2,146 ps) | top r4, 0498dc3 |
 | top setup after the clock tree (SS) | >= 0 | -50.4 ps (TNS -14,254 ps), hold -351.8 ps unrepaired | top r4 clock tree |
-| top routed layout and GDS | exists | global route not converged | top r4, open |
+| top clock tree, SLVT buffers (SS) | registers near their mean | 424 to 1,100 ps, mean 852 ps; hold -299.1 ps (SS), -175.5 ps (FF) unrepaired | top r5 clock tree, ce03b1e |
+| top routed layout and GDS | exists | global route not converged (r4); r5 global route unfinished, 106,447 overflow on the placed design | top r4, top r5, open |
 | Vt mix, tile (R / L / SL) | RVT >= 35%, SLVT <= 25% | 84.3 / 15.7 / 0 % | tile route r2 |
 | Vt mix, top (R / L / SL) | RVT >= 35%, SLVT <= 25% | 67.9 / 11.7 / 20.4 % (placed) | top r4 |
 | tile cells at synthesis | <= 90,000 (1.5 x 60,000) | 85,035 | tile route r2 |
