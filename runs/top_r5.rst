@@ -26,7 +26,11 @@ Placement attempts
 Each column store, with the decision stores of its two tiles, is held in an
 x-range around its own macros during global placement
 (``flow/scripts/top_regions.tcl``), and released before the resizer and the
-detailed placer. The attempts, in order:
+detailed placer. After r5, the script's column and packer parts were folded
+into one procedure; on r5's floorplan database it makes the same ranges with
+the same cells (41.3 to 41.4% utilization each for columns 1 to 3), and it
+stops on a margin list of the wrong length (``FLW-0986``). The attempts, in
+order:
 
 .. list-table::
    :header-rows: 1

@@ -12,9 +12,10 @@
 #
 # With the columns held apart, the packer split into three clusters, one by
 # each column's landing registers, and its rotators' control then crossed the
-# band (-804 ps placed in a first try). TOP_PACKER_BETWEEN names two columns;
-# the packer is placed in the channel between their regions, so that its
-# output registers stay beside its rotators and the column buses start there.
+# band (top r5, -804 ps placed). TOP_PACKER_BETWEEN, which names two columns,
+# holds the packer in the channel between their regions; in its one trial,
+# with column 0 held too, global placement diverged (GPL-0307), and the flow
+# does not set it.
 #
 # Global placement reads only the macros and tap cells of a region's own
 # group, so those that lie inside a region join its group too.
@@ -71,15 +72,21 @@ foreach row [$block getRows] {
 # TOP_REGION_WEST and TOP_REGION_EAST give one margin for every column, or
 # one a column in the order of TOP_REGION_COLUMNS.
 set dbu [$block getDbUnitsPerMicron]
+# The flow sources this file inside a procedure, so what the procedures below
+# share lives in the global namespace.
+set ::band_bottom $band_bottom
+set ::band_top $band_top
+set ::dbu $dbu
 proc region_margin {name index} {
+    global dbu
     set margins $::env($name)
     if {[llength $margins] == 1} {
-        return [expr {round($margins * [[ord::get_db_block] getDbUnitsPerMicron])}]
+        return [expr {round($margins * $dbu)}]
     }
     if {[llength $margins] != [llength $::env(TOP_REGION_COLUMNS)]} {
         utl::error FLW 986 "$name gives [llength $margins] margins for [llength $::env(TOP_REGION_COLUMNS)] columns."
     }
-    return [expr {round([lindex $margins $index] * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    return [expr {round([lindex $margins $index] * $dbu)}]
 }
 
 # MEMBERS
@@ -95,62 +102,75 @@ proc member_column {name} {
     return -1
 }
 
-set column_index -1
-foreach column $::env(TOP_REGION_COLUMNS) {
-    incr column_index
-    set west_margin [region_margin TOP_REGION_WEST $column_index]
-    set east_margin [region_margin TOP_REGION_EAST $column_index]
-    array unset member
-    set x_min {}
-    set x_max {}
-    foreach inst [$block getInsts] {
-        set name [plain_name $inst]
-        if {[member_column $name] != $column} {
-            continue
-        }
-        set member($name) 1
-        if {[[$inst getMaster] isBlock]} {
-            set box [$inst getBBox]
-            if {$x_min eq "" || [$box xMin] < $x_min} { set x_min [$box xMin] }
-            if {$x_max eq "" || [$box xMax] > $x_max} { set x_max [$box xMax] }
-        }
-    }
-    if {$x_min eq ""} {
-        utl::error FLW 981 "Column $column has no macros to place its region by."
-    }
-    set x1 [expr {max([[$block getDieArea] xMin], $x_min - $west_margin)}]
-    set x2 [expr {min([[$block getDieArea] xMax], $x_max + $east_margin)}]
-
-    set region [odb::dbRegion_create $block column_region_$column]
+# REGION
+# Creates region NAME over x1..x2 of the band. Movable cells for which
+# MEMBER_TEST (a command prefix, called with the cell's plain name) is true
+# join its group, and so do the fixed cells and macros inside the range,
+# whoever owns them. A fixed member outside the range is an error.
+proc build_region {name x1 x2 member_test} {
+    global band_bottom band_top dbu
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
     odb::dbBox_create $region $x1 $band_bottom $x2 $band_top
-    set group [odb::dbGroup_create $region column_region_$column]
-
-    # Fixed cells and macros inside the range, whoever owns them.
+    set group [odb::dbGroup_create $region $name]
     set cell_area 0
     set fixed_area 0
+    set cells 0
     set fixed 0
     foreach inst [$block getInsts] {
         set box [$inst getBBox]
-        set inside [expr {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] < $band_top && [$box yMax] > $band_bottom}]
-        set is_member [info exists member([plain_name $inst])]
+        set is_member [{*}$member_test [plain_name $inst]]
         if {[$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER}} {
-            if {$inside} {
+            if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] < $band_top && [$box yMax] > $band_bottom} {
                 $group addInst $inst
                 set fixed_area [expr {$fixed_area + double([$box getDX]) * [$box getDY]}]
                 incr fixed
             } elseif {$is_member} {
-                utl::error FLW 982 "Macro [$inst getName] of column $column lies outside its region."
+                utl::error FLW 982 "Macro [$inst getName] of $name lies outside its region."
             }
         } elseif {$is_member} {
             $group addInst $inst
             set cell_area [expr {$cell_area + double([$box getDX]) * [$box getDY]}]
+            incr cells
         }
     }
+    if {$cells == 0} {
+        utl::error FLW 989 "Region $name has no cells to place."
+    }
     set region_area [expr {double($x2 - $x1) * ($band_top - $band_bottom)}]
-    set utilization [expr {100.0 * $cell_area / ($region_area - $fixed_area)}]
-    utl::info FLW 983 [format "Column %d region %.2f to %.2f um: %d cells, %d fixed, utilization %.1f%%." \
-        $column [expr {double($x1) / $dbu}] [expr {double($x2) / $dbu}] \
-        [expr {[llength [$group getInsts]] - $fixed}] $fixed $utilization]
+    utl::info FLW 983 [format "Region %s %.2f to %.2f um: %d cells, %d fixed, utilization %.1f%%." \
+        $name [expr {double($x1) / $dbu}] [expr {double($x2) / $dbu}] $cells $fixed \
+        [expr {100.0 * $cell_area / ($region_area - $fixed_area)}]]
+}
+
+proc is_column_member {column name} {
+    return [expr {[member_column $name] == $column}]
+}
+
+proc is_packer_member {name} {
+    return [string match u_packer/* $name]
+}
+
+# COLUMNS
+set column_index -1
+foreach column $::env(TOP_REGION_COLUMNS) {
+    incr column_index
+    set x_min {}
+    set x_max {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [member_column [plain_name $inst]] != $column} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {$x_min eq "" || [$box xMin] < $x_min} { set x_min [$box xMin] }
+        if {$x_max eq "" || [$box xMax] > $x_max} { set x_max [$box xMax] }
+    }
+    if {$x_min eq ""} {
+        utl::error FLW 981 "Column $column has no macros to place its region by."
+    }
+    set x1 [expr {max([[$block getDieArea] xMin], $x_min - [region_margin TOP_REGION_WEST $column_index])}]
+    set x2 [expr {min([[$block getDieArea] xMax], $x_max + [region_margin TOP_REGION_EAST $column_index])}]
+    build_region column_region_$column $x1 $x2 [list is_column_member $column]
 }
 
 # PACKER
@@ -167,32 +187,5 @@ if {[info exists ::env(TOP_PACKER_BETWEEN)]} {
     if {$x2 <= $x1} {
         utl::error FLW 988 "The regions of columns $west_column and $east_column leave no channel for the packer."
     }
-    set region [odb::dbRegion_create $block packer_region]
-    odb::dbBox_create $region $x1 $band_bottom $x2 $band_top
-    set group [odb::dbGroup_create $region packer_region]
-    set cell_area 0
-    set fixed_area 0
-    set fixed 0
-    set cells 0
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        if {[$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER}} {
-            if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] < $band_top && [$box yMax] > $band_bottom} {
-                $group addInst $inst
-                set fixed_area [expr {$fixed_area + double([$box getDX]) * [$box getDY]}]
-                incr fixed
-            }
-        } elseif {[string match u_packer/* [plain_name $inst]]} {
-            $group addInst $inst
-            set cell_area [expr {$cell_area + double([$box getDX]) * [$box getDY]}]
-            incr cells
-        }
-    }
-    if {$cells == 0} {
-        utl::error FLW 989 "The packer has no cells to place."
-    }
-    set region_area [expr {double($x2 - $x1) * ($band_top - $band_bottom)}]
-    utl::info FLW 983 [format "Packer region %.2f to %.2f um: %d cells, %d fixed, utilization %.1f%%." \
-        [expr {double($x1) / $dbu}] [expr {double($x2) / $dbu}] $cells $fixed \
-        [expr {100.0 * $cell_area / ($region_area - $fixed_area)}]]
+    build_region packer_region $x1 $x2 is_packer_member
 }

@@ -5,7 +5,8 @@
 # Top r4's tree of RVT buffers reached the band's registers at about 1 ns at
 # SS (median 985 ps, 914 to 1,211 ps), so the 5% derates alone cost about
 # 100 ps of hold between branches. The tree's buffers are SLVT, which is
-# faster for the same load; they are a few hundred of the band's cells.
+# faster for the same load; r5's tree has 8,536 of them, and SLVT came to
+# 23.2% of the band's cells against the 25% bar.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL  = $(FLOW_SCRIPTS)/top_cts.tcl
 
