@@ -550,11 +550,13 @@ Every size below lies on the grids that the tile pins need: x on multiples of
      - 10.08 um between tiles, 10.26 um between a tile row and the band
      - at most 12 um; 70 x 0.144 um and 38 rows
    * - band
-     - 722.592 x 110.16 um (408 rows)
-     - two macro rows of 42 um and the logic between them
+     - 721.44 x 160.38 um (594 rows)
+     - two macro rows of 42 um and 76.38 um of logic between them; the
+       macros block M1 to M4, so the band's west-east wiring runs between
+       the rows or on M6 over them
    * - die
-     - 722.592 x 352.08 um (0.254 mm2)
-     - four tiles and three channels wide, 1304 rows high
+     - 721.44 x 403.38 um (0.291 mm2)
+     - four tiles and three channels wide (5,010 x 0.144 um), 1494 rows high
 
 The first estimate of the plan (a 136.08 x 69.12 um tile) assumed 5,400 um2 of
 cells per tile. The first synthesis gave twice that, mostly flops (the engine's

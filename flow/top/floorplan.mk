@@ -1,9 +1,17 @@
 # OUTLINE
 # Four tiles and three 10.08 um channels wide. Two tiles, two 10.26 um
-# channels and the 110.16 um band (408 rows) high. The outline follows the
-# tile's abstract, so a resized tile moves the band and the macros with it.
+# channels and the band high. The outline follows the tile's abstract, so a
+# resized tile moves the band and the macros with it.
+#
+# The band's macro rows (42 um each) block M1 to M4, so all of the band's
+# west-east wiring crosses a column either over the macros on M6 alone or
+# through the logic between the rows. At 110.16 um (408 rows) that middle
+# was 26 um high, and global routing left 106,447 overflow, nine tenths of
+# it on the horizontal layers, in strips over the columns (top r5). At
+# 160.38 um (594 rows) the middle is 76 um high (top r6).
+BAND_HEIGHT := 160.38
 TILE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(TILE_VIEWS)/mlse_tile.lef 2>/dev/null)
-DIE_SIZE  := $(shell echo $(TILE_SIZE) | awk '{printf "%.3f %.3f", 4 * $$1 + 3 * 10.08, 2 * $$2 + 2 * 10.26 + 110.16}')
+DIE_SIZE  := $(shell echo $(TILE_SIZE) | awk '{printf "%.3f %.3f", 4 * $$1 + 3 * 10.08, 2 * $$2 + 2 * 10.26 + $(BAND_HEIGHT)}')
 
 # The tiles sit on the die's edges, and place_macro keeps macros inside the
 # core, so the core is the whole die.

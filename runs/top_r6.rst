@@ -1,0 +1,158 @@
+=====================================
+Top r6, a taller band and a routed top
+=====================================
+
+Top r6 starts from the RTL of commit 0498dc3 (the RTL freeze), the placement
+and clock-tree settings of top r5, and a band of 160.38 um instead of 110.16
+um. It ran at 8 threads with the routed tile's results held.
+
+Why r5 did not route
+--------------------
+
+Each of the band's two macro rows is 42 um high, and the SRAM abstracts
+block M1 to M4. At 110.16 um the logic between the rows was 26 um high, so
+every west-east net of the band crossed a column either through that strip
+on M2, M4 and M6, or over the macros on M6 alone. r5's global route of its
+placed design (106,447 overflow) had nine tenths of its overflow on the
+horizontal layers, in strips over the columns. Placement settings could not
+mend that, because the band's middle held 52.5% of its rows in cells and
+every column's buses had to pass the same 26 um.
+
+The band is now 160.38 um (594 rows), which leaves 76.38 um between the
+macro rows. The die grows to 721.44 x 403.38 um (1.79 times as wide as
+tall), the tiles keep their origins on the 0.144 um and row grids, and the
+bump model was written again from the new floorplan (``make top-bumps``).
+Nothing else changed in the flow.
+
+Placement
+---------
+
+With the same regions and the same density addend, the lower bound fell
+from 0.43 to 0.35 and the target density to 0.555. The column regions hold
+26.7% of their rows each. Global placement ran 1,848 iterations, then the
+last pass after the timing-driven repair diverged in one region and fell
+back to its snapshot at iteration 1,771 (overflow 0.248)::
+
+    [WARNING GPL-0324] Divergence detected between reported values. Overflow change: 0.249399, HPWL increase: 28.242%.
+    [WARNING GPL-0999] Revert to iter: 1771 overflow: 0.248 HPWL: 2071879059
+
+The detailed placer legalized it with an average move of 0.3 um and a
+largest of 112.1 um. The check after global placement found the 48 macros
+legal and the M7 supply shapes and pins off the reserved tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (``make top-report``, SS, ideal clocks)
+     - r5
+     - r6
+   * - WNS / TNS
+     - -804.2 / -1,679,239 ps
+     - -962.7 / -1,267,495 ps
+   * - own cells (taps left out)
+     - 233,529
+     - 232,174
+   * - utilization of the rows
+     - 52.5%
+     - 33.5%
+   * - Vt mix (R / L / SL)
+     - 71.1 / 8.1 / 20.9 %
+     - 71.5 / 7.5 / 21.0 %
+
+The packer still splits, now into two clusters (5,900 cells at x = 144 to
+192 um and 10,900 at 336 to 384 um), and its rotators' control is again the
+worst path (``u_packer/g_cutter[0].rotation[0]`` to
+``u_packer/out_data[0][116]``). The columns stay in their ranges.
+
+.. image:: img/top_place_r6_density.png
+   :width: 700
+
+Global route of the placed design
+---------------------------------
+
+The same judge as in r5 (ten rounds, the platform's adjustment of 0.25 on
+M2 to M7, ``-allow_congestion``, 4 threads) took 3 minutes instead of 28:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - r5 overflow
+     - r6 overflow
+     - r6 usage
+   * - M2
+     - 21,839
+     - 2,442
+     - 32.4%
+   * - M3
+     - 8,324
+     - 2,243
+     - 32.8%
+   * - M4
+     - 43,013
+     - 1,222
+     - 32.9%
+   * - M5
+     - 5,744
+     - 3,774
+     - 18.8%
+   * - M6
+     - 23,051
+     - 911
+     - 29.4%
+   * - M7
+     - 4,476
+     - 4,267
+     - 2.7%
+   * - total (most in one routing tile)
+     - 106,447 (23)
+     - 14,859 (7)
+     -
+
+Every one of r6's 14,257 overflowed routing tiles lies over the north row of
+tiles, on the 80 scan nets (``scan_in[*]``, ``scan_out[*]``) that run from
+their pins on the north edge down to the band. Over a tile the top has only
+M7, and on M7 every third track is reserved and two in nine carry the grid's
+straps. The report gives capacity 0 in every one of those routing tiles,
+although four tracks in each 0.576 um stay free. Each free track lies next
+to a reserved track or a strap, and we take it that the global router
+blocks a track beside an obstruction, while a 0.032 um wire there keeps the
+0.032 um spacing. That reading was not checked in the router's source. The
+detailed router works on the tracks themselves, so its result on these 80
+nets decides.
+
+Clock tree
+----------
+
+The tree was built as in r5, with SLVT buffers and no repair after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (``make top-cts``)
+     - r5
+     - r6
+   * - register clock arrivals at SS
+     - 424 to 1,100 ps, mean 852
+     - 461 to 1,104 ps, mean 877
+   * - register clock arrivals at FF
+     - 275 to 642 ps, mean 541
+     - 301 to 692 ps, mean 558
+   * - setup WNS / TNS at SS
+     - -885.9 ps
+     - -1,071.9 / -1,479,668 ps
+   * - hold WNS at SS / FF
+     - -299.1 / -175.5 ps
+     - -259.2 / -181.8 ps
+   * - Vt mix (R / L / SL)
+     - 68.9 / 7.9 / 23.2 %
+     - 69.2 / 7.4 / 23.4 %
+
+The worst setup path at SS is now ``u_config/cfg_commit`` to tile 7's
+``cfg_commit`` pin, across the die, followed by the packer's rotator paths.
+The worst hold path at SS is a shift path inside tile 6's decision store,
+behind its gated branch (1,104 ps), and at FF the input ports ``rx_tent[*]``
+to the canceller's input registers.
+
+.. image:: img/top_cts_r6.png
+   :width: 700
