@@ -156,3 +156,29 @@ to the canceller's input registers.
 
 .. image:: img/top_cts_r6.png
    :width: 700
+
+A side trial held the packer between columns 1 and 2 (``TOP_PACKER_BETWEEN
+= 1 2``, 4 threads, r6's floorplan). The packer's own range converged at
+iteration 2,438, but the rest of the band did not: at iteration 3,100 its
+overflow still swung between 0.43 and 0.68 with 18 times r6's wire length,
+and the trial was stopped. It is the third range for the packer that has
+failed (r5's attempts d and e were the others).
+
+Global route, first attempt
+---------------------------
+
+The flow's global route (15 rounds, ``-allow_congestion``) ended its first
+15 rounds with overflow only on the scan nets over the north tiles, as the
+judge had. The router then dropped the non-default rule of the clock nets
+that crossed overflowed routing tiles and started its 15 rounds again::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_g_column\[3\].u_column\/g_bank\[0\].g_slot\[18\].slot_clk
+    [INFO GRT-0102] Start extra iteration 1/15
+
+It did so five times, dropping 15, 4, 1 and 1 rules, at about 25 minutes a
+time. The tree has 631 nets with a non-default rule, and the scan nets'
+overflow never clears, so the run was stopped in its fifth time round after
+96 minutes. The next attempt routes the clock nets on the default rule from
+the start (``flow/scripts/top_clock_rules.tcl`` before global routing) and
+takes five rounds, after which the judge's fifth-round report had 11 routing
+tiles outside the scan nets.

@@ -1,6 +1,10 @@
 include = ["signoff/mlse_top.limits.toml", "signoff/mlse_top.bumps.toml"]
 design = "signoff/designs/mlse_top.json"
 
+# The band has about 232,000 cells and the tiles 90,000 each, so every tool
+# gets four times its stock time-out
+patience = 4
+
 [vars]
 tile_views = "build/tile_backend/views"
 

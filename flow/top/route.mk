@@ -1,12 +1,12 @@
 # GLOBAL ROUTE
-# M1 to M7, with the reserved M7 tracks blocked by the floorplan. Top r5's
-# placement leaves overflow spread thinly over the band's middle (at most 23
-# a routing tile on the placed design, against 608 in r4), mostly on the
-# horizontal layers M2, M4 and M6. The first full pass takes the route as it
-# stands after 15 rounds, so that detailed routing and sign-off can judge it,
-# and skips the repair after global routing.
-export GLOBAL_ROUTE_ARGS      = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+# M1 to M7, with the reserved M7 tracks blocked by the floorplan. On top r6's
+# taller band, five rounds leave overflow only on the scan nets over the
+# north tiles, where the router sees no free M7 track (see the top r6
+# record), so more rounds gain nothing. The route is taken as it stands, and
+# the repair after global routing is skipped.
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/top_clock_rules.tcl
 
 # ANTENNAS
 # The technology LEF has no antenna rules, so there is nothing to repair.

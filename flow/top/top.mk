@@ -169,8 +169,11 @@ $(TOP_STAMPS)/tile_views.sha: FORCE | $(TOP_ROUTED_TILE_VIEWS)
 $(TOP_STAMPS)/cts.sha: FORCE
 	$(call content_stamp,$(TOP_CTS_INPUTS))
 
+TOP_ROUTE_INPUTS := flow/top/route.mk \
+	flow/scripts/top_clock_rules.tcl
+
 $(TOP_STAMPS)/route.sha: FORCE
-	$(call content_stamp,flow/top/route.mk)
+	$(call content_stamp,$(TOP_ROUTE_INPUTS))
 
 $(TOP_STAMPS)/finish.sha: FORCE
 	$(call content_stamp,$(TOP_FINISH_INPUTS))
