@@ -126,3 +126,23 @@ Runs
      - not recorded
      - Top r5, column regions and a first routed top
 
+   * - top r6
+     - top
+     - detailed placement (band 160.38 um high)
+     - -962.7
+     - -1,267,495
+     - not timed
+     - 14,859 after 10 rounds on the placed design, all on 80 scan nets over the north tiles
+     - not routed
+     - 33,663 (own cells, taps in)
+     - Top r6, a taller band and a routed top
+   * - top r6 clock tree
+     - top
+     - clock tree (SLVT), no repair
+     - -1,071.9
+     - -1,479,668
+     - -259.2 (SS), -181.8 (FF)
+     - not routed
+     - not routed
+     - not recorded
+     - Top r6, a taller band and a routed top

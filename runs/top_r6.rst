@@ -179,6 +179,6 @@ It did so five times, dropping 15, 4, 1 and 1 rules, at about 25 minutes a
 time. The tree has 631 nets with a non-default rule, and the scan nets'
 overflow never clears, so the run was stopped in its fifth time round after
 96 minutes. The next attempt routes the clock nets on the default rule from
-the start (``flow/scripts/top_clock_rules.tcl`` before global routing) and
+the start (``flow/scripts/top_global_route_pre.tcl`` before global routing) and
 takes five rounds, after which the judge's fifth-round report had 11 routing
 tiles outside the scan nets.

@@ -6,7 +6,7 @@
 # the repair after global routing is skipped.
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/top_clock_rules.tcl
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/top_global_route_pre.tcl
 
 # ANTENNAS
 # The technology LEF has no antenna rules, so there is nothing to repair.

@@ -170,7 +170,7 @@ $(TOP_STAMPS)/cts.sha: FORCE
 	$(call content_stamp,$(TOP_CTS_INPUTS))
 
 TOP_ROUTE_INPUTS := flow/top/route.mk \
-	flow/scripts/top_clock_rules.tcl
+	flow/scripts/top_global_route_pre.tcl
 
 $(TOP_STAMPS)/route.sha: FORCE
 	$(call content_stamp,$(TOP_ROUTE_INPUTS))

@@ -12,3 +12,16 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 utl::info FLW 990 "Routed $cleared nets on the default rule instead of their own."
+
+# CONGESTION ALLOWED IN THE INCREMENTAL ROUTE
+# The stock stage ends an incremental route after power recovery without
+# -allow_congestion, which stops the stage on the scan nets' overflow
+# (GRT-0116) although the full route allowed it. Each incremental end in this
+# stage is given the flag too.
+rename global_route global_route_stock
+proc global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+        lappend args -allow_congestion
+    }
+    global_route_stock {*}$args
+}
