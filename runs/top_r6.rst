@@ -182,3 +182,34 @@ overflow never clears, so the run was stopped in its fifth time round after
 the start (``flow/scripts/top_global_route_pre.tcl`` before global routing) and
 takes five rounds, after which the judge's fifth-round report had 11 routing
 tiles outside the scan nets.
+
+Global route, second and third attempts
+---------------------------------------
+
+With the clock nets on the default rule and five rounds, the route itself
+took 5.5 minutes (19 minutes for the stage, most of it in pin access) and
+left this::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             2932386        982889           33.52%             2 /  0 / 378
+    M3             3911453       1318113           33.70%             0 /  1 / 8208
+    M4             2995623       1030515           34.40%             2 /  0 / 780
+    M5             3141675        673376           21.43%             0 /  2 / 4555
+    M6             2231687        694606           31.12%             2 /  0 / 518
+    M7             1134409         41779            3.68%             0 /  1 / 2380
+    Total         16347233       4741278           29.00%             6 /  4 / 16819
+
+Of the 11,533 overflowed routing tiles in its report, all but 15 (overflow
+15, in the band) lie over the north tiles on the scan nets. The layer
+assignment put those nets' runs over the tiles on M3 and M5 as well, where
+the tiles' abstract blocks every track, so the detailed router must move
+them to M7.
+
+The second attempt then stopped in the stock stage's incremental route
+after power recovery, which is called without ``-allow_congestion``::
+
+    global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The third attempt (``flow/scripts/top_global_route_pre.tcl`` also gives
+that call the flag) made the same route and wrote the database.
