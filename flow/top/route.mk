@@ -14,6 +14,8 @@ export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # DETAILED ROUTE
-# The tile's router converged in four passes. The top's passes are capped so
-# that a run ends inside a working day, and whatever is left is reported.
-export DETAILED_ROUTE_END_ITERATION = 6
+# The top's first full pass takes the router's first pass only, so that it
+# reaches GDS and sign-off within a working day. At 8 threads that pass
+# alone took about 45 minutes, and the tile's later passes each took as long
+# again. Its violations are reported and judged at sign-off.
+export DETAILED_ROUTE_END_ITERATION = 1
