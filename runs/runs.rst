@@ -146,3 +146,13 @@ Runs
      - not routed
      - not recorded
      - Top r6, a taller band and a routed top
+   * - top r6 route
+     - top
+     - global route written; detailed route pass 0 done, pass 1 unfinished
+     - not timed
+     - not timed
+     - not timed
+     - 16,819 after 5 rounds, all but 15 on 80 scan nets over the north tiles
+     - 131,492 after pass 0
+     - not recorded
+     - Top r6, a taller band and a routed top

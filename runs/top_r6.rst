@@ -213,3 +213,41 @@ after power recovery, which is called without ``-allow_congestion``::
 
 The third attempt (``flow/scripts/top_global_route_pre.tcl`` also gives
 that call the flag) made the same route and wrote the database.
+
+Detailed route
+--------------
+
+The flow's detailed route (8 threads, end iteration 1, pin access 15
+minutes) finished its pass 0 after 57 minutes with 131,492 violations, at a
+peak of 32.2 GB::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0   2425      0   1535      0   1747      0   1545      0
+    EOL                  0      0   5339      0   2083      0    950      0     44      0      9      0   1413
+    Metal Spacing     1108      0   2961      0   6118      0   1503      0    436      0    293      0   1413
+    Recheck             80      0  10905      0   8870      0   3067      0    930      0    458      0     14
+    Short                0      2  11319    611   5772    185   4811    186   3195    137   5185    104     82
+    eolKeepOut           0      0  26799      0   6847      0   4912      0   1512      0    285      0   4299
+    Total wire length = 2755113 um.
+
+An end iteration of 1 also runs pass 1, which the flow's setting had been
+taken to leave out. Pass 1 was still running when this revision was
+written, so r6 has no routed database, GDS or sign-off run yet. For scale,
+the tile's pass 0 left 21,092 violations on 89,327 nets and its later passes
+cleared them all.
+
+The M7 violations (7,125 of them, on a layer that only the scan nets over
+the tiles and a few band nets use) point at the scan nets next to the
+reserved tracks and the straps. The routed database was not there to check
+that reading.
+
+What is open after r6
+---------------------
+
+* The detailed route, the GDS, the whole sign-off run, flat timing across
+  both levels and the routed checks of the top.
+* The scan pins on the north edge over the tiles. Placing them above the
+  channels between the tiles, where M3 and M5 are free, would take their
+  overflow out of global routing.
+* Setup (-1,071.9 ps after the tree) and hold at the top. The packer's
+  split and the commit path from ``u_config`` to the tiles lead.

@@ -14,8 +14,9 @@ export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # DETAILED ROUTE
-# The top's first full pass takes the router's first pass only, so that it
-# reaches GDS and sign-off within a working day. At 8 threads that pass
-# alone took about 45 minutes, and the tile's later passes each took as long
-# again. Its violations are reported and judged at sign-off.
+# The top's first full pass is cut short so that it can reach GDS and
+# sign-off within a working day. An end iteration of 1 runs the router's
+# passes 0 and 1. At 8 threads pass 0 alone took 57 minutes on top r6 and
+# left 131,492 violations, and the tile's pass 1 took longer than its pass 0.
+# What is left is reported and judged at sign-off.
 export DETAILED_ROUTE_END_ITERATION = 1

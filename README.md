@@ -9,7 +9,7 @@ cycle to the FEC decoder. The block is built on ASAP7 as eight hardened
 detector tiles (`mlse_tile`, 14 engines each) around a buffer band
 (`mlse_top`) with 40 SRAM macros.
 
-![Top r4 placement density: eight tiles around the band and its 40 SRAMs](runs/img/top_place_r4_density.png)
+![Top r6 placement density: eight tiles around the band and its 40 SRAMs](runs/img/top_place_r6_density.png)
 
 The specification, the floorplan, clocking and power plan, the port and
 register tables and the review table are in `doc/`. Run records are in
@@ -21,14 +21,14 @@ The design is **not signed off**. The RTL is frozen at commit 0498dc3. Both
 levels have benches that pass, with 100% line and branch coverage. The tile
 is routed to GDS (tile route r2), and its whole `signoff run` passes every
 check but one slew miss on one net. The top's best placement is -81.4 ps
-(top r4), but r4's global route did not converge, because the placer had put
-two column stores' logic across each other's macros. Top r5 holds the column
-stores in ranges during global placement: the worst routing tile of its
-placed design drops from 608 overflow to 23, but 106,447 overflow is left in
-all, its packer split apart (placed at -804.2 ps), and its full global route
-had not finished when this revision was written (commit ce03b1e's flow, see
-`runs/top_r5.rst`). So the top has no routed layout, no GDS and no whole
-`signoff run` yet.
+(top r4), but its global route did not converge. From top r6 the band is
+160.38 um high instead of 110.16 um, because its 42 um macro rows left only
+26 um for all of the band's west-east wiring. r6's global route leaves
+overflow only on the 80 scan nets over the north tiles (16,819 in all, 15 in
+the band). Its detailed route left 131,492 violations after the router's
+first pass and was still in its second when this revision was written, so
+the top has no routed database, no GDS and no whole `signoff run` yet (see
+`runs/top_r6.rst`, flow of commit 7679813).
 
 Closed: the specification and review table, the bit-exact and schedule
 models, the RTL of both levels, both benches (all runs pass, both throughput
@@ -39,9 +39,10 @@ rules, reset, Vt mix, reserved-track and clock-summary checks, and flat timing
 of the routed tile.
 
 Open: everything in `signoff/pending`, chiefly the top's timing (placed
--81.4 ps against -47 ps, hold not yet repaired), its size, its routed layout
-and whole sign-off run, flat timing across both levels, the SRAM clock leads (planned 50 ps ahead, median
--17 ps in r4), and the tile's one slew miss.
+-81.4 ps in r4 and -962.7 ps in r6 against -47 ps, no repair after the
+tree), its size, its detailed route and whole sign-off run, flat timing
+across both levels, the SRAM clock leads (planned 50 ps ahead, median +5.4
+ps in r6), and the tile's one slew miss.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -53,12 +54,12 @@ and whole sign-off run, flat timing across both levels, the SRAM clock leads (pl
 | tile static IR drop | <= 0.5% | passed (sign-off `ir`) | tile route r2 |
 | top placed WNS at SS | >= -47 ps | -81.4 ps (TNS -2,146 ps) | top r4, 0498dc3 |
 | top setup after the clock tree (SS) | >= 0 | -50.4 ps (TNS -14,254 ps), hold -351.8 ps unrepaired | top r4 clock tree |
-| top clock tree, SLVT buffers (SS) | registers near their mean | 424 to 1,100 ps, mean 852 ps; hold -299.1 ps (SS), -175.5 ps (FF) unrepaired | top r5 clock tree, ce03b1e |
-| top routed layout and GDS | exists | global route not converged (r4); r5 global route unfinished, 106,447 overflow on the placed design | top r4, top r5, open |
+| top clock tree, SLVT buffers (SS) | registers near their mean | 461 to 1,104 ps, mean 877 ps; setup -1,071.9 ps, hold -259.2 ps (SS), -181.8 ps (FF), no repair | top r6 clock tree, 260739d |
+| top routed layout and GDS | exists | global route 16,819 overflow, all but 15 on the scan nets over the north tiles; detailed route pass 0 131,492 violations, pass 1 unfinished; no GDS | top r6 route, 7679813, open |
 | Vt mix, tile (R / L / SL) | RVT >= 35%, SLVT <= 25% | 84.3 / 15.7 / 0 % | tile route r2 |
-| Vt mix, top (R / L / SL) | RVT >= 35%, SLVT <= 25% | 67.9 / 11.7 / 20.4 % (placed) | top r4 |
+| Vt mix, top (R / L / SL) | RVT >= 35%, SLVT <= 25% | 69.2 / 7.4 / 23.4 % (after the tree) | top r6 clock tree |
 | tile cells at synthesis | <= 90,000 (1.5 x 60,000) | 85,035 | tile route r2 |
-| top's own cells | <= 48,000 (1.5 x 32,000) | 235,447 placed | top r4, open |
+| top's own cells | <= 48,000 (1.5 x 32,000) | 232,174 placed | top r6, open |
 | top mutants (all / control) | >= 85% / >= 70% | 86.7% / 85% | `signoff run --only mutants`, 0f28df9 |
 
 The figures come from the runs named in the run table (`runs/runs.rst`).
