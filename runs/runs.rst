@@ -135,7 +135,7 @@ Runs
      - 14,859 after 10 rounds on the placed design, all on 80 scan nets over the north tiles
      - not routed
      - 33,663 (own cells, taps in)
-     - Top r6, a taller band and a routed top
+     - Top r6, a taller band and a first detailed route
    * - top r6 clock tree
      - top
      - clock tree (SLVT), no repair
@@ -145,7 +145,7 @@ Runs
      - not routed
      - not routed
      - not recorded
-     - Top r6, a taller band and a routed top
+     - Top r6, a taller band and a first detailed route
    * - top r6 route
      - top
      - global route written; detailed route pass 0 done, pass 1 unfinished
@@ -155,4 +155,4 @@ Runs
      - 16,819 after 5 rounds, all but 15 on 80 scan nets over the north tiles
      - 131,492 after pass 0
      - not recorded
-     - Top r6, a taller band and a routed top
+     - Top r6, a taller band and a first detailed route

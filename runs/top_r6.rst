@@ -1,6 +1,6 @@
-=====================================
-Top r6, a taller band and a routed top
-=====================================
+================================================
+Top r6, a taller band and a first detailed route
+================================================
 
 Top r6 starts from the RTL of commit 0498dc3 (the RTL freeze), the placement
 and clock-tree settings of top r5, and a band of 160.38 um instead of 110.16

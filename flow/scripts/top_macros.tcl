@@ -77,7 +77,7 @@ set band_bottom [expr {$tile_height + $band_channel}]
 set band_top [expr {$die_height - $tile_height - $band_channel}]
 
 set outline_width [expr {4 * $tile_width + 3 * $tile_channel}]
-if {abs($outline_width - $die_width) > 0.001 || $band_top - $band_bottom < 110.16 - 0.001} {
+if {abs($outline_width - $die_width) > 0.001 || abs($band_top - $band_bottom - $::env(BAND_HEIGHT)) > 0.001} {
     utl::error FLW 952 "The die of $die_width x $die_height um does not fit tiles of $tile_width x $tile_height um."
 }
 
