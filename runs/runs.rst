@@ -148,11 +148,11 @@ Runs
      - Top r6, a taller band and a first detailed route
    * - top r6 route
      - top
-     - global route written; detailed route pass 0 done, pass 1 unfinished
-     - not timed
-     - not timed
-     - not timed
+     - GDS; detailed route pass 0 only
+     - -1,260.1 (SS), -526.8 (FF)
+     - -2,034,658 (SS)
+     - -267.9 (SS), -196.4 (FF)
      - 16,819 after 5 rounds, all but 15 on 80 scan nets over the north tiles
-     - 131,492 after pass 0
-     - not recorded
+     - 131,492 after pass 0; sign-off drc fails 22 of 25 rule groups
+     - 35,147 (own cells, taps in)
      - Top r6, a taller band and a first detailed route

@@ -217,9 +217,12 @@ that call the flag) made the same route and wrote the database.
 Detailed route
 --------------
 
-The flow's detailed route (8 threads, end iteration 1, pin access 15
-minutes) finished its pass 0 after 57 minutes with 131,492 violations, at a
-peak of 32.2 GB::
+The flow's detailed route ran at 8 threads with pin access taking 15 minutes.
+The first attempt had an end iteration of 1, which runs the router's passes 0
+and 1; pass 1 was 10% through after 7 minutes (124,559 violations) when it was
+stopped with the working day. The second attempt runs pass 0 only
+(``DETAILED_ROUTE_END_ITERATION = 0``) and repeated pass 0 exactly: 131,492
+violations after 61 minutes, at a peak of 32.3 GB::
 
     Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
     CutSpcTbl            0      0      0      0      0   2425      0   1535      0   1747      0   1545      0
@@ -230,24 +233,158 @@ peak of 32.2 GB::
     eolKeepOut           0      0  26799      0   6847      0   4912      0   1512      0    285      0   4299
     Total wire length = 2755113 um.
 
-An end iteration of 1 also runs pass 1, which the flow's setting had been
-taken to leave out. Pass 1 was still running when this revision was
-written, so r6 has no routed database, GDS or sign-off run yet. For scale,
-the tile's pass 0 left 21,092 violations on 89,327 nets and its later passes
-cleared them all.
+The router's report (``5_route_drc.rpt``) lists 58,318 markers. A count by
+place shows where they are:
 
-The M7 violations (7,125 of them, on a layer that only the scan nets over
-the tiles and a few band nets use) point at the scan nets next to the
-reserved tracks and the straps. The routed database was not there to check
-that reading.
+.. list-table::
+   :header-rows: 1
+
+   * - markers
+     - count
+   * - in the band (y 121.5 to 281.9 um)
+     - 40,881
+   * - over the tile rows
+     - 17,437
+   * - on a scan net
+     - 16,356
+   * - on a supply net
+     - 6,252
+
+The band's markers gather in its middle (y 160 to 240 um) over the columns'
+logic. Those over the tile rows are the scan nets, which run on M7 over the
+north tiles beside the reserved tracks and the supply pairs (see top r7).
+
+Finish and GDS
+--------------
+
+``make top-final`` filled the rows, extracted the top and merged the routed
+tile's GDS into a 580 MB layout in 20 minutes. Its report, with the tile's
+routed views and the top's SPEF at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (``make top-final``)
+     - SS
+     - FF
+   * - setup WNS / TNS
+     - -1,260.1 / -2,034,658 ps
+     - -526.8 / -121,006 ps
+   * - hold WNS / TNS
+     - -267.9 / -445,444 ps
+     - -196.4 / -647,649 ps
+   * - register clock arrivals
+     - 436 to 1,092 ps, mean 878
+     - 289 to 710 ps, mean 567
+
+The worst setup path is the packer's rotation register to its output
+registers (``u_packer/g_cutter[1].rotation[1]`` to ``out_data[0][891]``). The
+worst hold path at SS is a shift path in tile 6's decision store, and at FF
+the ``rx_tent`` inputs to the canceller. The band holds 241,182 cells (taps
+in, fill and decap out): 8,831 clock buffers, 19,747 other buffers and 36,523
+scan flops. The Vt mix is 69.2 / 7.4 / 23.4 % (RVT / LVT / SLVT).
+
+.. image:: img/top_route_r6.png
+   :width: 700
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/mlse_top.toml -j 8 --record`` ran on r6's GDS and
+final database, in both modes at the slow, typical and fast corners. The
+checks as they were printed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figure
+   * - lock, design, bench, placement, structure, coverage, mutants
+     - pass
+     -
+   * - size
+     - open (pending)
+     - 211,400 cells against 48,000
+   * - crossings
+     - fail
+     - 46 crossings with no entry (the commit handshake, the flags, the two
+       reset synchronizers, the hold register)
+   * - gatesim
+     - fail
+     - 12 of 24: every test on the final netlist fails from every start
+   * - equiv
+     - fail
+     - 11 of 4,728 macro inputs differ, all SRAM clock pins
+   * - rtl
+     - fail
+     - the same 11 macro inputs, and 3,876 registers
+   * - electrical
+     - fail
+     - 4,524 slew misses at SS (worst 1,222 ps), 9 capacitance misses
+   * - slack
+     - fail
+     - setup -1,260.1 ps (SS), hold -267.9 ps (SS), -195.5 ps (FF)
+   * - parasitics, corners, grid
+     - pass
+     -
+   * - drc
+     - fail
+     - 22 of 25 rule groups on 599 of 2,993 windows
+
+Two of the misses are not the layout's. The top's configuration had no
+``[[crossing]]`` entries: they are now listed (the handshake and flags as
+synchronizers, both resets as reset schemes, the hold register as qualified
+data), and ``signoff run --only crossings`` passes on r6's netlist (6 of 6).
+The ``rtl`` check pairs 278 of the RTL's registers with none in the netlist
+(the column schedulers' ``stage_spare_wins``), while ``equiv`` from the
+synthesized netlist passes every register, which points at registers that
+synthesis merged. That was not analysed further.
+
+The gatesim and equiv failures are a flow fault. The tree script moves each
+SRAM clock pin to a tree net near it, and it searched every clock net,
+gated ones too, so 10 SRAMs were clocked through slot, skid and prefetch
+gates. Top r7 has the fix.
+
+Flat timing
+-----------
+
+``make flat-timing`` read both levels' netlists, the top's SPEF and each
+tile's SPEF under its instance, one mode and corner a session (2 threads,
+about 10 minutes and 3 GB each). All four fail on the top's unrepaired paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS / TNS (ps)
+     - hold WNS / TNS (ps)
+   * - func SS
+     - -1,260.1 / -2,035,925
+     - -267.8 / -440,813
+   * - func FF
+     - -526.8 / -121,365
+     - -195.6 / -633,308
+   * - shift SS
+     - +3,109.4 / 0
+     - -247.1 / -98,164
+   * - shift FF
+     - +3,767.8 / 0
+     - -192.1 / -92,521
+
+With one tile SPEF left out (``make flat-timing-break``) the check fails on
+89,099 drivers without parasitics, as it must.
+
+The project's other checks on r6's final database: Vt mix passes (69.1 /
+7.4 / 23.4 %), the reserved M7 tracks are clear (294,806 M7 shapes checked),
+and the clock summary gives a skew of 655.3 ps at SS across the band's
+36,575 registers (436.3 to 1,091.6 ps) with no hold buffers.
 
 What is open after r6
 ---------------------
 
-* The detailed route, the GDS, the whole sign-off run, flat timing across
-  both levels and the routed checks of the top.
-* The scan pins on the north edge over the tiles. Placing them above the
-  channels between the tiles, where M3 and M5 are free, would take their
-  overflow out of global routing.
-* Setup (-1,071.9 ps after the tree) and hold at the top. The packer's
-  split and the commit path from ``u_config`` to the tiles lead.
+* Setup and hold repair at the top, and the slew and capacitance repair that
+  the first full pass left out.
+* The router's later passes (r6 ran pass 0 only).
+* The scan pins on the north edge over the tiles, and the SRAM clock fault.
+  Both are changed in top r7.

@@ -82,3 +82,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the band's flops become scan flops after floorplan and its chains are stitched after a first placement"
+
+# CROSSINGS
+# The commit handshake and the status flags cross between ring_clk and clk
+# through two-flop synchronizers.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.ack", "u_config.flags", "u_config.request"]
+reason = "the commit request and acknowledge and the three core flags, each through two flops (specification, Commit and Status)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1"]
+reason = "asynchronous at its port and synchronized into clk by two flops (specification, Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1"]
+reason = "asynchronous at its port and synchronized into ring_clk by two flops (specification, Resets)"
+
+# The settings and the flag clears are held on ring_clk while the handshake is
+# open and taken on clk only after the synchronized request.
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.hold"]
+to = ["u_config.d1", "u_config.d2", "u_config.flags", "u_config.w1", "u_config.w2"]
+reason = "held data: the hold register is still while the handshake is open, and the core copies it only after its request synchronizer (specification, Commit)"

@@ -15,8 +15,8 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # DETAILED ROUTE
 # The top's first full pass is cut short so that it can reach GDS and
-# sign-off within a working day. An end iteration of 1 runs the router's
-# passes 0 and 1. At 8 threads pass 0 alone took 57 minutes on top r6 and
-# left 131,492 violations, and the tile's pass 1 took longer than its pass 0.
-# What is left is reported and judged at sign-off.
-export DETAILED_ROUTE_END_ITERATION = 1
+# sign-off within a working day: only the router's pass 0 runs (an end
+# iteration of 1 runs passes 0 and 1). At 8 threads pass 0 took 57 minutes on
+# top r6 and left 131,492 violations; pass 1 was 10% through after 7 minutes
+# with 124,559. What is left is reported and judged at sign-off.
+export DETAILED_ROUTE_END_ITERATION = 0
