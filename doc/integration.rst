@@ -26,7 +26,9 @@ Placement in the chip
   floorplan section.
 * Inputs sit on the west edge within the band, so the equalizer should abut
   it there. Outputs sit on the east edge within the band.
-* Clock, resets, ring and scan sit on the north edge on M7.
+* Clock, resets and ring sit on the north edge on M7, over the middle
+  channel. The scan pins sit on the north edge on M3 and M5, over the first
+  and third channels.
 * The block routes on M1 to M7 and keeps every third M7 track free for the
   chip's lane-to-lane routes (x = 0.016 + 0.192k um from the block's west
   edge). M8 and M9 carry the power mesh.

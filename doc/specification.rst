@@ -577,9 +577,12 @@ scaled up with the same layout.
   Pairs face each other across a channel for their read registers, the left
   macro of a pair being flipped about the y axis.
 * The 801 input pins sit on the west edge within the band, on M4 and M6. The
-  201 output pins sit on the east edge within the band. Clock, reset, ring and
-  scan pins sit on the north edge on M7 and reach the band over the north
-  tiles.
+  201 output pins sit on the east edge within the band. Clock, reset and ring
+  pins sit on the north edge on M7, over the middle channel. The 80 scan pins
+  sit on the north edge on M3 and M5 over the first and third channels
+  (columns 0 and 1 in the first, 2 and 3 in the third) and run down them to
+  the band, because over a tile the router finds no free M7 track beside the
+  reserved ones and the supply pairs.
 
 Routing layers
 --------------
@@ -607,8 +610,10 @@ Clock arrivals are planned, not left to the tree builder.
   launch in about 40 ps at the fast corner. The macro clock pins are therefore
   taken off the clock net before the tree is built and joined to it
   afterwards, each on the tree net whose loads near the macro lead the
-  macro's own registers by about 50 ps. The read path uses about 290 ps of
-  the 913 ps, so setup has room.
+  macro's own registers by about 50 ps. Only nets that trace back, through
+  the tree's buffers, to the macro's own clock source are taken (the ``clk``
+  port for all 40), never a net below a clock gate. The read path uses about
+  290 ps of the 913 ps, so setup has room.
 * The tiles' clock pins are clocked early by the tile's clock insertion
   delay, which the tree builder takes from the clock tree path of the routed
   tile's timing view (365 ps at SS). The tile's registers and the band

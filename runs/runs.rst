@@ -156,3 +156,33 @@ Runs
      - 131,492 after pass 0; sign-off drc fails 22 of 25 rule groups
      - 35,147 (own cells, taps in)
      - Top r6, a taller band and a first detailed route
+   * - top r7
+     - top
+     - detailed placement (scan pins over the channels)
+     - -892.1
+     - -1,109,619
+     - not timed
+     - not judged
+     - not routed
+     - 33,673 (own cells, taps in)
+     - Top r7, scan pins over the channels and the SRAM clock fix
+   * - top r7 clock tree
+     - top
+     - clock tree (SLVT, SRAMs on their own source), no repair
+     - -1,045.2
+     - -1,298,918
+     - -172.9 (SS), -133.0 (FF)
+     - not routed
+     - not routed
+     - not recorded
+     - Top r7, scan pins over the channels and the SRAM clock fix
+   * - top r7 route
+     - top
+     - GDS; detailed route pass 0 only
+     - -1,087.5 (SS), -371.5 (FF)
+     - -1,930,808 (SS)
+     - -206.2 (SS), -181.6 (FF)
+     - 117 after 5 rounds, none on M7 or on a scan net
+     - 101,657 after pass 0; sign-off drc not run
+     - 35,169 (own cells, taps in)
+     - Top r7, scan pins over the channels and the SRAM clock fix

@@ -189,6 +189,9 @@ foreach bterm [$block getBTerms] {
     } elseif {[string match dec_* $name]} {
         set side east
         set layers {M4 M6}
+    } elseif {[string match scan_in* $name] || [string match scan_out* $name]} {
+        set side north
+        set layers {M3 M5}
     } else {
         set side north
         set layers {M7}

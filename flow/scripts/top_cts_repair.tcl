@@ -46,6 +46,37 @@ foreach net [$block getNets] {
     }
 }
 
+# Source of a clock net, up through the tree's buffers: a port or a clock
+# gate. An SRAM may only move to a net of its own source, because a net below
+# a clock gate carries another clock for the simulator and for the silicon.
+set ::clock_sources [dict create]
+proc clock_source {net} {
+    set name [$net getName]
+    if {[dict exists $::clock_sources $name]} {
+        return [dict get $::clock_sources $name]
+    }
+    set source ""
+    foreach bterm [$net getBTerms] {
+        set source "port [$bterm getName]"
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set source "cell [$inst getName]"
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    set source [clock_source [$input getNet]]
+                }
+            }
+        }
+    }
+    dict set ::clock_sources $name $source
+    return $source
+}
+
 set lead_target 50.0
 set placed_pins 0
 set sram_means {}
@@ -54,7 +85,12 @@ puts $report [format "%-48s %-6s %10s %10s %8s" sram pin registers clock lead]
 puts $report "(slow corner, ps: mean latency of the SRAM's registers less its clock pin's)"
 
 foreach entry $::sram_pins {
-    lassign $entry name pin_name
+    lassign $entry name pin_name net_name
+    set original [$block findNet $net_name]
+    if {$original eq "NULL"} {
+        utl::error FLW 947 "The clock net $net_name of SRAM $name is gone after the tree."
+    }
+    set source [clock_source $original]
     set inst [$block findInst $name]
     set iterm [$inst findITerm $pin_name]
     set box [$inst getBBox]
@@ -96,7 +132,7 @@ foreach entry $::sram_pins {
     for {set reach [ord::microns_to_dbu 20]} {$best eq "" && $reach <= $widest} {set reach [expr {2 * $reach}]} {
         foreach load $tree_loads {
             lassign $load net pin_path x y
-            if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+            if {abs($x - $pin_x) + abs($y - $pin_y) > $reach || [clock_source $net] ne $source} {
                 continue
             }
             set load_pin [sta::find_pin $pin_path]

@@ -20,7 +20,7 @@ foreach net [$block getNets] {
     }
     foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
-            if {![$wire isVia] && [[$wire getTechLayer] getName] in {M4 M6 M7}} {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] in {M3 M4 M5 M6 M7}} {
                 dict lappend supply_boxes [[$wire getTechLayer] getName] \
                     [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
             }
@@ -170,30 +170,35 @@ for {set lane 0} {$lane < 100} {incr lane} {
 spread_pins $east_pins {M4 M6} [expr {$band_bottom + $band_margin}] [expr {$band_top - $band_margin}] east $supply_boxes
 
 # NORTH EDGE: SCAN, CLOCKS, RESETS AND RING
-# Over each tile column go the chains of its two tiles and two of the band's
-# chains. The clocks, resets, ring and scan enable sit at the middle of the
-# die.
+# The scan pins sit over the channels between the tile columns, on M5 and M3,
+# so that their nets run down a channel to the band. Over a tile the router
+# finds no free M7 track beside the reserved ones and the supply pairs.
+# Columns 0 and 1 share the first channel and columns 2 and 3 the third. The
+# clocks, resets, ring and scan enable sit in the middle channel.
 set group_span [expr {round(20.0 * $dbu)}]
-set tile_pitch [expr {round(182.88 * $dbu)}]
+set channel_margin [expr {round(1.0 * $dbu)}]
+set tile_gap [expr {round(10.08 * $dbu)}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "mlse_tile"} {
         set tile_width [[$inst getMaster] getWidth]
-        set tile_pitch [expr {$tile_width + round(10.08 * $dbu)}]
     }
 }
 
-for {set column 0} {$column < 4} {incr column} {
+foreach {channel columns} {0 {0 1} 2 {2 3}} {
     set names {}
-    foreach tile [list $column [expr {$column + 4}]] {
-        for {set chain 0} {$chain < 4} {incr chain} {
-            lappend names "scan_in\[[expr {4 * $tile + $chain}]\]" "scan_out\[[expr {4 * $tile + $chain}]\]"
+    foreach column $columns {
+        foreach tile [list $column [expr {$column + 4}]] {
+            for {set chain 0} {$chain < 4} {incr chain} {
+                lappend names "scan_in\[[expr {4 * $tile + $chain}]\]" "scan_out\[[expr {4 * $tile + $chain}]\]"
+            }
+        }
+        foreach chain [list [expr {32 + 2 * $column}] [expr {33 + 2 * $column}]] {
+            lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
         }
     }
-    foreach chain [list [expr {32 + 2 * $column}] [expr {33 + 2 * $column}]] {
-        lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
-    }
-    set centre [expr {[$die xMin] + $column * $tile_pitch + $tile_width / 2}]
-    spread_pins $names {M7} [expr {$centre - $group_span / 2}] [expr {$centre + $group_span / 2}] north $supply_boxes
+    set low [expr {[$die xMin] + ($channel + 1) * $tile_width + $channel * $tile_gap + $channel_margin}]
+    set high [expr {$low + $tile_gap - 2 * $channel_margin}]
+    spread_pins $names {M5 M3} $low $high north $supply_boxes
 }
 
 set names {clk rst_n ring_clk ring_rst_n ring_in ring_en ring_load ring_out scan_en}

@@ -9,7 +9,7 @@ cycle to the FEC decoder. The block is built on ASAP7 as eight hardened
 detector tiles (`mlse_tile`, 14 engines each) around a buffer band
 (`mlse_top`) with 40 SRAM macros.
 
-![Top r6 placement density: eight tiles around the band and its 40 SRAMs](runs/img/top_place_r6_density.png)
+![Top r7 routed layout: eight tiles around the band and its 40 SRAMs, scan nets down the first and third channels](runs/img/top_route_r7.png)
 
 The specification, the floorplan, clocking and power plan, the port and
 register tables and the review table are in `doc/`. Run records are in
@@ -20,29 +20,43 @@ register tables and the review table are in `doc/`. Run records are in
 The design is **not signed off**. The RTL is frozen at commit 0498dc3. Both
 levels have benches that pass, with 100% line and branch coverage. The tile
 is routed to GDS (tile route r2), and its whole `signoff run` passes every
-check but one slew miss on one net. The top's best placement is -81.4 ps
-(top r4), but its global route did not converge. From top r6 the band is
-160.38 um high instead of 110.16 um, because its 42 um macro rows left only
-26 um for all of the band's west-east wiring. r6's global route leaves
-overflow only on the 80 scan nets over the north tiles (16,819 in all, 15 in
-the band). Its detailed route left 131,492 violations after the router's
-first pass and was still in its second when this revision was written, so
-the top has no routed database, no GDS and no whole `signoff run` yet (see
-`runs/top_r6.rst`, flow of commit 7679813).
+check but one slew miss on one net.
+
+Both levels now reach GDS. The top's first full pass routes with the
+router's pass 0 only and repairs neither timing nor slew after the clock
+tree, so its layout is far from clean:
+
+- Top r6 (flow of commit 5bef1ff) left 131,492 routing violations. Its whole
+  `signoff run`, in both modes at SS, TT and FF, passes lock, design, bench,
+  placement, structure, coverage, mutants, parasitics, corners, grid, sdc and
+  constrained, and fails crossings, gatesim, equiv, rtl, electrical, slack,
+  clocks and drc (size is open). Flat timing across both levels has run in
+  both modes at SS and FF and fails on the same unrepaired paths (setup
+  -1,260.1 ps, hold -267.8 ps at SS in func).
+- r6's gatesim and equiv failures came from the tree script, which hung 10
+  SRAM clock pins on nets below clock gates. Top r7 takes SRAM clock pins
+  only to nets of their own source, and moves the scan pins over the
+  channels between the tiles. r7's global route leaves 117 overflow (r6
+  16,819), its detailed route 101,657 violations, and on its GDS equiv and
+  gatesim pass (`signoff run --only`). No whole run and no flat timing have
+  been run on r7 yet (see `runs/top_r7.rst`).
+- The top's crossings are now listed, and `--only crossings` passes on r6's
+  netlist.
 
 Closed: the specification and review table, the bit-exact and schedule
 models, the RTL of both levels, both benches (all runs pass, both throughput
-goals met, 100% coverage at both levels), the mutants draws of both levels, the routed tile
-(timing met at SS and FF in both modes, IR, DRC and LVS clean in sign-off),
-scan at both levels with a shift simulation of all 40 chains, the floorplan
-rules, reset, Vt mix, reserved-track and clock-summary checks, and flat timing
-of the routed tile.
+goals met, 100% coverage at both levels), the mutants draws of both levels,
+the routed tile (timing met at SS and FF in both modes, IR, DRC and LVS clean
+in sign-off), scan at both levels with a shift simulation of all 40 chains,
+the reset, Vt mix, reserved-track and clock-summary checks, flat timing of
+the routed tile, and GDS at both levels.
 
 Open: everything in `signoff/pending`, chiefly the top's timing (placed
--81.4 ps in r4 and -962.7 ps in r6 against -47 ps, no repair after the
-tree), its size, its detailed route and whole sign-off run, flat timing
-across both levels, the SRAM clock leads (planned 50 ps ahead, median +5.4
-ps in r6), and the tile's one slew miss.
+-81.4 ps in r4 and -892.1 ps in r7 against -47 ps, no repair after the
+tree), its slew, its routing violations, its size, a whole sign-off run and
+flat timing on r7, the SRAM clock leads (planned 50 ps ahead, median +2.2 ps
+in r7), the two floorplan rules that the top breaks, and the tile's one slew
+miss.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -54,12 +68,14 @@ ps in r6), and the tile's one slew miss.
 | tile static IR drop | <= 0.5% | passed (sign-off `ir`) | tile route r2 |
 | top placed WNS at SS | >= -47 ps | -81.4 ps (TNS -2,146 ps) | top r4, 0498dc3 |
 | top setup after the clock tree (SS) | >= 0 | -50.4 ps (TNS -14,254 ps), hold -351.8 ps unrepaired | top r4 clock tree |
-| top clock tree, SLVT buffers (SS) | registers near their mean | 461 to 1,104 ps, mean 877 ps; setup -1,071.9 ps, hold -259.2 ps (SS), -181.8 ps (FF), no repair | top r6 clock tree, 260739d |
-| top routed layout and GDS | exists | global route 16,819 overflow, all but 15 on the scan nets over the north tiles; detailed route pass 0 131,492 violations, pass 1 unfinished; no GDS | top r6 route, 7679813, open |
+| top clock tree, SLVT buffers (SS) | registers near their mean | 440 to 959 ps, mean 861 ps; setup -1,045.2 ps, hold -172.9 ps (SS), -133.0 ps (FF), no repair | top r7 clock tree |
+| top routed layout and GDS | exists | GDS; 117 global route overflow, 101,657 detailed route violations after pass 0 | top r7 route, open |
+| top whole sign-off run | PASS | ran: 13 checks pass, 8 fail (crossings, gatesim, equiv, rtl, electrical, slack, clocks, drc), size open | top r6 route, 5bef1ff |
+| top flat timing, both levels (func SS) | >= 0 | setup -1,260.1 ps, hold -267.8 ps | top r6 route, 5bef1ff |
 | Vt mix, tile (R / L / SL) | RVT >= 35%, SLVT <= 25% | 84.3 / 15.7 / 0 % | tile route r2 |
-| Vt mix, top (R / L / SL) | RVT >= 35%, SLVT <= 25% | 69.2 / 7.4 / 23.4 % (after the tree) | top r6 clock tree |
+| Vt mix, top (R / L / SL) | RVT >= 35%, SLVT <= 25% | 69.2 / 7.4 / 23.5 % (routed) | top r7 route |
 | tile cells at synthesis | <= 90,000 (1.5 x 60,000) | 85,035 | tile route r2 |
-| top's own cells | <= 48,000 (1.5 x 32,000) | 232,174 placed | top r6, open |
+| top's own cells | <= 48,000 (1.5 x 32,000) | 232,187 placed; sign-off counts 211,400 without buffers and ties | top r7, open |
 | top mutants (all / control) | >= 85% / >= 70% | 86.7% / 85% | `signoff run --only mutants`, 0f28df9 |
 
 The figures come from the runs named in the run table (`runs/runs.rst`).
