@@ -165,10 +165,35 @@ slot gate 19 at x = 304.32 um) lie on reserved tracks, where the router's
 pass 0 left them against the obstructions. r6 had none. The Vt mix passes
 (69.2 / 7.4 / 23.5 %).
 
+Flat timing
+-----------
+
+``make flat-timing`` on r7's routed layout (both netlists, the top's SPEF and
+each tile's under its instance, one mode and corner a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS / TNS (ps)
+     - hold WNS / TNS (ps)
+   * - func SS
+     - -1,087.5 / -1,932,046
+     - -206.5 / -283,002
+   * - func FF
+     - -371.5 / -98,162
+     - -181.6 / -475,191
+   * - shift SS
+     - +3,232.6 / 0
+     - -200.7 / -88,714
+   * - shift FF
+     - +3,879.0 / 0
+     - -155.8 / -100,355
+
 What is open after r7
 ---------------------
 
-* A whole sign-off run on r7, and flat timing on it.
+* A whole sign-off run on r7.
 * The router's later passes, which should also take the two clock nets off
   the reserved tracks.
 * Setup, hold, slew and capacitance repair at the top.

@@ -34,12 +34,13 @@ tree, so its layout is far from clean:
   both modes at SS and FF and fails on the same unrepaired paths (setup
   -1,260.1 ps, hold -267.8 ps at SS in func).
 - r6's gatesim and equiv failures came from the tree script, which hung 10
-  SRAM clock pins on nets below clock gates. Top r7 takes SRAM clock pins
-  only to nets of their own source, and moves the scan pins over the
+  SRAM clock pins on nets below clock gates. Top r7 (flow of commit
+  4f0fcf9) takes SRAM clock pins only to nets of their own source, and moves the scan pins over the
   channels between the tiles. r7's global route leaves 117 overflow (r6
   16,819), its detailed route 101,657 violations, and on its GDS equiv and
-  gatesim pass (`signoff run --only`). No whole run and no flat timing have
-  been run on r7 yet (see `runs/top_r7.rst`).
+  gatesim pass (`signoff run --only`). Flat timing on r7 fails on the same
+  unrepaired paths (setup -1,087.5 ps, hold -206.5 ps at SS in func). No
+  whole run has been made on r7 yet (see `runs/top_r7.rst`).
 - The top's crossings are now listed, and `--only crossings` passes on r6's
   netlist.
 
@@ -48,15 +49,17 @@ models, the RTL of both levels, both benches (all runs pass, both throughput
 goals met, 100% coverage at both levels), the mutants draws of both levels,
 the routed tile (timing met at SS and FF in both modes, IR, DRC and LVS clean
 in sign-off), scan at both levels with a shift simulation of all 40 chains,
-the reset, Vt mix, reserved-track and clock-summary checks, flat timing of
-the routed tile, and GDS at both levels.
+the reset, Vt mix and clock-summary checks, flat timing of the routed tile,
+and GDS at both levels.
 
 Open: everything in `signoff/pending`, chiefly the top's timing (placed
 -81.4 ps in r4 and -892.1 ps in r7 against -47 ps, no repair after the
-tree), its slew, its routing violations, its size, a whole sign-off run and
-flat timing on r7, the SRAM clock leads (planned 50 ps ahead, median +2.2 ps
-in r7), the two floorplan rules that the top breaks, and the tile's one slew
-miss.
+tree), its slew, its routing violations, its size, a whole sign-off run on
+r7, the SRAM clock leads (planned 50 ps ahead, median +2.2 ps
+in r7), two clock nets that r7's router left on reserved M7 tracks (r6 had
+none), the two floorplan rules that the top breaks, the placed tile's
+abstract that the top is still placed and routed with, and the tile's one
+slew miss.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -68,14 +71,14 @@ miss.
 | tile static IR drop | <= 0.5% | passed (sign-off `ir`) | tile route r2 |
 | top placed WNS at SS | >= -47 ps | -81.4 ps (TNS -2,146 ps) | top r4, 0498dc3 |
 | top setup after the clock tree (SS) | >= 0 | -50.4 ps (TNS -14,254 ps), hold -351.8 ps unrepaired | top r4 clock tree |
-| top clock tree, SLVT buffers (SS) | registers near their mean | 440 to 959 ps, mean 861 ps; setup -1,045.2 ps, hold -172.9 ps (SS), -133.0 ps (FF), no repair | top r7 clock tree |
-| top routed layout and GDS | exists | GDS; 117 global route overflow, 101,657 detailed route violations after pass 0 | top r7 route, open |
+| top clock tree, SLVT buffers (SS) | registers near their mean | 440 to 959 ps, mean 861 ps; setup -1,045.2 ps, hold -172.9 ps (SS), -133.0 ps (FF), no repair | top r7 clock tree, 4f0fcf9 |
+| top routed layout and GDS | exists | GDS; 117 global route overflow, 101,657 detailed route violations after pass 0 | top r7 route, 4f0fcf9, open |
 | top whole sign-off run | PASS | ran: 13 checks pass, 8 fail (crossings, gatesim, equiv, rtl, electrical, slack, clocks, drc), size open | top r6 route, 5bef1ff |
 | top flat timing, both levels (func SS) | >= 0 | setup -1,260.1 ps, hold -267.8 ps | top r6 route, 5bef1ff |
 | Vt mix, tile (R / L / SL) | RVT >= 35%, SLVT <= 25% | 84.3 / 15.7 / 0 % | tile route r2 |
-| Vt mix, top (R / L / SL) | RVT >= 35%, SLVT <= 25% | 69.2 / 7.4 / 23.5 % (routed) | top r7 route |
+| Vt mix, top (R / L / SL) | RVT >= 35%, SLVT <= 25% | 69.2 / 7.4 / 23.5 % (routed) | top r7 route, 4f0fcf9 |
 | tile cells at synthesis | <= 90,000 (1.5 x 60,000) | 85,035 | tile route r2 |
-| top's own cells | <= 48,000 (1.5 x 32,000) | 232,187 placed; sign-off counts 211,400 without buffers and ties | top r7, open |
+| top's own cells | <= 48,000 (1.5 x 32,000) | 232,187 placed; sign-off counts 211,400 without buffers and ties | top r7, 4f0fcf9, open |
 | top mutants (all / control) | >= 85% / >= 70% | 86.7% / 85% | `signoff run --only mutants`, 0f28df9 |
 
 The figures come from the runs named in the run table (`runs/runs.rst`).
