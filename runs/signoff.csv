@@ -13,3 +13,18 @@ mlse_tile,setup_slack_ns,0.023986
 mlse_tile,synth_cells,85035
 mlse_tile,timed_endpoints,41046
 mlse_tile,wire_length_um,393853
+mlse_top,bench_steady_from_ns,8555.6
+mlse_top,bench_steady_to_ns,9682.2
+mlse_top,bench_symbols_per_cycle,100
+mlse_top,cell_area_um2,34652.9
+mlse_top,core_area_um2,291014
+mlse_top,die_area_um2,291014
+mlse_top,excepted_endpoints,184
+mlse_top,exceptions,9
+mlse_top,hold_slack_ns,-0.267934
+mlse_top,max_delays_ns,10.941
+mlse_top,period_ns,0.941
+mlse_top,setup_slack_ns,-1.26011
+mlse_top,synth_cells,224861
+mlse_top,timed_endpoints,155182
+mlse_top,wire_length_um,2.75511e+06

@@ -325,12 +325,38 @@ checks as they were printed:
    * - slack
      - fail
      - setup -1,260.1 ps (SS), hold -267.9 ps (SS), -195.5 ps (FF)
-   * - parasitics, corners, grid
+   * - parasitics, corners, grid, sdc, constrained
      - pass
      -
+   * - clocks
+     - fail
+     - port register skew 154.8 ps at SS (budget 47.05 ps), 90 ring_clk
+       pins over the 60 ps clock slew at TT
+   * - lvs
+     - fail
+     - 6,227 shorts, traced from the metal to the cells' pins
+   * - macros
+     - fail
+     - the routed tile's abstract differs from the placed tile's abstract
+       that the top was made with (obstructions on the Vt layers and M1 to
+       M6)
    * - drc
      - fail
      - 22 of 25 rule groups on 599 of 2,993 windows
+   * - routing
+     - fail
+     - 41 of 45 items on the sampled tiles (cut shorts, cut spacing)
+   * - power, ir
+     - fail
+     - no figure: the activity run of ``test=workload`` fails on the final
+       netlist (the SRAM clock fault below)
+   * - levels
+     - fail
+     - the tile's last report fails (its one slew miss)
+
+The run took about 4 hours at 8 jobs; its python process peaked near
+39 GB with 10 GB in swap during the routing check. Its verdict is SIGNOFF
+FAIL with 14 checks passed, and its figures are in ``runs/signoff.csv``.
 
 Two of the misses are not the layout's. The top's configuration had no
 ``[[crossing]]`` entries: they are now listed (the handshake and flags as

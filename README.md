@@ -27,12 +27,13 @@ router's pass 0 only and repairs neither timing nor slew after the clock
 tree, so its layout is far from clean:
 
 - Top r6 (flow of commit 5bef1ff) left 131,492 routing violations. Its whole
-  `signoff run`, in both modes at SS, TT and FF, passes lock, design, bench,
-  placement, structure, coverage, mutants, parasitics, corners, grid, sdc and
-  constrained, and fails crossings, gatesim, equiv, rtl, electrical, slack,
-  clocks and drc (size is open). Flat timing across both levels has run in
-  both modes at SS and FF and fails on the same unrepaired paths (setup
-  -1,260.1 ps, hold -267.8 ps at SS in func).
+  `signoff run`, in both modes at SS, TT and FF, ended SIGNOFF FAIL: 14
+  checks pass (among them lock, design, bench, coverage, mutants, grid, sdc
+  and corners), size is open, and crossings, gatesim, equiv, rtl, macros,
+  routing, power, ir, drc, lvs, slack, clocks, electrical and levels fail.
+  Flat timing across both levels has run in both modes at SS and FF and
+  fails on the same unrepaired paths (setup -1,260.1 ps, hold -267.8 ps at
+  SS in func).
 - r6's gatesim and equiv failures came from the tree script, which hung 10
   SRAM clock pins on nets below clock gates. Top r7 (flow of commit
   4f0fcf9) takes SRAM clock pins only to nets of their own source, and moves the scan pins over the
@@ -73,7 +74,7 @@ slew miss.
 | top setup after the clock tree (SS) | >= 0 | -50.4 ps (TNS -14,254 ps), hold -351.8 ps unrepaired | top r4 clock tree |
 | top clock tree, SLVT buffers (SS) | registers near their mean | 440 to 959 ps, mean 861 ps; setup -1,045.2 ps, hold -172.9 ps (SS), -133.0 ps (FF), no repair | top r7 clock tree, 4f0fcf9 |
 | top routed layout and GDS | exists | GDS; 117 global route overflow, 101,657 detailed route violations after pass 0 | top r7 route, 4f0fcf9, open |
-| top whole sign-off run | PASS | ran: 13 checks pass, 8 fail (crossings, gatesim, equiv, rtl, electrical, slack, clocks, drc), size open | top r6 route, 5bef1ff |
+| top whole sign-off run | PASS | SIGNOFF FAIL: 14 checks pass, 14 fail, size open | top r6 route, 5bef1ff |
 | top flat timing, both levels (func SS) | >= 0 | setup -1,260.1 ps, hold -267.8 ps | top r6 route, 5bef1ff |
 | Vt mix, tile (R / L / SL) | RVT >= 35%, SLVT <= 25% | 84.3 / 15.7 / 0 % | tile route r2 |
 | Vt mix, top (R / L / SL) | RVT >= 35%, SLVT <= 25% | 69.2 / 7.4 / 23.5 % (routed) | top r7 route, 4f0fcf9 |
