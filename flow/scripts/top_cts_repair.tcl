@@ -91,6 +91,9 @@ foreach entry $::sram_pins {
         utl::error FLW 947 "The clock net $net_name of SRAM $name is gone after the tree."
     }
     set source [clock_source $original]
+    if {$source eq ""} {
+        utl::error FLW 948 "The clock net $net_name of SRAM $name has no driver."
+    }
     set inst [$block findInst $name]
     set iterm [$inst findITerm $pin_name]
     set box [$inst getBBox]
