@@ -238,16 +238,30 @@ serves all nine segments:
 #. The core synchronizes the request with two flops. Once the core has been
    out of reset for 8 cycles, the top copies its hold register into w1, w2,
    D1 and D2 and raises the acknowledge. In the next cycle it sends a
-   registered ``cfg_commit`` pulse to all eight tiles, which copy their hold
-   registers into their levels.
+   registered ``cfg_commit`` pulse towards the eight tiles.
+#. The pulse passes two more band registers: column c's register, which
+   feeds the registers beside tiles c and c+4, and then the register beside
+   each tile. Every tile therefore receives it in the same cycle. Each tile
+   registers it once more and copies its hold register into its levels in
+   the next cycle. With the commit edge as E, the tiles' levels change at
+   E+4, four cycles after the top's settings. The core reset clears every
+   register of the pulse's path.
 #. The ring side synchronizes the acknowledge and drops the request. The core
-   then drops the acknowledge, and the handshake is closed once the ring side
-   sees it low.
+   drops the acknowledge once it sees the request low, and no earlier than
+   E+5, which the configuration segment counts for itself. The tiles have
+   then copied their hold registers a cycle before any new load can be
+   accepted. The handshake is closed once the ring side sees the
+   acknowledge low.
 
 A load while the handshake is open is refused by the whole ring, leaves every
 hold register unchanged and sets the sticky flag ``refused``. The ring can
 shift again at once after a load, because the hold registers keep the loaded
 values.
+
+The ``ring_clk`` period must be at least twice the ``clk`` period. A ring
+reset clears the request while the core may still take it for two or three
+``clk`` cycles, and a faster ring could accept the next load before that
+commit reaches the tiles. The ring runs at 10 ns.
 
 Window after a commit
 ---------------------
@@ -307,9 +321,13 @@ the end, so the held settings are applied. A core reset that ends while the
 handshake is closing gives either the reset values or the held values, but
 the same in the top and in all eight tiles.
 
-The top synchronizes ``rst_n`` and drives each tile's ``rst_n`` from a
-register. Each tile synchronizes it again, so the tiles leave reset three
-cycles after the band. Scan shifting does not reset anything.
+The top synchronizes ``rst_n`` and drives each tile's ``rst_n`` through
+three registers on the commit pulse's path: one in the band, column c's
+register and the register beside the tile. Each tile synchronizes it again,
+so the tiles leave reset five cycles after the band. These are timed paths
+like any other, since a tile times its ``rst_n`` port against its budget. A
+request that is pending when ``rst_n`` ends reaches the tiles' levels 12
+cycles after the band leaves reset. Scan shifting does not reset anything.
 
 The ring shift and hold registers have no reset, so ``ring_out`` is unknown
 after power-up until 808 bits have been shifted in. Every other output is
@@ -338,8 +356,9 @@ packer with its valid bit.
 Block packer
 ------------
 
-The packer keeps the previous corrected word, so that it sees 200 consecutive
-samples, and cuts every block word that the newest word completes. A block
+The packer keeps lanes 92 to 99 of the previous corrected word, which are
+all that a block word can take from it, and cuts every block word that the
+newest word completes. A block
 word is complete when its last sample has arrived (sample 9, or sample 7 for
 word 24). The start phase of block k, (224k-12) mod 10, is one of 8, 2, 6, 0
 and 4, so each block's words are ten-sample groups of the stream at a fixed
@@ -354,8 +373,32 @@ packer gives column c, for the column's block j (block k = 4j+c):
 * the bank j mod 2,
 * the base address 29j mod 1536, as its row (base div 6) and macro (base mod 6).
 
-The packer rotates each word by the block's start lane (224k-12) mod 100,
-always a multiple of 4, with one rotator for even and one for odd blocks.
+Each word is rotated by its block's start lane (224k-12) mod 100, always a
+multiple of 4. Two cutters in the packer follow the even and the odd blocks.
+Each cutter keeps its block's rotation and word count and decides, for every
+input word, which words of the block it completes. The packer registers the
+input word with the eight lanes that it keeps of the previous one (648 bits)
+once and sends it to all four columns, beside each column's valid bits, bank,
+base and rotation control.
+
+The rotation itself is done in each column store. Column c follows cutter
+c mod 2, and its store registers its own copy of that cutter's control on
+the same edge as the packer registers the word. The control holds:
+
+* the rotation R/4, from which the store decodes the lanes 90+P to 99 that
+  come from the previous word (the splice),
+* the group 10 select: word 0, the current word's raw lanes 92 to 99 for word
+  24 (rotation 13 at its third stream word), or lanes 40 to 47 of the rotated
+  word,
+* a zero flag for the first word after reset, which clears group 10 (word 0
+  of block 0) and the kept lanes.
+
+The store splices and rotates the word and selects group 10 on the path into
+its landing register. No control register then drives rotator inputs across
+the band, and a guide that places each store under its tiles keeps each
+rotator with its control. The landed data must equal the packer's former
+output in every cycle with a valid bit. The band now has four rotators
+instead of two, about 6,000 more cells.
 
 Samples of negative symbol numbers are 0, so block 0 starts with twelve
 zero samples.
@@ -374,10 +417,12 @@ block's pending reads evenly over the six macros. About 28 blocks are resident
 at a time against 52 slots, so a word is overwritten about 475 cycles after it
 was written, long after it was read.
 
-The packer registers its outputs after the rotators, and each store
-registers them again where they arrive, because the packer drives all four
-columns across the band. A word accepted at the port in cycle P therefore
-lands in staging in cycle P+7.
+The packer registers the input word, each store registers its control on
+the same edge, and the store splices and rotates the word between that
+register and its landing register. The cycle into the landing register
+therefore carries the wire across the band (up to about 500 um) and about
+seven multiplexer levels. A word accepted at the port in cycle P lands in
+staging in cycle P+7.
 
 Staging has two banks of 25 slots. Word w of block j waits in slot
 w + 25(j mod 2) until it is written. A slot is refilled no sooner than 16
@@ -557,6 +602,15 @@ Every size below lies on the grids that the tile pins need: x on multiples of
    * - die
      - 721.44 x 403.38 um (0.291 mm2)
      - four tiles and three channels wide (5,010 x 0.144 um), 1494 rows high
+
+The die area must not exceed 291,100 um2, the outline above (291,014 um2)
+with the band at its routed height. The outline may shrink but not grow. The
+size limit of the band's own cells is 170,000, and the size check allows 1.5
+times that (255,000) at synthesis. The plan's 16,000 was corrected to the
+first synthesis, which gave 224,861 cells of the band's own (two-bank staging,
+the canceller's arithmetic, the packer's rotators and four column
+schedulers). The four rotators in the column stores add about 6,000 cells to
+that. Area recovery may lower the count, but the limit is no room to grow.
 
 The first estimate of the plan (a 136.08 x 69.12 um tile) assumed 5,400 um2 of
 cells per tile. The first synthesis gave twice that, mostly flops (the engine's

@@ -14,6 +14,15 @@ synth = "build/tile/results/asap7/mlse_tile/base/1_2_yosys.v"
 odb = "build/tile/results/asap7/mlse_tile/base/6_final.odb"
 gds = "build/tile/results/asap7/mlse_tile/base/6_final.gds"
 
+# The ring runs at 10 ns in both modes. The first entry that matches a port
+# binds, so this one stands ahead of the core ports' "*".
+[[timing.port]]
+name = "ring_*"
+input_ns = [0.0, 4.946]
+output_ns = [0.0, 4.956]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 # Port budgets: each side of a band-to-tile hop keeps its own register and
 # repeater and half of what is left of the period (the SDC's PORT BUDGETS)
 [[timing.port]]
@@ -27,14 +36,6 @@ load_ff = 10
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.946]
-output_ns = [0.0, 4.956]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
-# The ring runs at 10 ns in both modes
-[[timing.port]]
-name = "ring_*"
 input_ns = [0.0, 4.946]
 output_ns = [0.0, 4.956]
 driver = "BUFx2_ASAP7_75t_R"
