@@ -4,33 +4,37 @@ module block_packer (
     input  wire         rst,
     input  wire         in_valid,
     input  wire [599:0] in_sample,
+    output wire [647:0] out_stream,      // lanes 92 to 99 of the previous word above the word
+    output wire [4:0]   cutter0_rotation,
+    output wire         cutter0_word0,
+    output wire         cutter0_raw,
+    output wire         cutter0_zero,
+    output wire [4:0]   cutter1_rotation,
+    output wire         cutter1_word0,
+    output wire         cutter1_raw,
+    output wire         cutter1_zero,
     output wire [24:0]  col0_valid,
     output wire         col0_bank,
     output wire [10:0]  col0_base,
-    output wire [659:0] col0_data,
     output wire [24:0]  col1_valid,
     output wire         col1_bank,
     output wire [10:0]  col1_base,
-    output wire [659:0] col1_data,
     output wire [24:0]  col2_valid,
     output wire         col2_bank,
     output wire [10:0]  col2_base,
-    output wire [659:0] col2_data,
     output wire [24:0]  col3_valid,
     output wire         col3_bank,
-    output wire [10:0]  col3_base,
-    output wire [659:0] col3_data
+    output wire [10:0]  col3_base
 );
 
     // Two cutters share the work: cutter 0 takes the even blocks (columns 0 and
-    // 2) and cutter 1 the odd ones (columns 1 and 3). A cutter rotates the word
-    // by the block's start lane R = (224k-12) mod 100, which is a multiple of 4,
-    // so that word w of the block lands in group w mod 10. Word 0 and word 24
-    // always travel in group 10, because word 0 of block 0 meets word 10 and
-    // word 24 can meet word 14 in one stream word.
+    // 2) and cutter 1 the odd ones (columns 1 and 3). A cutter follows the
+    // block's start lane R = (224k-12) mod 100, a multiple of 4, by which the
+    // column stores rotate the word so that word w of the block lands in group
+    // w mod 10. Word 0 and word 24 always travel in group 10, because word 0 of
+    // block 0 meets word 10 and word 24 can meet word 14 in one stream word.
 
     genvar u;
-    genvar p;
     genvar w;
 
     // STREAM START
@@ -54,10 +58,12 @@ module block_packer (
     wire [47:0] tail = started ? previous_tail : 48'd0;
 
     // CUTTERS
-    wire [24:0]  cut_valid [0:1];
-    wire [659:0] cut_data  [0:1];
-    wire         cut_upper [0:1];       // 1 while the cutter serves column u+2
-    wire         cut_done  [0:1];
+    wire [24:0] cut_valid    [0:1];
+    wire        cut_upper    [0:1];     // 1 while the cutter serves column u+2
+    wire        cut_done     [0:1];
+    wire [4:0]  cut_rotation [0:1];
+    wire        cut_raw      [0:1];
+    wire        cut_zero     [0:1];
 
     generate
         for (u = 0; u < 2; u = u + 1) begin : g_cutter
@@ -117,60 +123,24 @@ module block_packer (
             assign cut_valid[u][24] = (high >= 7'sd24) | eleven;
             assign cut_done[u]      = cut_valid[u][24];
             assign cut_upper[u]     = upper;
-
-            // straddling word: lanes 90+P to 99 come from the previous word
-            reg [7:0] from_tail;
-
-            always @* begin
-                case (rotation)
-                    5'd3,  5'd8,  5'd13, 5'd18, 5'd23:   from_tail = 8'b1111_1111;
-                    5'd1,  5'd6,  5'd11, 5'd16, 5'd21:   from_tail = 8'b1111_1100;
-                    5'd4,  5'd9,  5'd14, 5'd19, 5'd24:   from_tail = 8'b1111_0000;
-                    5'd2,  5'd7,  5'd12, 5'd17, 5'd22:   from_tail = 8'b1100_0000;
-                    default:                             from_tail = 8'b0000_0000;
-                endcase
-            end
-
-            wire [599:0] spliced;
-
-            assign spliced[551:0] = in_sample[551:0];
-
-            for (p = 0; p < 8; p = p + 1) begin : g_splice
-                assign spliced[552 + 6*p +: 6] = from_tail[p] ? tail[6*p +: 6] : in_sample[552 + 6*p +: 6];
-            end
-
-            // rotate by R lanes: position q takes lane (q+R) mod 100
-            wire [599:0] stage [0:5];
-
-            assign stage[0] = spliced;
-
-            for (p = 0; p < 5; p = p + 1) begin : g_rotate
-                localparam integer SHIFT = 24 << p;
-                wire [599:0] turned = {stage[p][SHIFT-1:0], stage[p][599:SHIFT]};
-
-                assign stage[p+1] = rotation[p] ? turned : stage[p];
-            end
-
-            wire [599:0] rotated = stage[5];
-
-            // group 10: word 0 or word 24
-            reg [59:0] group10;
-
-            always @* begin
-                if (zero) begin
-                    group10 = 60'd0;
-                end else if (cut_valid[u][0]) begin
-                    group10 = rotated[59:0];
-                end else if (eleven) begin
-                    group10 = {12'd0, in_sample[599:552]};
-                end else begin
-                    group10 = {12'd0, rotated[287:240]};
-                end
-            end
-
-            assign cut_data[u] = {group10, rotated};
+            assign cut_rotation[u]  = rotation;
+            assign cut_raw[u]       = eleven;
+            assign cut_zero[u]      = zero;
         end
     endgenerate
+
+    // ROTATION CONTROL
+    // Each column store registers its cutter's control on the edge that
+    // registers the stream word below, and rotates the word itself, so the
+    // control leaves here unregistered and only its flops see the band.
+    assign cutter0_rotation = cut_rotation[0];
+    assign cutter0_word0    = cut_valid[0][0];
+    assign cutter0_raw      = cut_raw[0];
+    assign cutter0_zero     = cut_zero[0];
+    assign cutter1_rotation = cut_rotation[1];
+    assign cutter1_word0    = cut_valid[1][0];
+    assign cutter1_raw      = cut_raw[1];
+    assign cutter1_zero     = cut_zero[1];
 
     // COLUMN BLOCKS
     // The base 29j mod 1536 is kept as its macro row (base div 6) and macro (base mod 6).
@@ -199,16 +169,15 @@ module block_packer (
     endgenerate
 
     // OUTPUT REGISTER
-    // The rotators end in a register, so that the next cycle has only the wire
-    // across the band to each column's landing register. Bank and base are
-    // taken before the block's last word advances them.
+    // One stream word serves all four columns. Bank and base are taken before
+    // the block's last word advances them.
     wire [24:0] valid_even = cut_valid[0] & {25{in_valid}};
     wire [24:0] valid_odd  = cut_valid[1] & {25{in_valid}};
 
     reg [24:0]  out_valid [0:3];
     reg [3:0]   out_bank;
     reg [10:0]  out_base  [0:3];
-    reg [659:0] out_data  [0:1];
+    reg [647:0] stream;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -230,9 +199,10 @@ module block_packer (
         out_base[1] <= {base_row[1], base_macro[1]};
         out_base[2] <= {base_row[2], base_macro[2]};
         out_base[3] <= {base_row[3], base_macro[3]};
-        out_data[0] <= cut_data[0];
-        out_data[1] <= cut_data[1];
+        stream      <= {tail, in_sample};
     end
+
+    assign out_stream = stream;
 
     assign col0_valid = out_valid[0];
     assign col1_valid = out_valid[1];
@@ -248,10 +218,5 @@ module block_packer (
     assign col1_base = out_base[1];
     assign col2_base = out_base[2];
     assign col3_base = out_base[3];
-
-    assign col0_data = out_data[0];
-    assign col2_data = out_data[0];
-    assign col1_data = out_data[1];
-    assign col3_data = out_data[1];
 
 endmodule

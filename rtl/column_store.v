@@ -1,4 +1,4 @@
-// Column store that stages one column's block words, keeps them in six macros and reads them to two tiles.
+// Column store that rotates one column's block words into place, keeps them in six macros and reads them to two tiles.
 module column_store (
     input  wire         clk,
     input  wire         rst,
@@ -6,7 +6,11 @@ module column_store (
     input  wire [24:0]  in_valid,
     input  wire         in_bank,
     input  wire [10:0]  in_base,
-    input  wire [659:0] in_data,         // word w in group w mod 10, words 0 and 24 in group 10
+    input  wire [647:0] in_stream,       // lanes 92 to 99 of the previous word above the word
+    input  wire [4:0]   in_rotation,     // R/4 of the column's cutter
+    input  wire         in_word0,        // group 10 takes word 0
+    input  wire         in_raw,          // group 10 takes lanes 92 to 99 as received
+    input  wire         in_zero,         // first word after reset
     output reg          north_sw0_valid,
     output reg          north_sw0_first,
     output reg  [3:0]   north_sw0_eng,
@@ -32,9 +36,78 @@ module column_store (
     genvar m;
     genvar p;
 
+    // ROTATION CONTROL
+    // The packer registers the stream word on the same edge.
+    reg [4:0] rotation;
+    reg       take_word0;
+    reg       take_raw;
+    reg       zero;
+
+    always @(posedge clk) begin
+        rotation   <= in_rotation;
+        take_word0 <= in_word0;
+        take_raw   <= in_raw;
+        zero       <= in_zero;
+    end
+
+    // SPLICE
+    // Lanes 90+P to 99 of a block's straddling word come from the previous word.
+    reg [7:0] from_tail;
+
+    always @* begin
+        case (rotation)
+            5'd3,  5'd8,  5'd13, 5'd18, 5'd23:   from_tail = 8'b1111_1111;
+            5'd1,  5'd6,  5'd11, 5'd16, 5'd21:   from_tail = 8'b1111_1100;
+            5'd4,  5'd9,  5'd14, 5'd19, 5'd24:   from_tail = 8'b1111_0000;
+            5'd2,  5'd7,  5'd12, 5'd17, 5'd22:   from_tail = 8'b1100_0000;
+            default:                             from_tail = 8'b0000_0000;
+        endcase
+    end
+
+    wire [599:0] spliced;
+
+    assign spliced[551:0] = in_stream[551:0];
+
+    generate
+        for (p = 0; p < 8; p = p + 1) begin : g_splice
+            assign spliced[552 + 6*p +: 6] = from_tail[p] ? in_stream[600 + 6*p +: 6] : in_stream[552 + 6*p +: 6];
+        end
+    endgenerate
+
+    // ROTATOR
+    // Position q takes lane (q+R) mod 100.
+    wire [599:0] stage [0:5];
+
+    assign stage[0] = spliced;
+
+    generate
+        for (p = 0; p < 5; p = p + 1) begin : g_rotate
+            localparam integer SHIFT = 24 << p;
+            wire [599:0] turned = {stage[p][SHIFT-1:0], stage[p][599:SHIFT]};
+
+            assign stage[p+1] = rotation[p] ? turned : stage[p];
+        end
+    endgenerate
+
+    wire [599:0] rotated = stage[5];
+
+    // GROUP 10
+    reg [59:0] group10;
+
+    always @* begin
+        if (zero) begin
+            group10 = 60'd0;
+        end else if (take_word0) begin
+            group10 = rotated[59:0];
+        end else if (take_raw) begin
+            group10 = {12'd0, in_stream[599:552]};
+        end else begin
+            group10 = {12'd0, rotated[287:240]};
+        end
+    end
+
     // LANDING REGISTER
-    // The packer's cutters drive all four columns across the band, so their
-    // words are registered here before any landing decision.
+    // Word w in group w mod 10, words 0 and 24 in group 10.
     reg [24:0]  land_valid;
     reg         land_bank;
     reg [10:0]  land_base;
@@ -51,7 +124,7 @@ module column_store (
     always @(posedge clk) begin
         land_bank <= in_bank;
         land_base <= in_base;
-        land_data <= in_data;
+        land_data <= {group10, rotated};
     end
 
     // SCHEDULER

@@ -91,7 +91,11 @@ module mlse_top (
     wire [24:0]  column_valid [0:3];
     wire         column_bank  [0:3];
     wire [10:0]  column_base  [0:3];
-    wire [659:0] column_data  [0:3];
+    wire [647:0] stream;
+    wire [4:0]   cutter_rotation [0:1];
+    wire [1:0]   cutter_word0;
+    wire [1:0]   cutter_raw;
+    wire [1:0]   cutter_zero;
 
     reflection_canceller u_canceller (
         .clk        (clk),
@@ -109,26 +113,31 @@ module mlse_top (
     );
 
     block_packer u_packer (
-        .clk        (clk),
-        .rst        (reset),
-        .in_valid   (corrected_valid),
-        .in_sample  (corrected),
-        .col0_valid (column_valid[0]),
-        .col0_bank  (column_bank[0]),
-        .col0_base  (column_base[0]),
-        .col0_data  (column_data[0]),
-        .col1_valid (column_valid[1]),
-        .col1_bank  (column_bank[1]),
-        .col1_base  (column_base[1]),
-        .col1_data  (column_data[1]),
-        .col2_valid (column_valid[2]),
-        .col2_bank  (column_bank[2]),
-        .col2_base  (column_base[2]),
-        .col2_data  (column_data[2]),
-        .col3_valid (column_valid[3]),
-        .col3_bank  (column_bank[3]),
-        .col3_base  (column_base[3]),
-        .col3_data  (column_data[3])
+        .clk              (clk),
+        .rst              (reset),
+        .in_valid         (corrected_valid),
+        .in_sample        (corrected),
+        .out_stream       (stream),
+        .cutter0_rotation (cutter_rotation[0]),
+        .cutter0_word0    (cutter_word0[0]),
+        .cutter0_raw      (cutter_raw[0]),
+        .cutter0_zero     (cutter_zero[0]),
+        .cutter1_rotation (cutter_rotation[1]),
+        .cutter1_word0    (cutter_word0[1]),
+        .cutter1_raw      (cutter_raw[1]),
+        .cutter1_zero     (cutter_zero[1]),
+        .col0_valid       (column_valid[0]),
+        .col0_bank        (column_bank[0]),
+        .col0_base        (column_base[0]),
+        .col1_valid       (column_valid[1]),
+        .col1_bank        (column_bank[1]),
+        .col1_base        (column_base[1]),
+        .col2_valid       (column_valid[2]),
+        .col2_bank        (column_bank[2]),
+        .col2_base        (column_base[2]),
+        .col3_valid       (column_valid[3]),
+        .col3_bank        (column_bank[3]),
+        .col3_base        (column_base[3])
     );
 
     // COLUMN STORES
@@ -153,7 +162,11 @@ module mlse_top (
                 .in_valid        (column_valid[c]),
                 .in_bank         (column_bank[c]),
                 .in_base         (column_base[c]),
-                .in_data         (column_data[c]),
+                .in_stream       (stream),
+                .in_rotation     (cutter_rotation[c % 2]),
+                .in_word0        (cutter_word0[c % 2]),
+                .in_raw          (cutter_raw[c % 2]),
+                .in_zero         (cutter_zero[c % 2]),
                 .north_sw0_valid (sw0_valid[c]),
                 .north_sw0_first (sw0_first[c]),
                 .north_sw0_eng   (sw0_eng[c]),
