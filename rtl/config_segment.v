@@ -105,9 +105,10 @@ module config_segment (
     endgenerate
 
     // COMMIT
-    // The tiles leave reset three cycles after the band, so a commit waits
+    // The tiles leave reset five cycles after the band, so a commit waits
     // until the core has been out of reset for 8 cycles to reach them all.
     reg  [3:0] awake;
+    reg  [2:0] tile_wait;
     wire       commit = request_core & ~ack & awake[3];
 
     always @(posedge clk) begin
@@ -118,12 +119,25 @@ module config_segment (
         end
     end
 
+    // The tiles copy their hold registers at the fourth edge after the
+    // commit. A ring reset can drop the request earlier, so the acknowledge
+    // is held until then to keep the ring from loading new values.
+    always @(posedge clk) begin
+        if (reset) begin
+            tile_wait <= 3'd0;
+        end else if (commit) begin
+            tile_wait <= 3'd4;
+        end else if (tile_wait != 3'd0) begin
+            tile_wait <= tile_wait - 3'd1;
+        end
+    end
+
     always @(posedge clk) begin
         if (reset) begin
             ack <= 1'b0;
         end else if (commit) begin
             ack <= 1'b1;
-        end else if (~request_core) begin
+        end else if (~request_core & (tile_wait == 3'd0)) begin
             ack <= 1'b0;
         end
     end
@@ -134,6 +148,17 @@ module config_segment (
         end else begin
             cfg_commit <= commit;
         end
+    end
+
+    // commit timing checks
+    always @(posedge clk) begin
+        assert ($past(reset) | ~$past(ack) | ack | (&{$past(ack, 2), $past(ack, 3), $past(ack, 4), $past(ack, 5)}))
+            else $error("acknowledge dropped before the fifth edge after the commit");
+    end
+
+    always @(posedge ring_clk) begin
+        assert (~accept | (tile_wait == 3'd0))
+            else $error("load accepted while the tiles have still to copy their hold registers");
     end
 
     // The hold register is stable while the request is high, so it is

@@ -30,7 +30,7 @@ module mlse_top (
     wire ring_reset_n;
     wire reset      = ~core_reset_n;
     wire ring_reset = ~ring_reset_n;
-    reg  tile_rst_n;
+    reg  band_rst_n;
 
     sync_2ff u_core_reset_sync (
         .clk (clk),
@@ -45,7 +45,7 @@ module mlse_top (
     );
 
     always @(posedge clk) begin
-        tile_rst_n <= core_reset_n;
+        band_rst_n <= core_reset_n;
     end
 
     // CONFIGURATION
@@ -83,6 +83,31 @@ module mlse_top (
     );
 
     assign ring_out = ring[8];
+
+    // COMMIT AND TILE RESET PATHS
+    // cfg_commit and the tiles' reset pass one register per column and one
+    // beside each tile, so that every tile takes them in the same cycle. The
+    // copies share their inputs, and keep stops synthesis from merging them.
+    reg [3:0] column_commit;
+    reg [3:0] column_rst_n;
+
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : g_column_path
+            (* keep *)
+            always @(posedge clk) begin
+                if (reset) begin
+                    column_commit[c] <= 1'b0;
+                end else begin
+                    column_commit[c] <= cfg_commit;
+                end
+            end
+
+            (* keep *)
+            always @(posedge clk) begin
+                column_rst_n[c] <= band_rst_n;
+            end
+        end
+    endgenerate
 
     // CANCELLER AND PACKER
     wire         accepted;
@@ -202,6 +227,30 @@ module mlse_top (
             wire        dw_ready;
             wire        err_underrun;
             wire        err_overrun;
+            reg         tile_commit;
+            reg         tile_rst_n;
+
+            // commit and reset beside the tile
+            (* keep *)
+            always @(posedge clk) begin
+                if (reset) begin
+                    tile_commit <= 1'b0;
+                end else begin
+                    tile_commit <= column_commit[x % 4];
+                end
+            end
+
+            (* keep *)
+            always @(posedge clk) begin
+                tile_rst_n <= column_rst_n[x % 4];
+            end
+
+            // The tile copies its levels two cycles after tile_commit, so
+            // every tile changes its levels at the fourth edge after the commit.
+            always @(posedge clk) begin
+                assert ($past(reset) | $past(reset, 2) | (tile_commit == $past(cfg_commit, 2)))
+                    else $error("tile %0d would change its levels out of step with the other tiles or not at the fourth edge after the commit", x);
+            end
 
             mlse_tile u_tile (
                 .clk          (clk),
@@ -220,7 +269,7 @@ module mlse_top (
                 .dw_index     (dw_index),
                 .dw_data      (dw_data),
                 .dw_ready     (dw_ready),
-                .cfg_commit   (cfg_commit),
+                .cfg_commit   (tile_commit),
                 .err_underrun (err_underrun),
                 .err_overrun  (err_overrun),
                 .ring_in      (ring[x]),
