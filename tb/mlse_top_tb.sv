@@ -458,6 +458,7 @@ module mlse_top_tb;
   real    hs_free_at = 0.0;                      // the ring surely accepts a load from here on
   real    take_open_until = 0.0;                 // a core reset before this may meet a handshake
   bit     race_declared = 1'b0;                  // a ring reset may meet the next load
+  int     open_edges = 0;                        // ring edges at which the request is surely high
   int     accepted_loads = 0;
   int     refused_loads = 0;
 
@@ -728,8 +729,9 @@ module mlse_top_tb;
     return $sformatf("tile %0d segment bit %0d", (g - 40) / 96, (g - 40) % 96);
   endfunction
 
-  function automatic void ring_load_edge(input image_t previous, input image_t previous_care);
-    if (pending) begin
+  function automatic void ring_load_edge(input image_t previous, input image_t previous_care,
+                                        input bit surely_open);
+    if (pending || surely_open) begin
       refused_flag = 1'b1;
       refused_loads++;
       $display("INFO cycle %0d: load refused", cycle);
@@ -743,6 +745,9 @@ module mlse_top_tb;
     if (previous[39])
       refused_flag = 1'b0;
     accepted_loads++;
+
+    // The request stays high for two more edges while the acknowledge crosses.
+    open_edges = 2;
     if (core_frozen()) begin
       pending = 1'b1;
       pending_image = previous;
@@ -761,7 +766,12 @@ module mlse_top_tb;
     image_t previous;
     image_t previous_care;
     bit refused_previous;
+    bit surely_open;
+    surely_open = open_edges > 0;
+    if (open_edges > 0)
+      open_edges--;
     if (ring_state != RING_LIVE) begin
+      open_edges = 0;
       if (ring_state == RING_SETTLING) begin
         if (ring_en || ring_load)
           complain("bench fault: ring driven while its reset settles");
@@ -776,7 +786,7 @@ module mlse_top_tb;
     previous_care = ring_care;
     refused_previous = refused_flag;
     if (ring_load)
-      ring_load_edge(previous, previous_care);
+      ring_load_edge(previous, previous_care, surely_open);
     if (ring_en) begin
       ring_image = {ring_image[RING_BITS-2:0], ring_in};
       ring_care = {ring_care[RING_BITS-2:0], 1'b1};
@@ -799,14 +809,14 @@ module mlse_top_tb;
   // RING OPERATIONS
   // One process runs every ring operation, one step per falling edge, so the test tasks
   // only start an operation and wait for it to end.
-  typedef enum int {OP_NONE, OP_IDLE, OP_WRITE, OP_READ, OP_LOAD, OP_REFUSE, OP_RESET} ring_op_t;
+  typedef enum int {OP_NONE, OP_IDLE, OP_WRITE, OP_READ, OP_LOAD, OP_REFUSE, OP_RESET, OP_RACE} ring_op_t;
 
   ring_op_t ring_op = OP_NONE;
   int       op_count = 0;
   int       op_step = 0;
   int       op_loads = 0;
   image_t   op_image;
-  bit       op_flag = 1'b0;                     // rotate for a read, junk for a reset
+  bit       op_flag = 1'b0;                     // rotate for a read, junk for a reset, lead for a race
 
   function automatic void ring_drive(input bit enable, input bit load, input bit data);
     if ((enable || load) && ring_state != RING_LIVE)
@@ -865,7 +875,7 @@ module mlse_top_tb;
       end
       OP_REFUSE: begin
         if (op_step == 0) begin
-          if (!pending)
+          if (!pending && open_edges == 0)
             complain("bench fault: a load planned as refused while no handshake is surely open");
           op_loads = refused_loads;
           ring_drive(1'b0, 1'b1, 1'b0);
@@ -895,6 +905,32 @@ module mlse_top_tb;
             ring_load = 1'(rnd() % 2);
             ring_in = 1'(rnd() % 2);
           end
+        end else if (op_step == op_count + 1) begin
+          ring_rst_n = 1'b1;
+          ring_state = RING_SETTLING;
+          ring_settle = 3;
+          refused_flag = 1'b0;
+          hs_free_at = $realtime + HANDSHAKE_NS;
+        end
+        op_step++;
+        done = op_step == op_count + 6;
+      end
+      // ring_rst_n falls with the load, or one ring cycle ahead of it, so the reset
+      // clears the request while the core may still take the commit.
+      OP_RACE: begin
+        ring_en = 1'b0;
+        ring_load = 1'b0;
+        if (op_step == 0) begin
+          if (!race_declared || $realtime < hs_free_at)
+            complain("bench fault: a load raced by ring_rst_n without a declared race or a free handshake");
+          ring_rst_n = 1'b0;
+        end
+        if (op_step == int'(op_flag)) begin
+          ring_load = 1'b1;
+          load_planned_at = $realtime + RING_PERIOD / 2.0;
+        end else if (op_step == int'(op_flag) + 1) begin
+          ring_state = RING_SETTLING;
+          ring_settle = 2 - int'(op_flag);
         end else if (op_step == op_count + 1) begin
           ring_rst_n = 1'b1;
           ring_state = RING_SETTLING;
@@ -960,6 +996,11 @@ module mlse_top_tb;
   // ring_rst_n alone. With junk, ring_en, ring_load and ring_in toggle while the reset surely holds.
   task automatic ring_reset(input int low_cycles, input bit junk);
     ring_run(OP_RESET, low_cycles, '0, junk);
+  endtask
+
+  task automatic ring_reset_racing_load(input bit lead);
+    wait_handshake_free();
+    ring_run(OP_RACE, 5, '0, lead);
   endtask
 
   // Capture the flags, then read the whole ring and put it back as it was.
@@ -1323,22 +1364,27 @@ module mlse_top_tb;
     send_left = 0;
   endtask
 
-  // rst_n at every other cycle of a handshake, odd or even by seed, then ring_rst_n at each
-  // ring cycle of one
+  // rst_n at every cycle of a handshake, with a load refused two ring edges into it, then
+  // ring_rst_n at each ring cycle of one, and ring_rst_n that clears the request while the
+  // core takes the commit
   task automatic test_handshake();
-    image_t settings;
-    int first_offset, loads;
+    image_t settings, loads_raced [2];
+    int loads;
     settings = make_image(18, -13, 640, 1500, 6);
+    loads_raced[0] = make_image(-16, 11, 700, 1900, 5);
+    loads_raced[1] = make_image(21, -15, 90, 2500, 3);
     channel_from(settings, 6);
     data_mode = DATA_PAM4;
     power_up(settings);
     send(24);
     drain();
-    first_offset = seed % 2;
-    for (int offset = first_offset; offset < 72; offset += 2) begin
+    for (int offset = 0; offset < 72; offset++) begin
       loads = accepted_loads;
       fork
-        ring_load_accepted();
+        begin
+          ring_load_accepted();
+          ring_load_refused();
+        end
         begin
           wait (accepted_loads > loads);
           wait_cycles(offset);
@@ -1351,6 +1397,7 @@ module mlse_top_tb;
       send(24);
       drain();
     end
+    check_status();
     for (int edge_count = 0; edge_count < 8; edge_count++) begin
       core_reset(20);
       race_declared = 1'b1;
@@ -1359,6 +1406,20 @@ module mlse_top_tb;
       $display("INFO cycle %0d: ring_rst_n %0d ring cycles after the load", cycle, edge_count + 1);
       ring_reset(5, 1'b0);
       race_declared = 1'b0;
+      send(24);
+      drain();
+    end
+    for (int lead = 0; lead < 2; lead++) begin
+      core_reset(20);
+      stop_clock();
+      ring_write(loads_raced[lead]);
+      start_clock();
+      wait_cycles(20);
+      race_declared = 1'b1;
+      ring_reset_racing_load(lead == 1);
+      $display("INFO cycle %0d: ring_rst_n %0d ring cycles ahead of the load", cycle, lead);
+      race_declared = 1'b0;
+      channel_from(loads_raced[lead], lead == 0 ? 5 : 3);
       send(24);
       drain();
     end

@@ -14,7 +14,7 @@
             "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=gaps +seed=1", "+test=gaps +seed=2", "+test=delays",
                          "+test=commit +seed=3", "+test=resets +seed=4", "+test=handshake +seed=5",
-                         "+test=handshake +seed=8", "+test=reload", "+test=ring +seed=6", "+test=sweep",
+                         "+test=handshake +seed=9 +period_ns=5", "+test=reload", "+test=ring +seed=6", "+test=sweep",
                          "+test=paced"]},
   "spec": "doc/specification.rst",
   "model": "model/mlse_model.py",
