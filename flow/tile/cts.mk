@@ -1,7 +1,10 @@
 # CLOCK TREE
-# RVT buffers, as the flops. The clock wires are estimated on M5, where the
-# tree is routed, instead of the platform's 51 ohm/um.
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+# LVT buffers. The clock wires are estimated on M5, where the tree is routed,
+# instead of the platform's 51 ohm/um. The top balances every tile's clock pin
+# against the tile's insertion delay, so a shorter tile tree lets the top's
+# tree be shorter too: tile route r2's RVT tree took 365 ps at SS, and the
+# tile has RVT to spare (84.3% against the 35% floor).
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL  = $(FLOW_SCRIPTS)/tile_cts.tcl
 
 # TIMING REPAIR
