@@ -244,6 +244,24 @@ tile-views: $(TILE_BACKEND_VIEWS)/mlse_tile.lef \
 
 include flow/top/top.mk
 
+# TOP FLOORPLAN RULES
+# The top's check takes the placed band, whose cells the rule counts, and must
+# fail on a copy with one macro turned.
+TOP_CHECK_ODB ?= $(TOP_RESULTS)/3_place.odb
+
+.PHONY: top-check
+top-check: $(TOP_CHECK_ODB)
+	@mkdir -p $(TOP_FLOW)/checks
+	$(call floorplan_rules,top,$(TOP_CHECK_ODB),flow/top/floorplan.mk,) > $(TOP_FLOW)/checks/rules.log 2>&1 || \
+		{ cat $(TOP_FLOW)/checks/rules.log; exit 1; }
+	cat $(TOP_FLOW)/checks/rules.log
+	@if $(call floorplan_rules,top,$(TOP_CHECK_ODB),flow/top/floorplan.mk,CHECK_BREAK=macro_orient) \
+		> $(TOP_FLOW)/checks/broken.log 2>&1; then \
+		echo "The floorplan rules passed a top with a macro turned."; exit 1; \
+	else \
+		grep "^FAIL" $(TOP_FLOW)/checks/broken.log; \
+	fi
+
 # ==============================================================================
 # SCAN AND RESET CHECKS
 # ==============================================================================
@@ -414,7 +432,7 @@ signoff-tile: tile-final tile-views
 signoff-top: top-final
 	signoff run signoff/mlse_top.toml -j $(NUM_CORES) $(RECORD) --out $(SIGNOFF_OUT)/mlse_top
 
-own-checks: tile-check tile-scan-sim tile-scan-break top-scan-sim top-scan-break reset-xcheck reset-xcheck-break \
+own-checks: tile-check top-check tile-scan-sim tile-scan-break top-scan-sim top-scan-break reset-xcheck reset-xcheck-break \
 	flat-timing flat-timing-break vt-mix vt-mix-break reserved-tracks reserved-tracks-break clock-summary clock-summary-break
 
 signoff: signoff-tile signoff-top own-checks

@@ -244,8 +244,9 @@ serves all nine segments:
    each tile. Every tile therefore receives it in the same cycle. Each tile
    registers it once more and copies its hold register into its levels in
    the next cycle. With the commit edge as E, the tiles' levels change at
-   E+4, four cycles after the top's settings. The core reset clears every
-   register of the pulse's path.
+   E+4, four cycles after the top's settings. The core reset clears the
+   band's registers of the pulse's path, and each tile's reset clears its
+   own.
 #. The ring side synchronizes the acknowledge and drops the request. The core
    drops the acknowledge once it sees the request low, and no earlier than
    E+5, which the configuration segment counts for itself. The tiles have
@@ -261,7 +262,10 @@ values.
 The ``ring_clk`` period must be at least twice the ``clk`` period. A ring
 reset clears the request while the core may still take it for two or three
 ``clk`` cycles, and a faster ring could accept the next load before that
-commit reaches the tiles. The ring runs at 10 ns.
+commit reaches the tiles. At twice the period or more, the ring reset's
+minimum length already keeps the next load beyond E+4, so the hold of the
+acknowledge to E+5 is a safeguard that no legal load reaches. The ring runs
+at 10 ns.
 
 Window after a commit
 ---------------------
@@ -379,7 +383,8 @@ Each cutter keeps its block's rotation and word count and decides, for every
 input word, which words of the block it completes. The packer registers the
 input word with the eight lanes that it keeps of the previous one (648 bits)
 once and sends it to all four columns, beside each column's valid bits, bank,
-base and rotation control.
+base and rotation control. The kept lanes are 0 until the first word is
+accepted.
 
 The rotation itself is done in each column store. Column c follows cutter
 c mod 2, and its store registers its own copy of that cutter's control on
@@ -391,14 +396,15 @@ the same edge as the packer registers the word. The control holds:
   24 (rotation 13 at its third stream word), or lanes 40 to 47 of the rotated
   word,
 * a zero flag for the first word after reset, which clears group 10 (word 0
-  of block 0) and the kept lanes.
+  of block 0).
 
 The store splices and rotates the word and selects group 10 on the path into
 its landing register. No control register then drives rotator inputs across
 the band, and a guide that places each store under its tiles keeps each
 rotator with its control. The landed data must equal the packer's former
-output in every cycle with a valid bit. The band now has four rotators
-instead of two, about 6,000 more cells.
+output in every cycle. The band now has four rotators instead of two, but no
+longer registers the rotated words in the packer (1,320 flops), so it
+synthesizes to about 8,900 fewer cells.
 
 Samples of negative symbol numbers are 0, so block 0 starts with twelve
 zero samples.
@@ -420,8 +426,9 @@ was written, long after it was read.
 The packer registers the input word, each store registers its control on
 the same edge, and the store splices and rotates the word between that
 register and its landing register. The cycle into the landing register
-therefore carries the wire across the band (up to about 500 um) and about
-seven multiplexer levels. A word accepted at the port in cycle P lands in
+therefore carries the wire across the band (up to about 500 um) and seven to
+nine multiplexer levels (the splice, five rotator stages and the group 10
+select). A word accepted at the port in cycle P lands in
 staging in cycle P+7.
 
 Staging has two banks of 25 slots. Word w of block j waits in slot
@@ -603,14 +610,24 @@ Every size below lies on the grids that the tile pins need: x on multiples of
      - 721.44 x 403.38 um (0.291 mm2)
      - four tiles and three channels wide (5,010 x 0.144 um), 1494 rows high
 
+The band's height is set by its routing, not by its cells. At 110.16 um the
+logic between the macro rows was 26 um high and global routing left 106,447
+overflow on the west-east layers (top r5). At 160.38 um it is 76 um high and
+the overflow fell to 117 (top r7), and the band's cells then fill about a
+third of its rows (33.5% placed in top r7). The floorplan rules therefore ask
+30 to 75% of the rows at the top, where a tile asks 50 to 66%. Each band macro
+has a placement blockage 2.16 um wide on its pin edge and 1.08 um wide on the
+others, so that no cell takes the M4 access to its pins.
+
 The die area must not exceed 291,100 um2, the outline above (291,014 um2)
 with the band at its routed height. The outline may shrink but not grow. The
 size limit of the band's own cells is 170,000, and the size check allows 1.5
 times that (255,000) at synthesis. The plan's 16,000 was corrected to the
 first synthesis, which gave 224,861 cells of the band's own (two-bank staging,
 the canceller's arithmetic, the packer's rotators and four column
-schedulers). The four rotators in the column stores add about 6,000 cells to
-that. Area recovery may lower the count, but the limit is no room to grow.
+schedulers). With the rotators in the column stores the band synthesizes to
+202,545 cells of its own. Area recovery may lower the count, but the limit is
+no room to grow.
 
 The first estimate of the plan (a 136.08 x 69.12 um tile) assumed 5,400 um2 of
 cells per tile. The first synthesis gave twice that, mostly flops (the engine's

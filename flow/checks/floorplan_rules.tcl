@@ -146,24 +146,27 @@ foreach {name value step} [list \
 }
 
 # UTILIZATION
+# Standard cells against the area of the rows, which is where they can stand.
+# The top's core is the whole die, and its channels and the strips beside the
+# macros have no rows.
 set cell_area 0.0
-set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
 }
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+}
+set utilization [expr {100.0 * $cell_area / $row_area}]
 lassign [dict get {tile {50 66} top {30 75}} $level] low high
 if {$utilization >= $low && $utilization <= $high} {
-    pass "utilization [format %.1f $utilization]% within $low to $high%"
+    pass "utilization [format %.1f $utilization]% of the rows within $low to $high%"
 } else {
-    fail "utilization [format %.1f $utilization]% outside $low to $high%"
+    fail "utilization [format %.1f $utilization]% of the rows outside $low to $high%"
 }
 
 # ROUTING LAYERS

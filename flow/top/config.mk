@@ -12,15 +12,15 @@ export SDC_FILE      = $(TOP_DIR)/mlse_top.sdc
 
 # MACROS
 # The SRAMs have only a typical view, so both corners read it.
-# Placement times the tile by the views of its placed layout. From the clock
-# tree on, the Makefile points TILE_TIMING_VIEWS at the routed tile's views,
-# whose clock tree paths the tree builder balances against.
+# Synthesis needs only the tile's ports, and the Makefile gives it the placed
+# tile's views, which CI builds. From the database on, the flow takes the
+# routed tile's abstract and timing views, the ones that sign-off reads.
 TILE_VIEWS := $(PROJECT_DIR)/build/tile_views
-TILE_TIMING_VIEWS ?= $(TILE_VIEWS)
+TILE_TIMING_VIEWS ?= $(PROJECT_DIR)/build/tile_backend/views
 SRAM_LEFS   = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 SRAM_LIBS   = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
-export ADDITIONAL_LEFS = $(SRAM_LEFS) $(TILE_VIEWS)/mlse_tile.lef
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(TILE_TIMING_VIEWS)/mlse_tile.lef
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_TIMING_VIEWS)/mlse_tile_SS.lib
 
 # LIBRARIES

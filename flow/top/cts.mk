@@ -19,15 +19,7 @@ export TOP_SDC_FILE           = $(SDC_FILE)
 
 # Flat timing reads hold inside the tiles worse than the views do, and the
 # tiles keep their own margin for that. The band's paths are timed flat here.
+# Setup is repaired first and hold after it, both after the tree.
 export HOLD_SLACK_MARGIN = 10
-
-# The tree's latency is about 1 ns at SS, so the 5% derates leave about
-# 26,000 hold misses between branches, and their repair ran over 40 minutes
-# with 13,000 buffers still going in. The first full pass repairs setup only.
-export TOP_HOLD_REPAIR = 0
-
-# Top r5's placement misses by 804 ps, in the packer's rotators, which its
-# regions split into three clusters; the setup repair after its tree stood at
-# -729 ps after 680 passes without gaining. That pass is routed unrepaired,
-# to judge its routing and its layout checks.
-export TOP_SETUP_REPAIR = 0
+export TOP_SETUP_REPAIR  = 1
+export TOP_HOLD_REPAIR   = 1

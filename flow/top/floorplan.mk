@@ -10,7 +10,7 @@
 # it on the horizontal layers, in strips over the columns (top r5). At
 # 160.38 um (594 rows) the middle is 76 um high (top r6).
 export BAND_HEIGHT := 160.38
-TILE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(TILE_VIEWS)/mlse_tile.lef 2>/dev/null)
+TILE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(TILE_TIMING_VIEWS)/mlse_tile.lef 2>/dev/null)
 DIE_SIZE  := $(shell echo $(TILE_SIZE) | awk '{printf "%.3f %.3f", 4 * $$1 + 3 * 10.08, 2 * $$2 + 2 * 10.26 + $(BAND_HEIGHT)}')
 
 # The tiles sit on the die's edges, and place_macro keeps macros inside the

@@ -8,6 +8,12 @@
 export PLACE_DENSITY_LB_ADDON = 0.30
 export MAX_PLACE_STEP_COEF    = 1.0
 
+# DESIGN REPAIR
+# As in the tile, repair_design after placement and on the global route keeps
+# 20% of slew and 10% of capacitance for the extracted wires.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 10
+
 # SCAN CHAINS
 # Eight chains of the band's own flops, on scan ports 32 to 39 after the
 # tiles' 32.

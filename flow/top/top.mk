@@ -28,7 +28,8 @@ TOP_VIEW_INPUTS := flow/scripts/top_tile_views.tcl \
 TOP_SYNTH_INPUTS := $(TOP_RTL) \
 	flow/top/sources.mk \
 	flow/top/config.mk \
-	flow/top/synth.mk
+	flow/top/synth.mk \
+	flow/top/canonicalize.tcl
 
 TOP_FLOORPLAN_INPUTS := flow/top/floorplan.mk \
 	flow/scripts/scan_swap.tcl \
@@ -88,14 +89,15 @@ $(TILE_VIEWS)/mlse_tile_TT.lib $(TILE_VIEWS)/mlse_tile_FF.lib: $(TILE_VIEWS)/mls
 	VIEW_CORNER=$* $(TILE_VIEW_RUN) > $(TOP_FLOW)/views_$*.log 2>&1
 
 # SYNTHESIS
-# Yosys needs only the tile's ports and the clock period. The database takes
-# the abstract's outline and the SDC, so only its step follows a new tile or
-# new constraints.
+# Yosys needs only the tile's ports and the clock period, which the placed
+# tile's views give. The database takes the routed tile's abstract and the
+# SDC, so the whole top follows a tile whose views change in content, or new
+# constraints.
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)/synth.sha | $(TOP_TILE_VIEWS)
-	$(TOP_ORFS) do-yosys-canonicalize do-yosys
+	$(TOP_ORFS) TILE_TIMING_VIEWS=$(CURDIR)/$(TILE_VIEWS) do-yosys-canonicalize do-yosys
 
 # A name in the SDC that matches nothing is only a warning in OpenSTA, so the log is searched for it.
-$(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_TILE_VIEWS) $(TOP_STAMPS)/sdc.sha
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_STAMPS)/tile_views.sha $(TOP_STAMPS)/sdc.sha
 	$(TOP_ORFS) do-1_synth
 	@if grep -E "WARNING STA-[0-9]+\] .*('[^']*' not found|no valid objects)" $(TOP_LOGS)/1_synth.log; then rm -f $@; exit 1; fi
 
@@ -120,13 +122,15 @@ $(TOP_FLOW)/place/timing.rpt: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/report.sh
 
 TOP_REPORT_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
-	$(CURDIR)/$(TILE_VIEWS)/mlse_tile_SS.lib
+	$(CURDIR)/$(TILE_BACKEND_VIEWS)/mlse_tile_SS.lib
 
-.PHONY: top-tile-views top-synth top-floorplan top-gpl top-place top-report top-early
+.PHONY: top-tile-views top-synth top-database top-floorplan top-gpl top-place top-report top-early
 
 top-tile-views: $(TOP_SIGNOFF_VIEWS)
 
-top-synth: $(TOP_RESULTS)/1_synth.odb
+top-synth: $(TOP_RESULTS)/1_2_yosys.v
+
+top-database: $(TOP_RESULTS)/1_synth.odb
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
@@ -146,10 +150,8 @@ top-early: $(TOP_EARLY_ODB) $(TOP_SIGNOFF_VIEWS)
 # TOP BACKEND
 # ==============================================================================
 
-# From the clock tree on, the top times the tiles by the routed tile's views.
-TOP_BACKEND_ORFS = $(TOP_ORFS) TILE_TIMING_VIEWS=$(CURDIR)/$(TILE_BACKEND_VIEWS)
-
-TOP_ROUTED_TILE_VIEWS := $(TILE_BACKEND_VIEWS)/mlse_tile_SS.lib \
+TOP_ROUTED_TILE_VIEWS := $(TILE_BACKEND_VIEWS)/mlse_tile.lef \
+	$(TILE_BACKEND_VIEWS)/mlse_tile_SS.lib \
 	$(TILE_BACKEND_VIEWS)/mlse_tile_FF.lib \
 	$(TILE_BACKEND_VIEWS)/mlse_tile_TT.lib \
 	$(TILE_BACKEND_VIEWS)/mlse_tile.gds
@@ -182,19 +184,19 @@ $(TOP_STAMPS)/stage_report.sha: FORCE
 	$(call content_stamp,flow/scripts/tile_route_report.tcl)
 
 # CLOCK TREE
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/tile_views.sha $(TOP_STAMPS)/cts.sha
-	$(TOP_BACKEND_ORFS) do-cts
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sha
+	$(TOP_ORFS) do-cts
 
 # ROUTING
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.sha
-	$(TOP_BACKEND_ORFS) do-5_1_grt
+	$(TOP_ORFS) do-5_1_grt
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINISH
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/finish.sha
-	$(TOP_BACKEND_ORFS) do-finish do-gds
+	$(TOP_ORFS) do-finish do-gds
 
 # STAGE REPORTS
 # Both corners, with the SRAMs' typical view at each and the routed tile's
