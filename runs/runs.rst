@@ -186,3 +186,13 @@ Runs
      - 101,657 after pass 0; sign-off drc not run
      - 35,169 (own cells, taps in)
      - Top r7, scan pins over the channels and the SRAM clock fix
+   * - tile route r3
+     - tile
+     - routed, filled, GDS; whole sign-off run SIGNOFF PASS
+     - +27.7 (SS)
+     - 0
+     - +13.6 (FF)
+     - 0
+     - 0
+     - 11,956
+     - Tile, third routed run (tile route r3)

@@ -1,18 +1,18 @@
 name,figure,value
 mlse_tile,bench_tile_symbols_per_cycle,12.645
-mlse_tile,cell_area_um2,11950.2
+mlse_tile,cell_area_um2,11895.6
 mlse_tile,core_area_um2,19129
 mlse_tile,die_area_um2,19222.3
 mlse_tile,excepted_endpoints,384
 mlse_tile,exceptions,3
-mlse_tile,hold_slack_ns,0.015883
+mlse_tile,hold_slack_ns,0.01362
 mlse_tile,max_delays_ns,0.941
 mlse_tile,period_ns,0.941
-mlse_tile,power_mw,53.9383
-mlse_tile,setup_slack_ns,0.023986
+mlse_tile,power_mw,54.6958
+mlse_tile,setup_slack_ns,0.027708
 mlse_tile,synth_cells,85035
 mlse_tile,timed_endpoints,41046
-mlse_tile,wire_length_um,393853
+mlse_tile,wire_length_um,392785
 mlse_top,bench_steady_from_ns,8555.6
 mlse_top,bench_steady_to_ns,9682.2
 mlse_top,bench_symbols_per_cycle,100
