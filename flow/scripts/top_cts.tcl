@@ -1,9 +1,9 @@
 set_wire_rc -clock -layer M5
 
 # SRAM CLOCK PINS
-# The tree builder would put the 40 SRAMs on the tiles' macro tree, ahead of
-# their registers by an unplanned amount. Their clock pins leave the clock net
-# here and join the register tree after it is built.
+# Left on the clock net, the SRAMs would become sinks of the register tree at
+# no planned lead. Their clock pins leave the net here, and after the tree
+# each gets a buffer of its own ahead of its registers.
 set block [ord::get_db_block]
 set ::sram_pins {}
 foreach inst [$block getInsts] {
@@ -21,3 +21,6 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 941 "[llength $::sram_pins] SRAM clock pins are off the clock net until the tree stands."
+
+# REGISTER TREE
+source $::env(FLOW_SCRIPTS)/top_clock_tree.tcl

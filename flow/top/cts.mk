@@ -1,14 +1,39 @@
 # CLOCK TREE
-# Clock wires estimated on M5. The tiles' clock pins are balanced by the clock
-# tree paths of their views. The SRAMs leave the clock net before the tree and
-# join it after, ahead of their registers.
-# Top r4's tree of RVT buffers reached the band's registers at about 1 ns at
-# SS (median 985 ps, 914 to 1,211 ps), so the 5% derates alone cost about
-# 100 ps of hold between branches. The tree's buffers are SLVT, which is
-# faster for the same load; r5's tree has 8,536 of them, and SLVT came to
-# 23.2% of the band's cells against the 25% bar.
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
-export PRE_CTS_TCL  = $(FLOW_SCRIPTS)/top_cts.tcl
+# Clock wires estimated on M5. The tree is scripted from the floorplan: a
+# trunk from the pin down the middle channel and along the band, one branch
+# a column and one for each end and for each edge's port registers, and a
+# trunk of its own for the tiles' clock pins. The tree builder buffers the
+# taps and the gated nets below them, and the script then pads every group
+# to the latest, which counts the tiles with their own insertion delay. The
+# ring clock keeps the stock tree. The SRAMs leave the clock net before the
+# tree and join it after, each on a buffer chain of its own ahead of its
+# registers.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
+
+# TRUNK, BRANCHES AND PADS
+# Only the tiles' trunk is SLVT, because its arrival plus the tile's
+# insertion delay sets the latency of every register.
+export TOP_TREE_TRUNK_CELL = BUFx12_ASAP7_75t_L
+export TOP_TREE_TILE_CELL  = BUFx12_ASAP7_75t_SL
+export TOP_TREE_PAD_CELL   = BUFx2_ASAP7_75t_L
+export TOP_TREE_STEP       = 110
+export TOP_TREE_PAD_DELAY  = 30
+export TOP_TREE_SAMPLES    = 200
+export TOP_TREE_CTS_ARGS   = -sink_clustering_enable -repair_clock_nets \
+	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export CTS_BUF_LIST        = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# SRAM CLOCK CHAINS
+# A chain's lead at FF comes out at about 0.6 of its lead at SS, so the slow
+# target is 55 ps for at least 32 ps at FF (50 ps of macro input hold less
+# the registers' launch).
+export TOP_SRAM_CLOCK_CELL      = BUFx8_ASAP7_75t_L
+export TOP_SRAM_LEAD            = 55
+export TOP_SRAM_FAST_LEAD       = 32
+export TOP_SRAM_BUFFER_DELAY    = 25
+export TOP_SRAM_LEAD_TOLERANCE  = 10
+export TOP_SRAM_REACH           = 200
+export TOP_SRAM_STEP            = 60
 
 # TIMING REPAIR
 # As in the tile, the port budgets need the tree, so the repair reads the SDC

@@ -109,8 +109,21 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorpl
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.sha
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
-	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+# Synthesis maps for delay and takes SLVT everywhere. Once placed, every cell
+# with 30 ps of setup slack to spare goes back to LVT or RVT, so that the
+# repairs after the tree add SLVT only where a path needs it.
+$(TOP_STAMPS)/vt.sha: FORCE
+	$(call content_stamp,flow/scripts/vt_recovery.tcl)
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_STAMPS)/vt.sha
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp
+	@mkdir -p $(TOP_FLOW)/place
+	VT_STAGE=early VT_ODB=$(TOP_RESULTS)/3_5_place_dp.odb VT_OUT_ODB=$(TOP_RESULTS)/3_place.odb \
+		VT_SDC=$(CURDIR)/flow/top/mlse_top.sdc VT_MACRO_LIBS="$(TOP_STAGE_LIBS)" \
+		VT_REPORT=$(CURDIR)/$(TOP_FLOW)/place/vt_recovery.rpt FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/flow/scripts/vt_recovery.tcl \
+		> $(TOP_FLOW)/place/vt_recovery.log 2>&1 || { tail -n 20 $(TOP_FLOW)/place/vt_recovery.log; rm -f $@; exit 1; }
+	$(TOP_ORFS) do-3_place.sdc
 
 # REPORTS
 $(TOP_FLOW)/place/timing.rpt: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/report.sha
@@ -158,6 +171,9 @@ TOP_ROUTED_TILE_VIEWS := $(TILE_BACKEND_VIEWS)/mlse_tile.lef \
 
 TOP_CTS_INPUTS := flow/top/cts.mk \
 	flow/scripts/top_cts.tcl \
+	flow/scripts/top_clock_tree.tcl \
+	flow/scripts/top_clock_balance.tcl \
+	flow/scripts/top_sram_clocks.tcl \
 	flow/scripts/top_cts_repair.tcl
 
 TOP_FINISH_INPUTS := flow/top/finish.mk \
