@@ -246,7 +246,7 @@ include flow/top/top.mk
 
 # TOP FLOORPLAN RULES
 # The top's check takes the placed band, whose cells the rule counts, and must
-# fail on a copy with one macro turned.
+# fail on a copy with a row against a macro.
 TOP_CHECK_ODB ?= $(TOP_RESULTS)/3_place.odb
 
 .PHONY: top-check
@@ -255,9 +255,9 @@ top-check: $(TOP_CHECK_ODB)
 	$(call floorplan_rules,top,$(TOP_CHECK_ODB),flow/top/floorplan.mk,) > $(TOP_FLOW)/checks/rules.log 2>&1 || \
 		{ cat $(TOP_FLOW)/checks/rules.log; exit 1; }
 	cat $(TOP_FLOW)/checks/rules.log
-	@if $(call floorplan_rules,top,$(TOP_CHECK_ODB),flow/top/floorplan.mk,CHECK_BREAK=macro_orient) \
+	@if $(call floorplan_rules,top,$(TOP_CHECK_ODB),flow/top/floorplan.mk,CHECK_BREAK=keepout) \
 		> $(TOP_FLOW)/checks/broken.log 2>&1; then \
-		echo "The floorplan rules passed a top with a macro turned."; exit 1; \
+		echo "The floorplan rules passed a top with a row against a macro."; exit 1; \
 	else \
 		grep "^FAIL" $(TOP_FLOW)/checks/broken.log; \
 	fi

@@ -120,6 +120,17 @@ if {[info exists ::env(CHECK_BREAK)]} {
             set x [expr {([$die xMin] + [$die xMax]) / 2}]
             odb::dbBox_create $bpin $layer $x [expr {$y - 50}] [expr {$x + 24}] $y
         }
+        keepout {
+            foreach inst [$block getInsts] {
+                set master [$inst getMaster]
+                if {[$master isBlock] && [$master getName] ne "mlse_tile"} {
+                    set box [$inst getBBox]
+                    set site [[lindex [$block getRows] 0] getSite]
+                    odb::dbRow_create $block keepout_break $site [$box xMax] [$box yMin] R0 HORIZONTAL 10 [$site getWidth]
+                    break
+                }
+            }
+        }
         macro_orient {
             foreach inst [$block getInsts] {
                 if {[[$inst getMaster] isBlock]} {
@@ -242,13 +253,45 @@ foreach inst [$block getInsts] {
 pass "macro orientation, grid and outline checked"
 
 # KEEP-OUTS
-set blockages [llength [$block getBlockages]]
+# No row may reach within 2.16 um of a band macro's sides or 1.08 um of its
+# top and bottom, unless a placement blockage covers the strip.
 set obstructions [$block getObstructions]
 if {$level eq "top"} {
-    if {$blockages == 0} {
-        fail "the band has no placement blockage around its macros"
-    } else {
-        pass "$blockages placement blockages"
+    set side_keepout [expr {round(2.16 * [$block getDbUnitsPerMicron])}]
+    set end_keepout [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
+    set blockage_boxes [lmap blockage [$block getBlockages] {$blockage getBBox}]
+    set crowded 0
+    set macros 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [$master getName] eq "mlse_tile"} continue
+        incr macros
+        set box [$inst getBBox]
+        set x1 [expr {[$box xMin] - $side_keepout}]
+        set x2 [expr {[$box xMax] + $side_keepout}]
+        set y1 [expr {[$box yMin] - $end_keepout}]
+        set y2 [expr {[$box yMax] + $end_keepout}]
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            if {[$row_box xMax] <= $x1 || [$row_box xMin] >= $x2 || [$row_box yMax] <= $y1 || [$row_box yMin] >= $y2} continue
+            set covered 0
+            foreach blockage_box $blockage_boxes {
+                if {[$blockage_box xMin] <= max($x1, [$row_box xMin]) && [$blockage_box xMax] >= min($x2, [$row_box xMax]) &&
+                    [$blockage_box yMin] <= max($y1, [$row_box yMin]) && [$blockage_box yMax] >= min($y2, [$row_box yMax])} {
+                    set covered 1
+                }
+            }
+            if {!$covered} {
+                fail "row [$row getName] reaches into the keep-out of macro [$inst getName]"
+                incr crowded
+                break
+            }
+        }
+    }
+    if {$macros == 0} {
+        fail "the band has no macros to keep cells away from"
+    } elseif {!$crowded} {
+        pass "no row within the keep-out of the band's $macros macros"
     }
 }
 

@@ -174,24 +174,3 @@ for {set column 0} {$column < 4} {incr column} {
 
 utl::info FLW 958 "Placed 40 SRAMs in facing pairs."
 
-# KEEP-OUTS
-# The rows stop 1.08 um from each macro. Cells right against the pin edge
-# still took the M4 pin access tracks, so a hard blockage keeps 2.16 um clear
-# on the pin side and 1.08 um on the others.
-set pin_keepout   2.16
-set other_keepout 1.08
-set blockages 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] || [$master getName] eq "mlse_tile"} continue
-    set box [$inst getBBox]
-    set west [expr {[$inst getOrient] eq "MY" ? $other_keepout : $pin_keepout}]
-    set east [expr {[$inst getOrient] eq "MY" ? $pin_keepout : $other_keepout}]
-    odb::dbBlockage_create $block \
-        [expr {[$box xMin] - [ord::microns_to_dbu $west]}] \
-        [expr {[$box yMin] - [ord::microns_to_dbu $other_keepout]}] \
-        [expr {[$box xMax] + [ord::microns_to_dbu $east]}] \
-        [expr {[$box yMax] + [ord::microns_to_dbu $other_keepout]}]
-    incr blockages
-}
-utl::info FLW 960 "Placed $blockages placement blockages around the band's macros."

@@ -29,7 +29,11 @@ export REMOVE_ABC_BUFFERS = 1
 
 # MACROS
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
-export MACRO_ROWS_HALO_X   = 1.08
+# The rows stop 2.16 um from a macro's sides, so that no cell takes the M4
+# access to the SRAM pins on one of them, and 1.08 um from its top and bottom.
+# Placement blockages there would do the same, but global placement counted
+# them again inside the column regions and diverged (GPL-0305).
+export MACRO_ROWS_HALO_X   = 2.16
 export MACRO_ROWS_HALO_Y   = 1.08
 
 # SCAN
