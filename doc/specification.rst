@@ -615,9 +615,9 @@ logic between the macro rows was 26 um high and global routing left 106,447
 overflow on the west-east layers (top r5). At 160.38 um it is 76 um high and
 the overflow fell to 117 (top r7), and the band's cells then fill about a
 third of its rows (33.5% placed in top r7). The floorplan rules therefore ask
-30 to 75% of the rows at the top, where a tile asks 50 to 66%. Each band macro
-has a placement blockage 2.16 um wide on its pin edge and 1.08 um wide on the
-others, so that no cell takes the M4 access to its pins.
+30 to 75% of the rows at the top, where a tile asks 50 to 66%. The rows stop
+2.16 um from each band macro's sides and 1.08 um from its top and bottom, so
+that no cell takes the M4 access to the pins on one side.
 
 The die area must not exceed 291,100 um2, the outline above (291,014 um2)
 with the band at its routed height. The outline may shrink but not grow. The
