@@ -301,7 +301,7 @@ if {$level eq "top"} {
     set reserved {}
     foreach obstruction $obstructions {
         set box [$obstruction getBBox]
-        if {[$box getTechLayer] eq $m7 && [$box dy] >= [$die dy]} {
+        if {[$box getTechLayer] eq $m7 && [$box getDY] >= [$die dy]} {
             dict set reserved [expr {([$box xMin] + [$box xMax]) / 2}] 1
         }
     }
