@@ -14,13 +14,18 @@ export MAX_PLACE_STEP_COEF    = 1.0
 export SLEW_MARGIN = 20
 export CAP_MARGIN  = 10
 
+# Nets of more than 24 loads get a balanced buffer tree before repair_design,
+# which would chain its buffers (top r8).
+export TOP_FANOUT_LIMIT  = 24
+export TOP_FANOUT_BUFFER = BUFx12f_ASAP7_75t_R
+
 # SCAN CHAINS
 # Eight chains of the band's own flops, on scan ports 32 to 39 after the
 # tiles' 32.
 export SCAN_CHAINS     = 8
 export SCAN_FIRST_PORT = 32
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export PRE_RESIZE_TCL                = $(FLOW_SCRIPTS)/scan_enable_tree.tcl
+export PRE_RESIZE_TCL                = $(FLOW_SCRIPTS)/top_resize_pre.tcl
 
 # COLUMN REGIONS
 # Top r4 placed column store 1's logic under tile 2 and split store 2's

@@ -43,6 +43,8 @@ TOP_PLACE_INPUTS := flow/top/place.mk \
 	flow/scripts/top_global_place_post.tcl \
 	flow/scripts/scan_stitch.tcl \
 	flow/scripts/scan_enable_tree.tcl \
+	flow/scripts/top_resize_pre.tcl \
+	flow/scripts/fanout_tree.tcl \
 	flow/scripts/place_checks.tcl \
 	flow/scripts/top_place_checks.tcl
 
