@@ -680,17 +680,60 @@ Clock arrivals are planned, not left to the tree builder.
 * The macros' inputs need 50 ps of hold (typical view) and their registers
   launch in about 40 ps at the fast corner. The macro clock pins are therefore
   taken off the clock net before the tree is built and joined to it
-  afterwards, each on the tree net whose loads near the macro lead the
-  macro's own registers by about 50 ps. Only nets that trace back, through
+  afterwards, each through a buffer chain of its own from a tree net early
+  enough for the pin to lead the macro's own registers by about 50 ps. Only nets that trace back, through
   the tree's buffers, to the macro's own clock source are taken (the ``clk``
   port for all 40), never a net below a clock gate. The read path uses about
   290 ps of the 913 ps, so setup has room.
 * The tiles' clock pins are clocked early by the tile's clock insertion
   delay, which the tree builder takes from the clock tree path of the routed
-  tile's timing view (365 ps at SS). The tile's registers and the band
+  tile's timing view (285 ps at SS). The tile's registers and the band
   registers that drive them then share one arrival, so the band-to-tile hops
   hold without buffer chains.
 * Mode ``shift`` runs ``clk`` and ``ring_clk`` at 10 ns with ``scan_en`` at 1.
+
+The top's tree is built from the floorplan. A trunk runs from the pin down
+the middle channel to the band's centre line and along the band, with a
+branch for each column, each end and each edge's port registers. The tiles'
+clock pins hang on a trunk of their own. Every branch is then padded to the
+latest, which is the tiles' pin arrival plus their insertion delay, because
+the band registers that drive a tile must share the tile registers' arrival.
+The tiles' trunk therefore sets the latency of every register. It reaches the
+farthest tile pin, about 590 um from the clock pin, in about 430 ps at SS.
+
+The targets below hold at each corner unless one is named. The 5% derates
+cost 0.05 of the unshared latency on every path, so at 800 ps a path within
+one branch loses about 25 to 30 ps of hold and a path between branches up to
+about 60 ps, which the hold repair after the tree must give back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - reason
+   * - mean latency of ``clk``'s registers
+     - at most 800 ps at SS (350 ps in a tile)
+     - the tiles' trunk plus the tile's insertion delay (285 ps at SS)
+   * - every register of a clock
+     - within 47 ps of its clock's mean
+     - 5% of the period, the same share as the port budget
+   * - the port registers of ``clk``
+     - within 30 ps of their mean
+     - sign-off's 47.05 ps less 17 ps for routing and extraction
+   * - each tile's pin arrival plus its insertion delay
+     - within 25 ps of the band's mean at SS and FF
+     - the band-to-tile hops hold without buffer chains
+   * - each SRAM clock pin
+     - 50 +/- 15 ps ahead of its registers' mean at SS, at least 30 ps at FF
+     - 50 ps of input hold and 8 ps of uncertainty, less about 38 ps of
+       clock-to-output at FF and about 15 ps of derate
+   * - clock pin slew
+     - at most 60 ps at TT (below about 80 ps at SS)
+     - sign-off's limit for ASAP7
+
+The clock summary checks the first three at both levels. The tiles' and the
+SRAMs' figures are reported by the tree's own scripts.
 
 Scan
 ----

@@ -168,6 +168,60 @@ foreach name [lsort [lmap clock [sta::all_clocks] {get_name $clock}]] {
     }
 }
 
+# PORT REGISTERS
+# The registers of clk on the ports' paths, which share the port budgets'
+# reference at the mean arrival. Clock, reset and scan ports carry no budget.
+set port_cells {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {[regexp {^(clk|ring_clk|rst_n|ring_rst_n|scan_en|scan_in.*|scan_out.*)$} $name]} continue
+    if {[get_property $port direction] eq "input"} {
+        set cells [get_fanout -from $port -endpoints_only -flat -only_cells]
+    } else {
+        set cells [get_fanin -to $port -startpoints_only -flat -only_cells]
+    }
+    foreach cell $cells {
+        dict set port_cells [get_full_name $cell] 1
+    }
+}
+if {[dict exists $latencies clk]} {
+    set port_arrivals {}
+    dict for {pin by_corner} [dict get $latencies clk] {
+        if {![dict exists $port_cells [get_full_name [$pin instance]]]} continue
+        dict for {corner seconds} $by_corner {
+            dict lappend port_arrivals $corner [sta::time_sta_ui $seconds]
+        }
+    }
+    foreach corner $corners {
+        if {![dict exists $port_arrivals $corner]} {
+            fail "no port register of clk at $corner"
+            continue
+        }
+        set times [dict get $port_arrivals $corner]
+        set low [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        lappend rows [list clk/ports $corner [llength $times] $low $mean $high [expr {$high - $low}]]
+    }
+}
+
+# TARGETS
+# From the specification's Clocking section, in ps: the mean latency of clk's
+# registers at SS, every register's distance from its clock's mean, and the
+# port registers' distance from their own mean, at each corner.
+lassign [dict get {tile {350 47 30} top {800 47 30}} $level] latency_target spread_target port_target
+foreach row $rows {
+    lassign $row name corner count low mean high
+    set off [expr {max($high - $mean, $mean - $low)}]
+    set target [expr {$name eq "clk/ports" ? $port_target : $spread_target}]
+    if {$off > $target} {
+        fail [format "%s registers %.1f ps from their mean at %s, target %d ps" $name $off $corner $target]
+    }
+    if {$name eq "clk" && $corner eq "SS" && $mean > $latency_target} {
+        fail [format "clk latency %.1f ps at SS, target %d ps" $mean $latency_target]
+    }
+}
+
 dict for {key limit} $skew_limits {
     foreach row $rows {
         if {[lindex $row end] > $limit} {
@@ -201,6 +255,8 @@ if {![dict size $skew_limits]} {
     }
 }
 puts "Register clock arrivals (ps, mean of early and late, macros left out)"
+puts [format "Targets      clk latency at SS %d ps, registers within %d ps of the mean, port registers within %d ps" \
+    $latency_target $spread_target $port_target]
 puts [format "%-9s %-6s %7s %8s %8s %8s %8s" clock corner sinks min mean max skew]
 foreach row $rows {
     puts [format "%-9s %-6s %7d %8.1f %8.1f %8.1f %8.1f" {*}$row]
