@@ -127,8 +127,9 @@ runs are named by their plusargs.
        refused by some segments only.
      - serious
      - One handshake in the top segment for all nine hold registers, and a
-       registered ``cfg_commit`` pulse to every tile once all have left
-       reset. Loads are accepted or refused there for the whole ring.
+       registered ``cfg_commit`` pulse that reaches every tile through three
+       equal-depth band registers once all have left reset. Loads are
+       accepted or refused there for the whole ring.
      - Top bench runs with a reset in each cycle of the handshake, checking
        that the top and all tiles end on the same settings.
    * - R2
@@ -157,3 +158,220 @@ runs are named by their plusargs.
        allows 1.5 times that. The first synthesis counts both levels and
        corrects the planned size.
      - Cell counts at the first synthesis, recorded in the specification.
+
+Closure review
+==============
+
+The first full pass of both levels was read against the requirements once it
+had reached GDS and a whole sign-off run. Each row gives what the run showed,
+the fix and the run that covers it. The rows marked CR came from a review of
+the specification's changes for C2 and C3 by a reader who had no part in
+them, held before the RTL was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 32 30
+
+   * - id
+     - case
+     - fix
+     - covered by
+   * - C1
+     - Sign-off's ``rtl`` check found 3,876 of 35,751 registers whose next
+       states differ from the RTL, and 278 RTL registers without a partner
+       (among them the column schedulers' ``stage_spare_wins``), in top r6.
+     - Register arrays are mapped to flops before synthesis, so every flop
+       keeps its RTL name. Yosys had widened three arrays (the schedulers'
+       ``group_count`` and ``hold_engine`` and the packer's ``base_macro``),
+       and 51 flops carried the names of other words. The check paired them
+       wrongly, and every difference lay behind them.
+       ``stage_spare_wins`` was not merged.
+     - A synthesis with the change names every word as in the RTL (no flop
+       with another word's name, against 51), and column 0's scheduler
+       matched the RTL flop for flop over 20,000 random cycles. Sign-off's
+       ``rtl`` reads a layout's netlist, and has not run on one with the
+       change.
+   * - C2
+     - The packer's shared rotation control drives 1,320 multiplexers, and
+       with column regions the rotators split across the band (top r7
+       placed at -892.1 ps).
+     - Each column store registers its own copy of its cutter's control and
+       has its own rotator. The packer sends one registered 648-bit word to
+       all four columns. The column regions keep each store, its rotator and
+       its decision stores under their tiles.
+     - The top bench (12 of 12 runs) and 100% line and branch coverage; a
+       side-by-side simulation of the old and new packer and stores (five
+       seeds of 20,010 cycles, no landed word differs); mutants at 86.7% and
+       85%. Top r9 placed the band at -255.5 ps at SS (r7 -892.1 ps), once
+       balanced fanout trees replaced repair_design's buffer chains; the
+       worst paths are now inside the packer's cutters. The -47 ps goal is
+       missed.
+   * - C3
+     - ``cfg_commit`` is one register that drives all eight tiles across the
+       die (-1,045.2 ps to tile 7 after the tree in top r7).
+     - The pulse passes a register per column and one beside each tile, so
+       that every tile takes the settings at E+4. The acknowledge falls no
+       earlier than E+5. The tiles' ``rst_n`` follows the same path.
+     - RTL assertions in every bench run (the tiles' commit step, the
+       acknowledge's hold to E+5, no load accepted before the tiles copy),
+       each seen to fail on a broken copy; the handshake runs, one of them at
+       a 5 ns ``clk``. Top r9's placement: the tiles' ``cfg_commit`` pins at
+       +611.7 ps and their ``rst_n`` pins at +567.1 ps of setup slack at SS
+       with ideal clocks.
+   * - C4
+     - The top's tree reaches the band's registers at 401 to 1,006 ps at SS,
+       and the port registers spread 154.8 ps from their mean against the
+       47.05 ps budget.
+     - A tree script built from the floorplan: a trunk down the middle
+       channel and along the band, a branch for each column, each end and
+       each edge's port registers, the tiles on a trunk of their own, and
+       every branch padded to the tiles' arrival plus their insertion
+       delay. The Clocking section gives the targets, and the clock summary
+       checks them.
+     - On r7's placement before repair: registers at 751 to 824 ps at SS
+       (mean 795 ps), the rx and dec port registers within 23.5 and 12.0 ps
+       of their mean, hold misses 6,346 against the stock tree's 19,359.
+       R9_CTS
+   * - C5
+     - The SRAM clock pins lead their registers by a median of +2.2 ps
+       (-98.6 to +116.2 ps) against the planned 50 ps.
+     - Each SRAM clock pin is driven by a buffer chain of its own from a
+       tree net early enough, never from a padding net, one chain a net.
+     - On r7's placement: a median lead of 54.1 ps at SS (-43.5 to +70.5
+       ps) and 30.5 ps at FF. 20 of 48 pins meet both targets. The 16 pins
+       of the history macros at the west end find no early enough net
+       within 200 um, so this item stays open.
+   * - C6
+     - The top repairs neither setup, hold, slew nor capacitance after the
+       tree or the global route, and its detailed route runs pass 0 only.
+     - Setup and then hold repair after the tree (hold margin 10 ps),
+       repair_design and timing repair on the global route with 20% slew and
+       10% capacitance margins, and the router's full passes.
+     - R9_REPAIR The router's full passes have not run at the top.
+   * - C7
+     - The top is placed and routed with the placed tile's abstract, while
+       sign-off reads the routed tile's, so ``macros`` fails.
+     - Synthesis alone takes the placed tile's views. From the database on,
+       the top takes the routed tile's abstract and timing views, and the
+       whole top is rebuilt when their content changes.
+     - Top r8 is floorplanned and placed on tile route r3's abstract.
+       ``macros`` has not run on it.
+   * - C8
+     - The top's floorplan rules fail on utilization (26.4%) and on the
+       missing blockage around the band's macros.
+     - Utilization is counted against the rows, where cells can stand, and
+       the specification derives the band's rule from its routing. The rows
+       stop 2.16 um from each band macro's sides and 1.08 um from its ends.
+       Placement blockages there made global placement diverge inside the
+       column regions (GPL-0305), because it counted them twice. ``make
+       signoff`` runs the rules at both levels.
+     - ``make top-check`` on top r8's placement: 34.1% of the rows, no row in
+       a macro's keep-out, and every other rule passes; the break run with a
+       row against a macro fails.
+   * - C9
+     - One INVx2 in the tile drives 16 loads at 327 ps against 320 ps at SS.
+     - repair_design keeps a 20% slew and a 10% capacitance margin after
+       placement and on the global route. The tile's tree uses LVT buffers,
+       which shortens its insertion delay.
+     - Tile route r3: no pin over the slow corner's limit in sign-off's
+       ``electrical``, and a whole ``signoff run`` of the tile.
+   * - C10
+     - Two clock nets of top r7 lie on reserved M7 tracks (9 shapes), left
+       by the router's pass 0.
+     - The router's full passes, which treat the tracks' obstructions as
+       shorts to clear.
+     - No full detailed route of the top has run yet, so this item stays
+       open.
+   * - C11
+     - The top has no power or drop figure, because the workload's activity
+       failed on r6's netlist. The tile's flow read 1.09 to 2.29% of static
+       drop where sign-off passed its 0.5% share.
+     - The SRAM clock fix of top r7 lets the workload's activity run on
+       the final netlist. The tile's run record compares the flow's drop
+       model with sign-off's.
+     - ``signoff run --only power,ir`` on top r7: 138.2 mW without the
+       tiles (their views carry no power), static drop 0.96% (VDD) and
+       1.06% (VSS) with the tiles' current left out. Tile route r3's record
+       gives the flow's 1.26% against sign-off's 0.21% and the inputs of
+       each. No closed top exists yet.
+   * - C12
+     - The routed top is at 23.5% SLVT before any setup repair, against the
+       25% cap.
+     - The tree takes LVT buffers except on the tiles' trunk, and once
+       placed every cell with 30 ps of setup slack to spare goes back to LVT
+       or RVT (``vt_recovery.tcl``), so that the repairs add SLVT only where a
+       path needs it.
+     - Top r8's placement: SLVT 25.5% to 19.3%, no timing figure worse in
+       either mode at SS or FF. The scripted tree on r7's placement left
+       SLVT at 20.4% of cells (stock tree 23.5%).
+   * - C13
+     - CI takes about 32 minutes. The tile's ``ring_*`` port entry stood
+       after the ``func`` entry named ``*``, which hid it.
+     - The tile's flow stops at global placement, whose database the
+       floorplan rules and ``--early`` read, and the tile chain, the model
+       tests and each level's function checks run side by side. The
+       ``ring_*`` entry now stands first.
+     - The committed ``.ci/run`` passed all 9 steps in 19 minutes on this
+       machine while the top was being placed beside it.
+   * - CR1
+     - "The pulse has left the last band register" can be read as a test of
+       the registers beside the tiles, which would bring the die-wide path
+       back into the acknowledge, and it leaves no cycle of margin.
+     - The configuration segment counts the edges itself, and the
+       acknowledge falls no earlier than E+5, one cycle after the tiles copy.
+     - The acknowledge assertion fails on a copy whose acknowledge may fall
+       at E+3, in the handshake run at a 5 ns ``clk``.
+   * - CR2
+     - The packer and column stages could be read as the control arriving a
+       cycle after the data, and the text named only the rotation.
+     - The word register and each store's control register load on the same
+       edge. The control fields (rotation, group 10 select, zero flag) are
+       listed, and the landed data is compared in cycles with a valid bit.
+     - The side-by-side simulation of C2, which compares the landed data in
+       every cycle.
+   * - CR3
+     - With ``ring_clk`` much faster than ``clk``, a ring reset can clear a
+       request that the core still commits, and the ring may accept the next
+       load before that commit reaches the tiles.
+     - The ``ring_clk`` period must be at least twice the ``clk`` period
+       (the ring runs at 10 ns). This case was already open before the
+       change.
+     - No run exercises a faster ring. The bench's slowest clock keeps the
+       ratio at two.
+   * - CR4
+     - R1's bench runs do not show that a hold register stays still while
+       the tiles copy it, and no run takes the slowest allowed clock.
+     - An assertion in ``test=handshake`` on every commit, and a handshake
+       run with the ``clk`` period at half the ring's.
+     - ``test=handshake +seed=9 +period_ns=5``, which replaced the run at
+       seed 8 because the bench takes at most 12 runs. The handshake test
+       now resets the core at every cycle of a handshake, which covers the
+       offsets that seed 8 gave.
+   * - CR5
+     - The packer text still said that it keeps the whole previous word.
+     - It keeps lanes 92 to 99.
+     - Reading of the specification.
+   * - CR6
+     - The cycle across the band used to carry only wire, and now carries
+       the rotator too.
+     - The Column store section gives the budget (the wire and seven to nine
+       multiplexer levels).
+     - Placed timing of the next top run.
+   * - CR7
+     - The size paragraph read as a limit already broken, and did not count
+       the two added rotators.
+     - The limit, the check's 1.5 factor and the band's count after the
+       change (202,545 cells at synthesis) are stated.
+     - Sign-off's ``size`` on the next top run.
+   * - CR8
+     - The commit step left out which column register feeds which tiles,
+       the reset of the new registers, and when a pending request reaches
+       the tiles after ``rst_n``.
+     - Stated in the Commit and Resets sections.
+     - Top bench reset and handshake runs.
+   * - CR9
+     - The tiles' ``rst_n`` is one register that drives all eight tiles, as
+       ``cfg_commit`` did.
+     - It takes the same three-register path, and the tiles leave reset
+       five cycles after the band.
+     - Top bench reset runs and the four-state reset check.

@@ -197,3 +197,34 @@ What is open after r7
 * The router's later passes, which should also take the two clock nets off
   the reserved tracks.
 * Setup, hold, slew and capacitance repair at the top.
+
+Power and static drop
+---------------------
+
+``signoff run --only power,ir`` on r7's routed layout (4 threads, 30
+minutes) passed both checks, where r6 had no activity on its final netlist.
+The workload's activity now runs on the final netlist, so the SRAM clock fix
+of r7 holds there too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - sign-off's power of the top
+     - 138.2 mW
+   * - of it: the 40 SRAMs by the limits' macro powers
+     - 108.0 mW
+   * - of it: the band's cells and the SRAMs' Liberty power
+     - 30.2 mW (leakage 6.1 mW, at TT)
+   * - the tiles
+     - 0 in this figure, because their timing views carry no power; the
+       tile's own run gives 54.7 mW each (tile route r3)
+   * - static drop, VDD / VSS
+     - 0.96% / 1.06%, fed at the bump model's 480 and 462 points, against
+       the top's 2.5% share
+
+The drop leaves out the tiles' current (about 438 mW of load), which the
+top's M7 to M9 mesh also carries down to the tiles' M6 pins, so the real drop
+is higher. r7 is not a closed layout, so these are no sign-off figures of the
+block.

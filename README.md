@@ -17,70 +17,76 @@ register tables and the review table are in `doc/`. Run records are in
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 0498dc3. Both
-levels have benches that pass, with 100% line and branch coverage. The tile
-is routed to GDS (tile route r2), and its whole `signoff run` passes every
-check but one slew miss on one net.
+The design is **not signed off**. The tile is: tile route r3 ends a whole
+`signoff run` with SIGNOFF PASS (commit 9008812). The top is not. Its first
+full pass reached GDS (top r6 and r7) with no repair after the clock tree
+and the router's pass 0 only, and the work since then has moved the top's
+structure and flow towards closure without a new routed top:
 
-Both levels now reach GDS. The top's first full pass routes with the
-router's pass 0 only and repairs neither timing nor slew after the clock
-tree, so its layout is far from clean:
-
-- Top r6 (flow of commit 5bef1ff) left 131,492 routing violations. Its whole
-  `signoff run`, in both modes at SS, TT and FF, ended SIGNOFF FAIL: 14
-  checks pass (among them lock, design, bench, coverage, mutants, grid, sdc
-  and corners), size is open, and crossings, gatesim, equiv, rtl, macros,
-  routing, power, ir, drc, lvs, slack, clocks, electrical and levels fail.
-  Flat timing across both levels has run in both modes at SS and FF and
-  fails on the same unrepaired paths (setup -1,260.1 ps, hold -267.8 ps at
-  SS in func).
-- r6's gatesim and equiv failures came from the tree script, which hung 10
-  SRAM clock pins on nets below clock gates. Top r7 (flow of commit
-  4f0fcf9) takes SRAM clock pins only to nets of their own source, and moves the scan pins over the
-  channels between the tiles. r7's global route leaves 117 overflow (r6
-  16,819), its detailed route 101,657 violations, and on its GDS equiv and
-  gatesim pass (`signoff run --only`). Flat timing on r7 fails on the same
-  unrepaired paths (setup -1,087.5 ps, hold -206.5 ps at SS in func). No
-  whole run has been made on r7 yet (see `runs/top_r7.rst`).
-- The top's crossings are now listed, and `--only crossings` passes on r6's
-  netlist.
+- The RTL changed twice after the freeze at 0498dc3, each for a report: the
+  packer's rotators moved into the column stores with a registered copy of
+  each cutter's control (the rotation register drove 1,320 multiplexers
+  across the band), and `cfg_commit` and the tiles' reset now reach every
+  tile through a register per column and one beside each tile (one register
+  had driven all eight tiles, -1,045.2 ps). Both benches, coverage and the
+  mutants pass on the new RTL.
+- The top is now placed on the routed tile's abstract and views, the rows
+  keep clear of the band macros' pins, register arrays keep their RTL names
+  through synthesis, and the floorplan rules pass at the top (top r8).
+- Top r8's placement showed that repair_design chained 50 buffers on a
+  column store's 600-load rotation control (-1,722.1 ps), as it had on r7's
+  packer. With balanced fanout trees before repair_design, top r9 placed at
+  -255.5 ps at SS (r7 -892.1 ps), against the -47 ps goal, with SLVT at 9.2%
+  of the cells after the placement's Vt recovery (see `runs/top_r8.rst` and
+  `runs/top_r9.rst`).
+- The top's clock tree is now scripted from the floorplan (a trunk, a branch
+  a column and one for each edge's port registers, every group padded to
+  the tiles' arrival plus their insertion delay, a buffer chain for each
+  SRAM clock pin). On r7's placement it held the registers at 751 to 824 ps
+  at SS and the port registers within 23.5 ps of their mean (budget 47.05
+  ps), against 778 to 956 ps and 205 ps with the stock tree.
+- Setup and hold repair after the tree, repair on the global route and the
+  router's full passes are now in the flow, but no top run has finished them.
+- Top r7's layout now has a power figure (138.2 mW without the tiles, which
+  add 54.7 mW each) and a static drop of 0.96% (VDD) and 1.06% (VSS).
 
 Closed: the specification and review table, the bit-exact and schedule
-models, the RTL of both levels, both benches (all runs pass, both throughput
-goals met, 100% coverage at both levels), the mutants draws of both levels,
-the routed tile (timing met at SS and FF in both modes, IR, DRC and LVS clean
-in sign-off), scan at both levels with a shift simulation of all 40 chains,
-the reset, Vt mix and clock-summary checks, flat timing of the routed tile,
-and GDS at both levels.
+models, the RTL of both levels with both benches (all runs pass, both
+throughput goals met, 100% line and branch coverage) and the mutants draws,
+the tile (SIGNOFF PASS), scan at both levels with a shift simulation of all
+40 chains, the reset, Vt mix and clock-summary checks, flat timing of the
+routed tile, the floorplan rules at both levels, and CI (9 steps, 19
+minutes).
 
-Open: everything in `signoff/pending`, chiefly the top's timing (placed
--81.4 ps in r4 and -892.1 ps in r7 against -47 ps, no repair after the
-tree), its slew, its routing violations, its size, a whole sign-off run on
-r7, the SRAM clock leads (planned 50 ps ahead, median +2.2 ps
-in r7), two clock nets that r7's router left on reserved M7 tracks (r6 had
-none), the two floorplan rules that the top breaks, the placed tile's
-abstract that the top is still placed and routed with, and the tile's one
-slew miss.
+Open: everything in `signoff/pending`. The largest items are the top's
+timing (no top run has finished the repairs after the tree), its routing
+(pass 0 only so far), the SRAM clock leads of the west end, the ring clock's
+slew at the tiles, leakage recovery on a closed top, and a whole sign-off run
+of a closed top.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| decided symbols per cycle, top | >= 100 | 100.0 | top bench `test=workload`, b39ecc7 |
-| decided symbols per cycle, tile | >= 12.5 | 12.645 | tile bench `test=workload`, b39ecc7 |
-| line and branch coverage | >= 90% | 100% / 100% at both levels | `signoff run --only coverage`, ccae858 |
-| tile routed setup / hold (SS / FF) | >= 0 | +24.0 ps / +15.9 ps | tile route r2, b39ecc7 |
-| tile whole sign-off run | PASS | 26 passed, electrical failed (slew 327 ps at 320) | tile route r2, b39ecc7 |
-| tile static IR drop | <= 0.5% | passed (sign-off `ir`) | tile route r2 |
-| top placed WNS at SS | >= -47 ps | -81.4 ps (TNS -2,146 ps) | top r4, 0498dc3 |
-| top setup after the clock tree (SS) | >= 0 | -50.4 ps (TNS -14,254 ps), hold -351.8 ps unrepaired | top r4 clock tree |
-| top clock tree, SLVT buffers (SS) | registers near their mean | 440 to 959 ps, mean 861 ps; setup -1,045.2 ps, hold -172.9 ps (SS), -133.0 ps (FF), no repair | top r7 clock tree, 4f0fcf9 |
-| top routed layout and GDS | exists | GDS; 117 global route overflow, 101,657 detailed route violations after pass 0 | top r7 route, 4f0fcf9, open |
-| top whole sign-off run | PASS | SIGNOFF FAIL: 14 checks pass, 14 fail, size open | top r6 route, 5bef1ff |
-| top flat timing, both levels (func SS) | >= 0 | setup -1,260.1 ps, hold -267.8 ps | top r6 route, 5bef1ff |
-| Vt mix, tile (R / L / SL) | RVT >= 35%, SLVT <= 25% | 84.3 / 15.7 / 0 % | tile route r2 |
-| Vt mix, top (R / L / SL) | RVT >= 35%, SLVT <= 25% | 69.2 / 7.4 / 23.5 % (routed) | top r7 route, 4f0fcf9 |
-| tile cells at synthesis | <= 90,000 (1.5 x 60,000) | 85,035 | tile route r2 |
-| top's own cells | <= 48,000 (1.5 x 32,000) | 232,187 placed; sign-off counts 211,400 without buffers and ties | top r7, 4f0fcf9, open |
-| top mutants (all / control) | >= 85% / >= 70% | 86.7% / 85% | `signoff run --only mutants`, 0f28df9 |
+| decided symbols per cycle, top | >= 100 | 100.0 | top bench `test=workload`, a6e71e9 |
+| decided symbols per cycle, tile | >= 12.5 | 12.645 | tile route r3 sign-off, 9008812 |
+| line and branch coverage | >= 90% | 100% / 100% at both levels | `signoff run --only coverage`, a6e71e9 |
+| mutants, top (all / control) | >= 85% / >= 70% | 86.7% / 85% | `signoff run --only mutants`, a6e71e9 |
+| tile whole sign-off run | PASS | SIGNOFF PASS, 27 checks | tile route r3, 9008812 |
+| tile routed setup / hold (SS / FF) | >= 0 | +27.7 ps / +13.6 ps | tile route r3, 9008812 |
+| tile static drop (sign-off) | <= 0.5% | 0.21% (VDD) | tile route r3, 9008812 |
+| tile power at the workload | reported | 54.7 mW | tile route r3, 9008812 |
+| Vt mix, tile (R / L / SL) | RVT >= 35%, SLVT <= 25% | 82.0 / 18.0 / 0 % | tile route r3, 9008812 |
+| tile cells at synthesis | <= 90,000 (1.5 x 60,000) | 85,035 | tile route r3, 9008812 |
+| top's own cells at synthesis | <= 255,000 (1.5 x 170,000) | 202,545 (packer change alone) | C2 synthesis, 04df0d5 |
+| top die area (goal) | <= 291,100 um2 | 291,014 um2 | top r8, fa17db5 |
+| top floorplan rules | pass | pass (utilization 34.1% of the rows) | top r8, fa17db5 |
+| top placed WNS at SS | >= -47 ps | -255.5 ps (TNS -159,729 ps), r7 -892.1 ps | top r9, 3f56c67, open |
+| top clock tree, register arrivals at SS | within 47.05 ps of the mean | 751 to 824 ps (mean 795 ps), ports within 23.5 ps | tree script on r7's placement, 64edd79 |
+| top routed layout and GDS | exists, clean | GDS; 101,657 detailed route violations after pass 0 | top r7 route, 4f0fcf9, open |
+| top whole sign-off run | PASS | SIGNOFF FAIL: 14 checks pass, 14 fail | top r6 route, 5bef1ff, open |
+| top flat timing, both levels (func SS) | >= 0 | setup -1,087.5 ps, hold -206.5 ps | top r7 route, 4f0fcf9, open |
+| top power at the workload (sign-off) | reported | 138.2 mW without the tiles | top r7 route, 4f0fcf9 |
+| top static drop (sign-off) | <= 2.5% | 0.96% / 1.06% (tiles' current left out) | top r7 route, 4f0fcf9 |
+| Vt mix, top (R / L / SL) | RVT >= 35%, SLVT <= 25% | 75.4 / 5.4 / 19.3 % (placed) | top r8, fa17db5 |
 
 The figures come from the runs named in the run table (`runs/runs.rst`).
 
@@ -97,19 +103,22 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 bash .ci/run          # the landing checks; ends with "N passed, N failed"
 make tile-final       # tile from RTL to GDS, with stage reports
 make tile-views       # the tile's abstract and one Liberty view a corner
-make top-place        # top through detailed placement on the placed tile's views
-make top-final        # top clock tree, routing and GDS on the routed tile's views
+make top-synth        # the top's synthesis, on the placed tile's views
+make top-place        # top placement on the routed tile's abstract and views
+make top-final        # top clock tree, routing and GDS
 make signoff          # both levels to GDS, both whole sign-off runs, own checks
-make own-checks       # scan shift, reset, flat timing, Vt mix, tracks, clocks
+make own-checks       # floorplan rules, scan shift, reset, flat timing, Vt mix, tracks, clocks
 ```
 
-CI (`.ci/run`) runs the model tests, a short schedule run, `signoff run
---only lock,design,bench,coverage,mutants` at both levels, the tile flow
-through placement with the floorplan rules check (which must also fail on a
-tile with one pin moved), and `signoff run --early` on the placed tile and on
-the synthesized top. One run at commit fe52186 took 32 minutes (10 passed, 0
-failed), over the 20 minutes that we aim at, mostly in the tile's placement,
-the top's synthesis and the top's mutants.
+CI (`.ci/run`) runs three groups side by side: the tile's chain (synthesis
+and global placement, the floorplan rules, which must also fail on a tile
+with one pin moved, `signoff run --early` on the placed tile, the top's
+synthesis on views of the placed tile, and `--early` on the synthesized top),
+the model tests with a short schedule run, and `signoff run --only
+lock,design,bench,coverage,mutants` at each level at four threads. A local
+run of the committed script at commit 0077481 passed all 9 steps in 19
+minutes while the machine was also placing the top, about half of it in the
+top's mutants.
 
 `build/` is only a work folder; every result rebuilds from the committed
 files. A stage reruns when the content of its inputs changes. Runs use 8
@@ -117,9 +126,11 @@ threads, and repeat exactly only at that count.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure and cause. The largest
-are the size of the band and of the engines (about 5,850 placed cells an
-engine against the plan's 2,100, and 235,447 band cells against 16,000, so
-the outline grew to four 172.8 x 111.24 um tiles a row), and the top's clock
-tree, whose latency of about 1 ns at SS turns the 5% derates into thousands
-of hold misses between branches.
+Every miss stands in `signoff/pending` with its figure and cause. The band
+and the engines are far larger than planned (about 5,800 placed cells an
+engine against the plan's 2,100, and about 228,000 band cells against
+16,000), so the outline grew to four 172.8 x 111.24 um tiles a row. The
+band's limit was corrected to 170,000 cells, which the synthesized band
+meets. The top's clock latency of about 800 ps at SS, set by the tiles'
+trunk and the tiles' own insertion delay, turns the 5% derates into hold
+misses between branches, which the repair after the tree must now take.
