@@ -414,6 +414,8 @@ clock-summary:
 clock-summary-break:
 	$(call check_break,$(call clock_summary,tile,$(CHECKS_TILE_ODB),$(CHECKS_TILE_SPEF),CHECK_BREAK=skew),\
 		$(CHECKS_WORK)/clocks/break.log,The clock summary passed a skew limit of 1 ps.)
+	$(call check_break,$(call clock_summary,tile,$(CHECKS_TILE_ODB),$(CHECKS_TILE_SPEF),CHECK_BREAK=targets),\
+		$(CHECKS_WORK)/clocks/break_targets.log,The clock summary passed a latency target of 100 ps.)
 
 # ==============================================================================
 # SIGN-OFF

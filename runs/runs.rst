@@ -196,3 +196,23 @@ Runs
      - 0
      - 11,956
      - Tile, third routed run (tile route r3)
+   * - top r8
+     - top
+     - detailed placement (new packer and commit path, routed tile's abstract)
+     - -1,722.1
+     - -3,642,932
+     - not timed
+     - not routed
+     - not routed
+     - 33,312 (own cells, taps in)
+     - Top r8: new packer and commit path, placed
+   * - top r9
+     - top
+     - detailed placement (balanced fanout trees)
+     - -255.5
+     - -159,729
+     - not timed
+     - not routed
+     - not routed
+     - 33,183 (own cells, taps in)
+     - Top r9: balanced fanout trees, tree

@@ -1,7 +1,8 @@
 # Usage: openroad -exit clock_summary.tcl with env FLOW_HOME, CHECK_LEVEL, CHECK_ODB,
 # CHECK_SDC, CHECK_LIMITS (the level's limits.toml), and optionally CHECK_SPEF,
 # CHECK_MACRO_LIBS (pairs of corner and Liberty file) and CHECK_BREAK (spef reads
-# a SPEF that is not there, skew sets a limit of 1 ps).
+# a SPEF that is not there, skew sets a limit of 1 ps, targets sets targets of
+# 100, 10 and 5 ps).
 
 set level $::env(CHECK_LEVEL)
 set corners {SS FF}
@@ -29,6 +30,7 @@ if {[info exists ::env(CHECK_BREAK)]} {
     switch $::env(CHECK_BREAK) {
         spef { set spef [file rootname $::env(CHECK_ODB)].missing.spef }
         skew {}
+        targets {}
         default { fail "unknown rule to break '$::env(CHECK_BREAK)'" }
     }
 }
@@ -142,6 +144,14 @@ if {$free_area <= 0} {
 }
 
 # CLOCK ARRIVALS
+# A row: clock, corner, sinks, min, mean, max and skew.
+proc arrival_row {name corner times} {
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    return [list $name $corner [llength $times] $low $mean $high [expr {$high - $low}]]
+}
+
 set latencies [::clock_arrival::latencies]
 set rows {}
 foreach name [lsort [lmap clock [sta::all_clocks] {get_name $clock}]] {
@@ -160,11 +170,7 @@ foreach name [lsort [lmap clock [sta::all_clocks] {get_name $clock}]] {
             fail "clock $name has no arrivals at $corner"
             continue
         }
-        set times [dict get $arrivals $corner]
-        set low [tcl::mathfunc::min {*}$times]
-        set high [tcl::mathfunc::max {*}$times]
-        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        lappend rows [list $name $corner [llength $times] $low $mean $high [expr {$high - $low}]]
+        lappend rows [arrival_row $name $corner [dict get $arrivals $corner]]
     }
 }
 
@@ -197,11 +203,7 @@ if {[dict exists $latencies clk]} {
             fail "no port register of clk at $corner"
             continue
         }
-        set times [dict get $port_arrivals $corner]
-        set low [tcl::mathfunc::min {*}$times]
-        set high [tcl::mathfunc::max {*}$times]
-        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        lappend rows [list clk/ports $corner [llength $times] $low $mean $high [expr {$high - $low}]]
+        lappend rows [arrival_row clk/ports $corner [dict get $port_arrivals $corner]]
     }
 }
 
@@ -210,6 +212,9 @@ if {[dict exists $latencies clk]} {
 # registers at SS, every register's distance from its clock's mean, and the
 # port registers' distance from their own mean, at each corner.
 lassign [dict get {tile {350 47 30} top {800 47 30}} $level] latency_target spread_target port_target
+if {[info exists ::env(CHECK_BREAK)] && $::env(CHECK_BREAK) eq "targets"} {
+    lassign {100 10 5} latency_target spread_target port_target
+}
 foreach row $rows {
     lassign $row name corner count low mean high
     set off [expr {max($high - $mean, $mean - $low)}]
