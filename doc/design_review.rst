@@ -231,7 +231,9 @@ them, held before the RTL was changed.
      - On r7's placement before repair: registers at 751 to 824 ps at SS
        (mean 795 ps), the rx and dec port registers within 23.5 and 12.0 ps
        of their mean, hold misses 6,346 against the stock tree's 19,359.
-       R9_CTS
+       Top r9 with repair: registers at 463.3 / 752.9 / 805.3 ps at SS
+       (one port register 289.6 ps early, every column within 44.1 ps of its
+       mean), balanced to the tiles' 755.6 ps.
    * - C5
      - The SRAM clock pins lead their registers by a median of +2.2 ps
        (-98.6 to +116.2 ps) against the planned 50 ps.
@@ -247,7 +249,11 @@ them, held before the RTL was changed.
      - Setup and then hold repair after the tree (hold margin 10 ps),
        repair_design and timing repair on the global route with 20% slew and
        10% capacitance margins, and the router's full passes.
-     - R9_REPAIR The router's full passes have not run at the top.
+     - Top r9's tree stage: setup at SS from -335.5 ps to -26.4 ps (TNS
+       -1,657.6 ps), hold at -48.9 ps (SS) and -47.6 ps (FF) with 17,694
+       hold buffers, the rest on the rx sample inputs (RSZ-0064). The
+       repair on the global route and the router's full passes have not
+       finished at the top.
    * - C7
      - The top is placed and routed with the placed tile's abstract, while
        sign-off reads the routed tile's, so ``macros`` fails.

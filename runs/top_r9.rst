@@ -79,3 +79,74 @@ run with a row against a macro fails.
 The placed WNS misses the -47 ps goal by 208.5 ps. The repairs after the tree
 are the next step for these paths. Moving the cutters' valid logic beside the
 columns it serves would be the next RTL step if they cannot close them.
+
+Clock tree and repair
+---------------------
+
+The tree stage ran the scripted tree (``top_clock_tree.tcl``), its balance,
+the SRAM clock chains, and then setup and hold repair with a hold margin of
+10 ps, at 8 threads in 51 minutes (35 of them in the hold repair). Timing is
+with propagated clocks on the placement estimate (``make top-cts``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top r7 tree, no repair
+     - top r9 tree and repair
+   * - setup WNS / TNS at SS
+     - -1,045.2 / -1,298,918 ps
+     - -26.4 / -1,657.6 ps
+   * - setup WNS at FF
+     - not recorded
+     - +249.3 ps
+   * - hold WNS / TNS at SS
+     - -172.9 ps
+     - -48.9 / -20,960 ps
+   * - hold WNS / TNS at FF
+     - -133.0 ps
+     - -47.6 / -31,525 ps
+   * - register clock arrivals at SS (min / mean / max)
+     - 440 / 861 / 959 ps
+     - 463.3 / 752.9 / 805.3 ps
+   * - each column's registers, off their mean at SS
+     - not recorded
+     - 22.4 to 44.1 ps
+   * - SRAM clock leads at SS (median, range)
+     - +2.2 ps (-98.6 to +116.2)
+     - +47.9 ps (-56.7 to +64.5)
+   * - SRAM clock leads at FF (median, range)
+     - not recorded
+     - +29.2 ps (-32.1 to +44.0)
+   * - hold buffers
+     - none
+     - 15,863 (17,694 inserted)
+   * - cells after the stage (taps, fill and decap out)
+     - not recorded
+     - 251,016, of them 9,414 clock buffers
+
+The balance padded every group to 755.6 ps, the tiles' pin arrival plus their
+285 ps insertion delay, in three rounds. The setup repair took the worst path
+at SS from -335.5 ps after the tree to -21.1 ps, and 6,051 failing endpoints to
+194, with 729 buffers and 4,720 resized cells, most of them Vt swaps. The worst
+setup paths now are spread over the units (a decision store's read pointer,
+the packer's stream word into column 3's landing register, a scheduler's busy
+flag), each within 26.4 ps::
+
+   -26.4  g_tile[6].u_store/read_pointer[0]$_SDFFE_PP1P_/QN   g_tile[6].u_store/g_engine[8].block[1]$_SDFFE_PP0P_/D
+   -23.0  u_packer/out_stream[298]$_DFF_P_/QN                  g_column[3].u_column/land_data[298]$_DFF_P_/D
+
+The hold repair left 17,572 endpoints to work on and stopped with the rx
+sample inputs at -47.6 ps at FF (RSZ-0064, unable to repair within margin),
+rx_sample to ``u_canceller/input_sample``. One port register arrives at
+463.3 ps, 289.6 ps before the mean, and was not found by the balance's port
+groups. Both are left for the ECO stage on the routed database, which has not
+been written yet.
+
+.. image:: img/top_cts_r9.png
+   :width: 600
+
+Not run on r9
+-------------
+
+GLOBAL_ROUTE_STATUS The detailed route, the finish and every sign-off check.

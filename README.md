@@ -97,6 +97,23 @@ sign-off: only `SIGNOFF PASS` signs off. It also needs OpenROAD with
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its built-in `read_slang`,
 Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 
+Beside the two whole sign-off runs, `make signoff` runs the project's own
+checks in `flow/checks/`, each with a break run that must fail:
+
+| check | script | what it judges |
+|---|---|---|
+| floorplan rules | `floorplan_rules.tcl` | outline grid, utilization of the rows, routing layers, pin edges and layers, macro orientation and keep-outs, reserved M7 tracks, scan chains |
+| scan shift | `scan_shift.sh`, `scan_shift.tcl` | a shift through all 40 chains in the kit's cell models |
+| reset | `reset_xcheck.sh` | every output known from the third cycle of `rst_n`, in four-state simulation |
+| flat timing | `flat_timing.sh`, `flat_timing.tcl` | both levels' netlists and SPEFs together, both modes at SS and FF |
+| Vt mix | `vt_mix.tcl` | RVT at least 35% and SLVT at most 25% of the cells |
+| reserved tracks | `reserved_tracks.tcl` | no shape of the top on a reserved M7 track |
+| clock summary | `clock_summary.tcl` | register latency, spread and port-register skew against the Clocking section's targets |
+
+The tile's finish runs `flow/scripts/vt_recovery.tcl`, which swaps cells to
+a higher Vt where slack allows and fails the stage if any timing figure
+gets worse.
+
 ## Building and testing
 
 ```
@@ -123,6 +140,20 @@ top's mutants.
 `build/` is only a work folder; every result rebuilds from the committed
 files. A stage reruns when the content of its inputs changes. Runs use 8
 threads, and repeat exactly only at that count.
+
+## Hand-off
+
+`make handoff` gathers each level's signed-off views into `build/handoff/`
+(`make handoff-tile` and `make handoff-top` for one level). Nothing is
+committed. The tile's hand-off holds its GDS after leakage recovery, its LEF
+abstract, Liberty views at SS, TT and FF, its netlist with and without
+supply pins, its SPEF, the SDC of each mode as read, a table of its Vt mix
+and checksums. ASAP7 has one set of RC rules, so there is one SPEF, read at
+every corner. Each SDC references its ports to the register nearest the mean
+clock arrival at all three corners, where sign-off picks one a corner, so port
+slacks can differ from sign-off's by a few ps. The top's half is defined but
+has not run, since the top is not closed. The integration notes
+(`doc/integration.rst`) give the figures that chip integration needs.
 
 ## Open items
 
