@@ -144,7 +144,9 @@ TILE_CTS_INPUTS := flow/tile/cts.mk \
 TILE_ROUTE_INPUTS := flow/tile/route.mk
 
 TILE_FINISH_INPUTS := flow/tile/finish.mk \
-	flow/scripts/tile_route_final.tcl
+	flow/scripts/tile_route_final.tcl \
+	flow/scripts/vt_recovery.tcl \
+	flow/scripts/final_outputs.tcl
 
 TILE_BACKEND_VIEW_INPUTS := flow/scripts/tile_route_views.tcl \
 	flow/tile/mlse_tile.sdc
@@ -176,8 +178,29 @@ $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
 	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINISH
+# Leakage recovery swaps cells to a higher Vt in place on the finished
+# database, timed on its extracted SPEF. The netlist, SPEF and DEF are then
+# written again from the recovered database, since KLayout streams the GDS from
+# the DEF and the SPEF names each driver's cell. The database and SPEF as
+# routed are kept as 6_final_unrecovered.*.
+TILE_RECOVERY := $(TILE_BACKEND)/recovery
+
 $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb $(TILE_BACKEND_STAMPS)/finish.sha
-	$(TILE_ORFS) do-finish do-gds
+	$(TILE_ORFS) do-finish
+	cp $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final_unrecovered.odb
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final_unrecovered.spef
+	@mkdir -p $(TILE_RECOVERY)
+	rm -f $(TILE_RESULTS)/6_final_recovered.odb
+	VT_STAGE=late VT_ODB=$(TILE_RESULTS)/6_final_unrecovered.odb VT_SPEF=$(TILE_RESULTS)/6_final_unrecovered.spef \
+		VT_SDC=$(CURDIR)/flow/tile/mlse_tile.sdc VT_OUT_ODB=$(TILE_RESULTS)/6_final_recovered.odb \
+		VT_REPORT=$(CURDIR)/$(TILE_RECOVERY)/vt_recovery.rpt FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/flow/scripts/vt_recovery.tcl \
+		> $(TILE_RECOVERY)/vt_recovery.log 2>&1 || { tail -n 20 $(TILE_RECOVERY)/vt_recovery.log; exit 1; }
+	mv $(TILE_RESULTS)/6_final_recovered.odb $(TILE_RESULTS)/6_final.odb
+	FINAL_ODB=$(TILE_RESULTS)/6_final.odb FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/flow/scripts/final_outputs.tcl \
+		> $(TILE_RECOVERY)/final_outputs.log 2>&1 || { tail -n 20 $(TILE_RECOVERY)/final_outputs.log; exit 1; }
+	$(TILE_ORFS) do-gds
 
 # STAGE REPORTS
 # Both corners, from the placement estimate after the tree and from the
