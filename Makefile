@@ -460,9 +460,11 @@ own-checks: tile-check top-check tile-scan-sim tile-scan-break top-scan-sim top-
 
 signoff: signoff-tile signoff-top own-checks
 
+include flow/handoff.mk
+
 # ==============================================================================
 # CLEAN
 # ==============================================================================
 
 clean:
-	rm -rf $(TILE_WORK) $(TILE_FLOW) $(TILE_BACKEND) $(TOP_WORK) $(TOP_FLOW) $(TILE_VIEWS) $(CHECKS_WORK) $(SCAN_WORK) $(XCHECK_WORK)
+	rm -rf $(TILE_WORK) $(TILE_FLOW) $(TILE_BACKEND) $(TOP_WORK) $(TOP_FLOW) $(TILE_VIEWS) $(CHECKS_WORK) $(SCAN_WORK) $(XCHECK_WORK) $(HANDOFF)
