@@ -196,3 +196,13 @@ Runs
      - 0
      - 11,956
      - Tile, third routed run (tile route r3)
+   * - tile recovery r3
+     - tile
+     - route r3 recovered to RVT 95.0%, GDS; whole sign-off run SIGNOFF PASS
+     - +27.7 (SS)
+     - 0
+     - +13.6 (FF)
+     - 0
+     - 0
+     - 11,956
+     - Tile leakage recovery on route r3
