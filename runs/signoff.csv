@@ -8,8 +8,8 @@ mlse_tile,exceptions,3
 mlse_tile,hold_slack_ns,0.01362
 mlse_tile,max_delays_ns,0.941
 mlse_tile,period_ns,0.941
-mlse_tile,power_mw,54.6958
-mlse_tile,setup_slack_ns,0.027708
+mlse_tile,power_mw,54.3461
+mlse_tile,setup_slack_ns,0.027709
 mlse_tile,synth_cells,85035
 mlse_tile,timed_endpoints,41046
 mlse_tile,wire_length_um,392785
