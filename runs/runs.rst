@@ -226,3 +226,13 @@ Runs
      - 0
      - 11,956
      - Tile leakage recovery on route r3
+   * - top r9 clock tree
+     - top
+     - scripted clock tree, setup and hold repair
+     - -26.4 (SS), +249.3 (FF)
+     - -1,658 (SS)
+     - -48.9 (SS), -47.6 (FF)
+     - not routed
+     - not routed
+     - not recorded
+     - Top r9: balanced fanout trees, tree

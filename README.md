@@ -18,7 +18,9 @@ register tables and the review table are in `doc/`. Run records are in
 ## Status
 
 The design is **not signed off**. The tile is: tile route r3 ends a whole
-`signoff run` with SIGNOFF PASS (commit 9008812). The top is not. Its first
+`signoff run` with SIGNOFF PASS (commit 9008812), and so does the same tile
+after the finish stage's leakage recovery (RVT 82.0% to 95.0%, no slack
+figure changed by 0.1 ps, commit 45d39d9). The top is not. Its first
 full pass reached GDS (top r6 and r7) with no repair after the clock tree
 and the router's pass 0 only, and the work since then has moved the top's
 structure and flow towards closure without a new routed top:
@@ -70,17 +72,19 @@ of a closed top.
 | decided symbols per cycle, tile | >= 12.5 | 12.645 | tile route r3 sign-off, 9008812 |
 | line and branch coverage | >= 90% | 100% / 100% at both levels | `signoff run --only coverage`, a6e71e9 |
 | mutants, top (all / control) | >= 85% / >= 70% | 86.7% / 85% | `signoff run --only mutants`, a6e71e9 |
-| tile whole sign-off run | PASS | SIGNOFF PASS, 27 checks | tile route r3, 9008812 |
+| tile whole sign-off run | PASS | SIGNOFF PASS, 27 checks, before and after recovery | tile route r3, 9008812; tile recovery r3, 45d39d9 |
 | tile routed setup / hold (SS / FF) | >= 0 | +27.7 ps / +13.6 ps | tile route r3, 9008812 |
 | tile static drop (sign-off) | <= 0.5% | 0.21% (VDD) | tile route r3, 9008812 |
-| tile power at the workload | reported | 54.7 mW | tile route r3, 9008812 |
-| Vt mix, tile (R / L / SL) | RVT >= 35%, SLVT <= 25% | 82.0 / 18.0 / 0 % | tile route r3, 9008812 |
+| tile power at the workload | reported | 54.35 mW (leakage 15.7 uW; 54.70 mW before recovery) | tile recovery r3, 45d39d9 |
+| Vt mix, tile (R / L / SL) | RVT >= 35%, SLVT <= 25% | 95.0 / 5.0 / 0 % (82.0 / 18.0 / 0 before recovery) | tile recovery r3, 45d39d9 |
 | tile cells at synthesis | <= 90,000 (1.5 x 60,000) | 85,035 | tile route r3, 9008812 |
 | top's own cells at synthesis | <= 255,000 (1.5 x 170,000) | 202,545 (packer change alone) | C2 synthesis, 04df0d5 |
 | top die area (goal) | <= 291,100 um2 | 291,014 um2 | top r8, fa17db5 |
 | top floorplan rules | pass | pass (utilization 34.1% of the rows) | top r8, fa17db5 |
 | top placed WNS at SS | >= -47 ps | -255.5 ps (TNS -159,729 ps), r7 -892.1 ps | top r9, 3f56c67, open |
-| top clock tree, register arrivals at SS | within 47.05 ps of the mean | 751 to 824 ps (mean 795 ps), ports within 23.5 ps | tree script on r7's placement, 64edd79 |
+| top clock tree, register arrivals at SS | within 47 ps of the mean | 463.3 / 752.9 / 805.3 ps (one port register 289.6 ps early) | top r9 clock tree, 3f56c67, open |
+| top setup / hold after the tree and repair (SS) | >= 0 | -26.4 ps / -48.9 ps (FF hold -47.6 ps), placement estimate | top r9 clock tree, 3f56c67, open |
+| SRAM clock lead at SS | 50 +/- 15 ps | median +47.9 ps (-56.7 to +64.5) | top r9 clock tree, 3f56c67, open |
 | top routed layout and GDS | exists, clean | GDS; 101,657 detailed route violations after pass 0 | top r7 route, 4f0fcf9, open |
 | top whole sign-off run | PASS | SIGNOFF FAIL: 14 checks pass, 14 fail | top r6 route, 5bef1ff, open |
 | top flat timing, both levels (func SS) | >= 0 | setup -1,087.5 ps, hold -206.5 ps | top r7 route, 4f0fcf9, open |
