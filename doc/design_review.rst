@@ -317,8 +317,8 @@ them, held before the RTL was changed.
        floorplan rules and ``--early`` read, and the tile chain, the model
        tests and each level's function checks run side by side. The
        ``ring_*`` entry now stands first.
-     - The committed ``.ci/run`` passed all 9 steps in 19 minutes on this
-       machine while the top was being placed beside it.
+     - The committed ``.ci/run`` passed all 9 steps in 15 minutes on this
+       machine (commit ac95986) while the top was being routed beside it.
    * - CR1
      - "The pulse has left the last band register" can be read as a test of
        the registers beside the tiles, which would bring the die-wide path

@@ -149,4 +149,21 @@ been written yet.
 Not run on r9
 -------------
 
-GLOBAL_ROUTE_STATUS The detailed route, the finish and every sign-off check.
+The global route ran (``make top-grt``, 4 minutes for the route itself after
+the router's pin access) and left 99 overflow in 49 routing cells, against
+117 in r7: 48 on M4, 15 on M3, 13 each on M5 and M6, 5 each on M2 and M7. They
+lie in three places, beside the macro pins of column 3 (x about 600 to 620
+um) and column 2 (x about 420 to 440 um), and at the canceller's east edge (x
+about 124 to 134 um), among the columns' write and port buses and fanout
+trees::
+
+    M2             2950459        912300           30.92%             1 /  0 /  5
+    M3             3916761       1316078           33.60%             2 /  1 / 15
+    M4             2996599        961642           32.09%             2 /  0 / 48
+    Total         16377483       4590112           28.03%             6 /  4 / 99
+
+The repair on the global route's parasitics (repair_design, then setup and
+hold repair) was still in repair_design when the work was stopped: it worked
+through about 1,300 nets a minute with 67,009 left. The stage's database was
+not written, so the detailed route, the finish and every sign-off check were
+not run on r9.

@@ -44,11 +44,14 @@ structure and flow towards closure without a new routed top:
 - The top's clock tree is now scripted from the floorplan (a trunk, a branch
   a column and one for each edge's port registers, every group padded to
   the tiles' arrival plus their insertion delay, a buffer chain for each
-  SRAM clock pin). On r7's placement it held the registers at 751 to 824 ps
-  at SS and the port registers within 23.5 ps of their mean (budget 47.05
-  ps), against 778 to 956 ps and 205 ps with the stock tree.
-- Setup and hold repair after the tree, repair on the global route and the
-  router's full passes are now in the flow, but no top run has finished them.
+  SRAM clock pin). In top r9 it holds the registers at 752.9 ps mean at SS,
+  each column within 44.1 ps of its mean, with one port register 289.6 ps
+  early that its port groups missed.
+- With the scripted tree and the repair after it, top r9 reaches -26.4 ps
+  of setup at SS and -48.9 / -47.6 ps of hold at SS / FF (17,694 hold
+  buffers) on the placement estimate. Its global route left 99 overflow (r7
+  117), and the repair on the global route had not finished when the work
+  stopped, so r9 has no detailed route.
 - Top r7's layout now has a power figure (138.2 mW without the tiles, which
   add 54.7 mW each) and a static drop of 0.96% (VDD) and 1.06% (VSS).
 
@@ -85,6 +88,7 @@ of a closed top.
 | top clock tree, register arrivals at SS | within 47 ps of the mean | 463.3 / 752.9 / 805.3 ps (one port register 289.6 ps early) | top r9 clock tree, 3f56c67, open |
 | top setup / hold after the tree and repair (SS) | >= 0 | -26.4 ps / -48.9 ps (FF hold -47.6 ps), placement estimate | top r9 clock tree, 3f56c67, open |
 | SRAM clock lead at SS | 50 +/- 15 ps | median +47.9 ps (-56.7 to +64.5) | top r9 clock tree, 3f56c67, open |
+| top global route overflow | 0 before detailed routing | 99 (r7 117) | top r9, 3f56c67, open |
 | top routed layout and GDS | exists, clean | GDS; 101,657 detailed route violations after pass 0 | top r7 route, 4f0fcf9, open |
 | top whole sign-off run | PASS | SIGNOFF FAIL: 14 checks pass, 14 fail | top r6 route, 5bef1ff, open |
 | top flat timing, both levels (func SS) | >= 0 | setup -1,087.5 ps, hold -206.5 ps | top r7 route, 4f0fcf9, open |
@@ -137,9 +141,9 @@ with one pin moved, `signoff run --early` on the placed tile, the top's
 synthesis on views of the placed tile, and `--early` on the synthesized top),
 the model tests with a short schedule run, and `signoff run --only
 lock,design,bench,coverage,mutants` at each level at four threads. A local
-run of the committed script at commit 0077481 passed all 9 steps in 19
-minutes while the machine was also placing the top, about half of it in the
-top's mutants.
+run of the committed script at commit ac95986 passed all 9 steps in 15
+minutes while the machine was also routing the top globally (commit 0077481:
+19 minutes), most of it in the top's mutants.
 
 `build/` is only a work folder; every result rebuilds from the committed
 files. A stage reruns when the content of its inputs changes. Runs use 8
