@@ -152,6 +152,26 @@ proc arrival_row {name corner times} {
     return [list $name $corner [llength $times] $low $mean $high [expr {$high - $low}]]
 }
 
+# Adds a row a corner for the registers of BY_PIN (pin, then corner and
+# seconds), or for those of them in the cells of ONLY when it is given.
+proc add_rows {label by_pin {only ""}} {
+    global rows corners
+    set arrivals {}
+    dict for {pin by_corner} $by_pin {
+        if {$only ne "" && ![dict exists $only [get_full_name [$pin instance]]]} continue
+        dict for {corner seconds} $by_corner {
+            dict lappend arrivals $corner [sta::time_sta_ui $seconds]
+        }
+    }
+    foreach corner $corners {
+        if {![dict exists $arrivals $corner]} {
+            fail "no register of $label at $corner"
+            continue
+        }
+        lappend rows [arrival_row $label $corner [dict get $arrivals $corner]]
+    }
+}
+
 set latencies [::clock_arrival::latencies]
 set rows {}
 foreach name [lsort [lmap clock [sta::all_clocks] {get_name $clock}]] {
@@ -159,19 +179,7 @@ foreach name [lsort [lmap clock [sta::all_clocks] {get_name $clock}]] {
         fail "clock $name reaches no register"
         continue
     }
-    set arrivals {}
-    dict for {pin by_corner} [dict get $latencies $name] {
-        dict for {corner seconds} $by_corner {
-            dict lappend arrivals $corner [sta::time_sta_ui $seconds]
-        }
-    }
-    foreach corner $corners {
-        if {![dict exists $arrivals $corner]} {
-            fail "clock $name has no arrivals at $corner"
-            continue
-        }
-        lappend rows [arrival_row $name $corner [dict get $arrivals $corner]]
-    }
+    add_rows $name [dict get $latencies $name]
 }
 
 # PORT REGISTERS
@@ -191,20 +199,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
     }
 }
 if {[dict exists $latencies clk]} {
-    set port_arrivals {}
-    dict for {pin by_corner} [dict get $latencies clk] {
-        if {![dict exists $port_cells [get_full_name [$pin instance]]]} continue
-        dict for {corner seconds} $by_corner {
-            dict lappend port_arrivals $corner [sta::time_sta_ui $seconds]
-        }
-    }
-    foreach corner $corners {
-        if {![dict exists $port_arrivals $corner]} {
-            fail "no port register of clk at $corner"
-            continue
-        }
-        lappend rows [arrival_row clk/ports $corner [dict get $port_arrivals $corner]]
-    }
+    add_rows clk/ports [dict get $latencies clk] $port_cells
 }
 
 # TARGETS
