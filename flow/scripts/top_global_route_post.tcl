@@ -1,3 +1,12 @@
+# SLEW AND CAPACITANCE
+repair_design_helper
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -resistance_aware \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+write_guides $::env(RESULTS_DIR)/route.guide
+
 # TIMING ON THE GLOBAL ROUTE
 # The stage's own metrics are off at this size, so the figures that decide
 # whether detailed routing may start are written here.

@@ -13,6 +13,15 @@
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 50 -congestion_report_iter_step 10 \
 	-critical_nets_percentage 10 -allow_congestion -verbose
 export ENABLE_RESISTANCE_AWARE = 1
+
+# The stock stage repairs timing on the global route with an incremental
+# route after every move. On r9's tree stage repair_design took 34 minutes
+# (1,402 buffers on 696 nets) and repair_timing then ran 40 minutes for
+# 2,510 moves with WNS still at -52.4 ps, so the stage was stopped after two
+# hours. The stage here runs repair_design alone (below, in the hook after
+# the route) and leaves setup and hold to the timing ECO on the routed
+# database, whose parasitics are extracted.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/top_global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/top_global_route_post.tcl
 
