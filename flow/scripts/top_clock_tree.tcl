@@ -257,6 +257,39 @@ foreach {name net} $branch_nets {
     }
 }
 
+# SRAM feed
+# The history macros west of the column stores have too few early nets in
+# reach, so the west end gets a feed with a tap for each of their clock
+# pins. It hangs one trunk buffer above the west end's branch, where the
+# balance adds no pads, so its arrival stays near the trunk's.
+set sram_cell [$db findMaster $::env(TOP_SRAM_CLOCK_CELL)]
+set west_srams 0
+foreach entry $::sram_pins {
+    lassign $entry name pin_name
+    lassign [[[$block findInst $name] findITerm $pin_name] getAvgXY] found x y
+    if {$x < $west_end} {
+        incr west_srams
+    }
+}
+if {$west_srams && [dict exists $branch_nets west_end]} {
+    set x [lindex [lsearch -index 0 -inline $branch_points west_end] 1]
+    set feed_net [dict get $branch_nets west_end]
+    foreach iterm [$feed_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match clkbuf_trunk_* [[$iterm getInst] getName]]} {
+            foreach input [[$iterm getInst] getITerms] {
+                if {[$input isInputSignal]} {
+                    set feed_net [$input getNet]
+                }
+            }
+        }
+    }
+    set feed [add_buffer $trunk_cell feed $x $band_y $feed_net]
+    for {set i 0} {$i < $west_srams} {incr i} {
+        add_buffer $sram_cell feed $x $band_y $feed
+    }
+    utl::info FLW 969 "$west_srams SRAM clock pins west of the column stores have a feed of their own on [$feed_net getName]."
+}
+
 # tiles
 # Chains from a root down the channel to the band, split along it, and up or
 # down to each macro pin. North and south pins of a column share a pin x,
