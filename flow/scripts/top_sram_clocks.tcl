@@ -1,9 +1,10 @@
 # ORFS sources this inside a procedure, so what the procedures below share
 # is global.
-global corners tap_points delay_model sram_cell
+global corners tap_points delay_model sram_cell slow_cell
 set block [ord::get_db_block]
 set corners [list [lindex $::env(CORNERS) 0] [lindex $::env(CORNERS) end]]
 set sram_cell [[ord::get_db] findMaster $::env(TOP_SRAM_CLOCK_CELL)]
+set slow_cell [[ord::get_db] findMaster $::env(TOP_SRAM_SLOW_CELL)]
 set lead_target $::env(TOP_SRAM_LEAD)
 set fast_lead $::env(TOP_SRAM_FAST_LEAD)
 
@@ -24,6 +25,19 @@ proc db_pin {iterm} {
 
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc register_means {pins} {
+    set latencies [dict create]
+    foreach pin $pins {
+        foreach corner $::corners {
+            set latency [sram_latency $pin $corner]
+            if {$latency ne ""} {
+                dict lappend latencies $corner $latency
+            }
+        }
+    }
+    return [dict map {corner values} $latencies {mean $values}]
 }
 
 sta::worst_slack_cmd max
@@ -60,22 +74,17 @@ foreach entry $::sram_pins {
             output { lappend outputs $sta_pin }
         }
     }
-    set latencies [dict create]
+    set registers {}
     foreach register [concat \
             [get_fanin -to $inputs -startpoints_only -flat -only_cells] \
             [get_fanout -from $outputs -endpoints_only -flat -only_cells]] {
         set register_name [get_full_name $register]
-        if {![dict exists $register_clock_pins $register_name]} {
-            continue
-        }
-        foreach corner $corners {
-            set latency [sram_latency [dict get $register_clock_pins $register_name] $corner]
-            if {$latency ne ""} {
-                dict lappend latencies $corner $latency
-            }
+        if {[dict exists $register_clock_pins $register_name]} {
+            lappend registers [dict get $register_clock_pins $register_name]
         }
     }
-    if {[dict size $latencies] != [llength $corners]} {
+    set means [register_means $registers]
+    if {[dict size $means] != [llength $corners]} {
         utl::error FLW 942 "SRAM $name has no clocked register on its pins."
     }
     # The chain ends 3 um outside the macro's edge nearest the pin.
@@ -86,8 +95,7 @@ foreach entry $::sram_pins {
     set offset [ord::microns_to_dbu 3]
     set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - $offset : [$box xMax] + $offset}]
     lappend srams [dict create name $name pin $pin_name iterm $iterm original $original x $x y $y \
-        count [llength [dict get $latencies [lindex $corners 0]]] \
-        means [dict map {corner values} $latencies {mean $values}]]
+        registers $registers count [llength $registers] means $means]
 }
 
 # TAP POINTS
@@ -147,10 +155,19 @@ proc tap_latencies {} {
     return $found
 }
 
-# Expected delay of a chain, buffers and wire, at one corner.
-proc chain_delay {corner buffers distance} {
-    lassign [dict get $::delay_model $corner] per_buffer per_micron
-    return [expr {$per_buffer * $buffers + $per_micron * $distance}]
+# Expected delay of a chain at one corner: a fixed part for its two ends,
+# its buffers, its wire and its slow buffers.
+proc chain_delay {corner buffers distance {slowed 0}} {
+    lassign [dict get $::delay_model $corner] fixed per_buffer per_micron per_slow
+    return [expr {$fixed + $per_buffer * $buffers + $per_micron * $distance + $per_slow * $slowed}]
+}
+
+# Buffers and slow buffers that make up a given delay at the slow corner.
+proc chain_size {delay least} {
+    lassign [dict get $::delay_model [lindex $::corners 0]] fixed per_buffer per_micron per_slow
+    set buffers [expr {max($least, int(floor($delay / $per_buffer)))}]
+    set slowed [expr {min($buffers, max(0, round(($delay - $buffers * $per_buffer) / $per_slow)))}]
+    return [list $buffers $slowed]
 }
 
 proc tap_distance {sram tap} {
@@ -158,23 +175,29 @@ proc tap_distance {sram tap} {
         + abs([dict get $tap y] - [dict get $sram y])}]]
 }
 
-# The chain that brings an SRAM nearest its lead from a tap: one buffer for
-# each TOP_SRAM_STEP of wire at least, more to take up the rest of the
-# distance in latency. Returns the buffer count and how far the leads miss,
-# the slow lead from its target and the fast one below its floor, with a
-# picosecond for each buffer and a fiftieth for each micron of wire.
+# Fewest buffers on a chain: one beside the tap and one for each
+# TOP_SRAM_STEP of wire after it.
+proc least_buffers {distance} {
+    return [expr {1 + int(ceil($distance / $::env(TOP_SRAM_STEP)))}]
+}
+
+# The chain that brings an SRAM nearest its lead from a tap: the fewest
+# buffers for its wire, more to take up the rest of the distance in latency,
+# and slow buffers for what is left of a buffer's delay. Returns the counts
+# and how far the leads miss, the slow lead from its target and the fast one
+# below its floor, with a picosecond for each buffer and a fiftieth for each
+# micron of wire.
 proc chain_cost {sram tap lead_target fast_lead} {
     set distance [tap_distance $sram $tap]
     lassign $::corners slow fast
     set needed [expr {[dict get $sram means $slow] - $lead_target - [dict get $tap latency $slow] \
         - [dict get $sram offset $slow] - [chain_delay $slow 0 $distance]}]
-    set buffers [expr {max(1 + int(ceil($distance / $::env(TOP_SRAM_STEP))), \
-        round($needed / [lindex [dict get $::delay_model $slow] 0]))}]
+    lassign [chain_size $needed [least_buffers $distance]] buffers slowed
     foreach corner $::corners {
         set lead($corner) [expr {[dict get $sram means $corner] - [dict get $tap latency $corner] \
-            - [chain_delay $corner $buffers $distance] - [dict get $sram offset $corner]}]
+            - [chain_delay $corner $buffers $distance $slowed] - [dict get $sram offset $corner]}]
     }
-    return [list $buffers [expr {abs($lead($slow) - $lead_target) + max(0.0, $fast_lead - $lead($fast)) \
+    return [list $buffers $slowed [expr {abs($lead($slow) - $lead_target) + max(0.0, $fast_lead - $lead($fast)) \
         + $buffers + 0.02 * $distance}]]
 }
 
@@ -186,26 +209,26 @@ proc assign_taps {srams taps lead_target fast_lead} {
         set sram [lindex $srams $index]
         foreach tap $taps {
             if {[tap_distance $sram $tap] <= $::env(TOP_SRAM_REACH)} {
-                lassign [chain_cost $sram $tap $lead_target $fast_lead] buffers cost
-                lappend pairs [list $cost $index $buffers $tap]
+                lassign [chain_cost $sram $tap $lead_target $fast_lead] buffers slowed cost
+                lappend pairs [list $cost $index $buffers $slowed $tap]
             }
         }
     }
     set taken {}
     set done {}
     foreach pair [lsort -real -index 0 $pairs] {
-        lassign $pair cost index buffers tap
+        lassign $pair cost index buffers slowed tap
         set net_name [[dict get $tap net] getName]
         if {[dict exists $done $index] || [dict exists $taken $net_name]} {
             continue
         }
         dict set taken $net_name 1
         dict set done $index 1
-        lset srams $index [dict replace [lindex $srams $index] tap $tap buffers $buffers]
+        lset srams $index [dict replace [lindex $srams $index] tap $tap buffers $buffers slowed $slowed]
     }
-    foreach sram $srams {
-        if {![dict exists $sram tap]} {
-            utl::error FLW 943 "No free clock tree net lies within $::env(TOP_SRAM_REACH) um of SRAM [dict get $sram name]."
+    for {set index 0} {$index < [llength $srams]} {incr index} {
+        if {![dict exists $done $index]} {
+            utl::error FLW 943 "No free clock tree net lies within $::env(TOP_SRAM_REACH) um of SRAM [dict get [lindex $srams $index] name]."
         }
     }
     return $srams
@@ -230,12 +253,17 @@ proc hang_chain {sram} {
     set tap [dict get $sram tap]
     set x [dict get $tap x]
     set y [dict get $tap y]
-    set net [add_buffer $::sram_cell sram $x $y [dict get $tap net]]
+    set count [expr {[dict get $sram buffers] - 1}]
+    set first_slow [expr {[dict get $sram buffers] - [dict get $sram slowed]}]
+    set cells {}
+    for {set i 0} {$i < [dict get $sram buffers]} {incr i} {
+        lappend cells [expr {$i < $first_slow ? $::sram_cell : $::slow_cell}]
+    }
+    set net [add_buffer [lindex $cells 0] sram $x $y [dict get $tap net]]
     set chain [list clkbuf_sram_$::tree_buffers]
     set dx [expr {[dict get $sram x] - $x}]
     set dy [expr {[dict get $sram y] - $y}]
     set length [expr {abs($dx) + abs($dy)}]
-    set count [expr {[dict get $sram buffers] - 1}]
     for {set i 1} {$i <= $count} {incr i} {
         set along [expr {double($length) * $i / $count}]
         if {$along <= abs($dx)} {
@@ -244,7 +272,7 @@ proc hang_chain {sram} {
             set rest [expr {$along - abs($dx)}]
             set point [list [expr {$x + $dx}] [expr {$y + ($dy < 0 ? -$rest : $rest)}]]
         }
-        set net [add_buffer $::sram_cell sram {*}$point $net]
+        set net [add_buffer [lindex $cells $i] sram {*}$point $net]
         lappend chain clkbuf_sram_$::tree_buffers
     }
     [dict get $sram iterm] connect $net
@@ -252,24 +280,30 @@ proc hang_chain {sram} {
 }
 
 # SRAM BUFFERS
-# The first round takes each buffer of a chain at TOP_SRAM_BUFFER_DELAY at
-# the slow corner and six tenths of it at the fast, and the wire at 0.5 and
-# 0.3 ps a micron. Later rounds fit both to the chains built and mend the
-# leads that still miss.
+# The first round takes a chain at TOP_SRAM_CHAIN_DELAY for its ends and
+# TOP_SRAM_BUFFER_DELAY a buffer at the slow corner, 0.55 and 0.58 of them at
+# the fast, and the wire at 0.3 and 0.2 ps a micron. Later rounds fit these
+# to the chains built and mend the leads that still miss. A slow buffer adds
+# TOP_SRAM_SLOW_DELAY at the slow corner and a third of it at the fast, in
+# every round.
+set fixed $::env(TOP_SRAM_CHAIN_DELAY)
 set per_buffer $::env(TOP_SRAM_BUFFER_DELAY)
-set delay_model [dict create [lindex $corners 0] [list $per_buffer 0.5] \
-    [lindex $corners 1] [list [expr {0.6 * $per_buffer}] 0.3]]
+set per_slow $::env(TOP_SRAM_SLOW_DELAY)
+set delay_model [dict create [lindex $corners 0] [list $fixed $per_buffer 0.3 $per_slow] \
+    [lindex $corners 1] [list [expr {0.55 * $fixed}] [expr {0.58 * $per_buffer}] 0.2 [expr {$per_slow / 3.0}]]]
 set taps [tap_latencies]
 set srams [lmap sram $srams {dict replace $sram offset [dict create [lindex $corners 0] 0.0 [lindex $corners 1] 0.0]}]
 set srams [assign_taps $srams $taps $lead_target $fast_lead]
 set srams [lmap sram $srams {hang_chain $sram}]
 
-# Measured leads and delays of the chains.
+# Measured leads and delays of the chains. The registers' means are read
+# again each time, since the chains' first buffers load the tree they hang on.
 proc measure_srams {srams} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set measured {}
     foreach sram $srams {
+        dict set sram means [register_means [dict get $sram registers]]
         set pin [db_pin [dict get $sram iterm]]
         set tap [dict get $sram tap]
         dict set sram distance [tap_distance $sram $tap]
@@ -285,38 +319,66 @@ proc measure_srams {srams} {
     return $measured
 }
 
-# Least squares delay of a buffer and of a micron of wire at one corner.
+# Least squares fixed delay, delay of a buffer and of a micron of wire at one
+# corner, from the normal equations. Without the fixed part the short chains
+# came out 15 to 25 ps late against the long ones (top r10).
 proc fit_delay {srams corner} {
-    lassign {0.0 0.0 0.0 0.0 0.0} nn nl ll nd ld
+    set per_slow [lindex [dict get $::delay_model $corner] 3]
+    set samples {}
     foreach sram $srams {
-        set n [llength [dict get $sram chain]]
-        set l [dict get $sram distance]
-        set d [dict get $sram delay $corner]
-        set nn [expr {$nn + $n * $n}]
-        set nl [expr {$nl + $n * $l}]
-        set ll [expr {$ll + $l * $l}]
-        set nd [expr {$nd + $n * $d}]
-        set ld [expr {$ld + $l * $d}]
+        lappend samples [list 1.0 [llength [dict get $sram chain]] [dict get $sram distance] \
+            [expr {[dict get $sram delay $corner] - [dict get $sram slowed] * $per_slow}]]
     }
-    set determinant [expr {$nn * $ll - $nl * $nl}]
-    return [list [expr {($nd * $ll - $ld * $nl) / $determinant}] [expr {($ld * $nn - $nd * $nl) / $determinant}]]
+    set matrix {}
+    for {set i 0} {$i < 3} {incr i} {
+        set row {}
+        for {set j 0} {$j < 4} {incr j} {
+            set sum 0.0
+            foreach sample $samples {
+                set sum [expr {$sum + [lindex $sample $i] * [lindex $sample $j]}]
+            }
+            lappend row $sum
+        }
+        lappend matrix $row
+    }
+    for {set i 0} {$i < 3} {incr i} {
+        if {abs([lindex $matrix $i $i]) < 1e-6} {
+            return [dict get $::delay_model $corner]
+        }
+        for {set k [expr {$i + 1}]} {$k < 3} {incr k} {
+            set factor [expr {[lindex $matrix $k $i] / [lindex $matrix $i $i]}]
+            for {set j $i} {$j < 4} {incr j} {
+                lset matrix $k $j [expr {[lindex $matrix $k $j] - $factor * [lindex $matrix $i $j]}]
+            }
+        }
+    }
+    set solution {0.0 0.0 0.0}
+    for {set i 2} {$i >= 0} {incr i -1} {
+        set sum [lindex $matrix $i 3]
+        for {set j [expr {$i + 1}]} {$j < 3} {incr j} {
+            set sum [expr {$sum - [lindex $matrix $i $j] * [lindex $solution $j]}]
+        }
+        lset solution $i [expr {$sum / [lindex $matrix $i $i]}]
+    }
+    return [list {*}$solution $per_slow]
 }
 
 set tolerance $::env(TOP_SRAM_LEAD_TOLERANCE)
 set moved 0
 for {set round 1} {$round <= 4} {incr round} {
     set srams [measure_srams $srams]
-    set delay_model [dict create]
+    set fitted [dict create]
     foreach corner $corners {
-        dict set delay_model $corner [fit_delay $srams $corner]
+        dict set fitted $corner [fit_delay $srams $corner]
     }
+    set delay_model $fitted
     set misses {}
     set kept {}
     foreach sram $srams {
         set offsets [dict create]
         foreach corner $corners {
             dict set offsets $corner [expr {[dict get $sram delay $corner] \
-                - [chain_delay $corner [llength [dict get $sram chain]] [dict get $sram distance]]}]
+                - [chain_delay $corner [llength [dict get $sram chain]] [dict get $sram distance] [dict get $sram slowed]]}]
         }
         set sram [dict replace $sram offset $offsets]
         lassign $corners slow fast
@@ -326,24 +388,28 @@ for {set round 1} {$round <= 4} {incr round} {
             lappend kept $sram
         }
     }
-    utl::info FLW 954 [format "SRAM round %d: %d of %d leads miss; %.1f ps a buffer + %.3f ps/um slow, %.1f + %.3f fast." \
-        $round [llength $misses] [llength $srams] {*}[dict get $delay_model $slow] {*}[dict get $delay_model $fast]]
+    utl::info FLW 954 [format "SRAM round %d: %d of %d leads miss; %.1f ps + %.1f ps a buffer + %.3f ps/um slow, %.1f + %.1f + %.3f fast." \
+        $round [llength $misses] [llength $srams] {*}[lrange [dict get $delay_model $slow] 0 2] {*}[lrange [dict get $delay_model $fast] 0 2]]
     if {![llength $misses]} {
         break
     }
 
-    # A miss first takes buffers on or off its chain, a buffer for each
-    # buffer's delay that the slow lead is off, and chooses another tap only
-    # where the wire's own buffers are too many already.
+    # A miss takes buffers or slow buffers on or off its chain where that
+    # brings both leads in, and otherwise chooses a tap again, its own among
+    # the free ones.
     set again {}
     foreach sram $misses {
         set buffers [llength [dict get $sram chain]]
-        set change [expr {round(([dict get $sram lead $slow] - $lead_target) / [lindex [dict get $delay_model $slow] 0])}]
-        set least [expr {1 + int(ceil([dict get $sram distance] / $::env(TOP_SRAM_STEP)))}]
-        if {$change == 0} {
-            lappend kept $sram
-        } elseif {$buffers + $change >= $least} {
-            lappend kept [hang_chain [dict replace $sram buffers [expr {$buffers + $change}]]]
+        set slowed [dict get $sram slowed]
+        set delay [expr {[chain_delay $slow $buffers 0 $slowed] - [chain_delay $slow 0 0] + [dict get $sram lead $slow] - $lead_target}]
+        lassign [chain_size $delay [least_buffers [dict get $sram distance]]] new_buffers new_slowed
+        foreach corner $corners {
+            set lead_after($corner) [expr {[dict get $sram lead $corner] + [chain_delay $corner $buffers 0 $slowed] \
+                - [chain_delay $corner $new_buffers 0 $new_slowed]}]
+        }
+        if {($new_buffers != $buffers || $new_slowed != $slowed)
+                && abs($lead_after($slow) - $lead_target) <= $tolerance && $lead_after($fast) >= $fast_lead} {
+            lappend kept [hang_chain [dict replace $sram buffers $new_buffers slowed $new_slowed]]
             incr moved
         } else {
             lappend again [dict replace $sram offset [dict create $slow 0.0 $fast 0.0]]
@@ -364,13 +430,14 @@ set srams [measure_srams $srams]
 
 # REPORT
 set report [open $::env(REPORTS_DIR)/sram_clocks.rpt w]
-puts $report [format "%-48s %-5s %9s %8s %8s %9s %8s %6s %7s %s" sram pin registers clock lead "fast lead" slew wire buffers tap]
+puts $report [format "%-48s %-5s %9s %8s %8s %9s %8s %6s %7s %4s %s" sram pin registers clock lead "fast lead" slew wire buffers slow tap]
 puts $report "(ps and um: mean latency of the SRAM's registers less its clock pin's, at the slow corner and the fast)"
 lassign $corners slow fast
 foreach sram [lsort -command {apply {{a b} {string compare [dict get $a name] [dict get $b name]}}} $srams] {
-    puts $report [format "%-48s %-5s %9d %8.1f %8.1f %9.1f %8.1f %6.0f %7d %s" [dict get $sram name] [dict get $sram pin] \
+    puts $report [format "%-48s %-5s %9d %8.1f %8.1f %9.1f %8.1f %6.0f %7d %4d %s" [dict get $sram name] [dict get $sram pin] \
         [dict get $sram count] [dict get $sram latency $slow] [dict get $sram lead $slow] [dict get $sram lead $fast] \
-        [dict get $sram slew] [dict get $sram distance] [llength [dict get $sram chain]] [[dict get $sram tap net] getName]]
+        [dict get $sram slew] [dict get $sram distance] [llength [dict get $sram chain]] [dict get $sram slowed] \
+        [[dict get $sram tap net] getName]]
 }
 close $report
 foreach corner $corners {

@@ -7,7 +7,7 @@
 # to the latest, which counts the tiles with their own insertion delay. The
 # ring clock keeps the stock tree. The SRAMs leave the clock net before the
 # tree and join it after, each on a buffer chain of its own ahead of its
-# registers.
+# registers; those west of the column stores hang on a feed of their own.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
 
 # TRUNK, BRANCHES AND PADS
@@ -26,14 +26,23 @@ export CTS_BUF_LIST        = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75
 # SRAM CLOCK CHAINS
 # A chain's lead at FF comes out at about 0.6 of its lead at SS, so the slow
 # target is 55 ps for at least 32 ps at FF (50 ps of macro input hold less
-# the registers' launch).
+# the registers' launch). The first round's chain model, 28 ps for the ends
+# and 22 ps a buffer at SS, is the fit to top r10's chains.
 export TOP_SRAM_CLOCK_CELL      = BUFx8_ASAP7_75t_L
 export TOP_SRAM_LEAD            = 55
 export TOP_SRAM_FAST_LEAD       = 32
-export TOP_SRAM_BUFFER_DELAY    = 25
+export TOP_SRAM_BUFFER_DELAY    = 22
+export TOP_SRAM_CHAIN_DELAY     = 28
 export TOP_SRAM_LEAD_TOLERANCE  = 10
 export TOP_SRAM_REACH           = 200
 export TOP_SRAM_STEP            = 60
+
+# A chain's buffer count moves its lead by about 22 ps at SS, more than the
+# window, so RVT copies of the chain's last buffers take up the rest. One adds
+# about 7 ps at SS but only 2 ps at FF, which also lifts the fast lead against
+# the slow one.
+export TOP_SRAM_SLOW_CELL       = BUFx8_ASAP7_75t_R
+export TOP_SRAM_SLOW_DELAY      = 7
 
 # TIMING REPAIR
 # As in the tile, the port budgets need the tree, so the repair reads the SDC
