@@ -328,9 +328,10 @@ top-scan-break:
 	fi
 
 # RESET X CHECK
-# The RTL starts with every register unknown, and its outputs must be known
-# from the third cycle of rst_n. A one-cycle reset leaves part of the output
-# delay line unknown and must fail.
+# The RTL starts with every register unknown. The top's outputs must be known
+# from the fourth cycle of rst_n, where the band's reset copies have acted, and
+# the tile's from the third. A one-cycle reset leaves part of the output delay
+# line unknown and must fail.
 XCHECK_WORK := build/checks_x
 
 .PHONY: reset-xcheck reset-xcheck-break

@@ -311,31 +311,68 @@ The datapath, the memories and the ring shift and hold registers are not.
      - 16 ``clk`` cycles
      - clears every valid bit, counter and flag of the core, restores the
        reset values of w1, w2, D1, D2 and the levels, clears the acknowledge
-       and restarts the stream at word 0. ``dec_valid`` is 0 from the third
+       and restarts the stream at word 0. ``dec_valid`` is 0 from the fourth
        cycle of the reset until the first output word after it.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - clears the request and the ``refused`` flag. A load that the core has
        not yet taken is dropped. Core settings never change.
 
+Cycle n of a core reset is the cycle after the n-th rising ``clk`` edge at
+which ``rst_n`` is low. The edges after the reset are counted in the same way
+from the first edge at which ``rst_n`` is high.
+
+The synchronized core reset drives nothing but the band's reset copies. Each
+band unit takes its reset from a copy of its own, and a unit that spans the
+band takes one copy per column, so that no reset net crosses the band from
+the synchronizer. The copies are kept apart in synthesis and take the
+synchronizer's output on the same edge, so every band unit enters and leaves
+reset at the same edge. The band enters reset at the fourth edge at which
+``rst_n`` is low. It leaves reset at the fourth edge at which ``rst_n`` is
+high, which is the first edge that takes ``rx_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copies
+     - registers they reset
+   * - 1
+     - the configuration segment
+   * - 1
+     - the canceller
+   * - 1
+     - the packer's stream start
+   * - 4
+     - the packer's valid copy, cutter and output register of each column
+   * - 4
+     - each column store with its scheduler
+   * - 4
+     - the commit registers of each column and of its two tiles
+   * - 8
+     - each decision store
+   * - 1
+     - the output buffer
+   * - 1
+     - the first register of the tiles' path
+
 While a domain is in reset, its ports take no transfer: ``rx_valid`` is
 ignored in the core, and ``ring_en`` and ``ring_load`` in the ring domain. A
 request that is still pending when ``rst_n`` ends is taken 8 cycles after
-the end, so the held settings are applied. A core reset that ends while the
-handshake is closing gives either the reset values or the held values, but
-the same in the top and in all eight tiles.
+the band leaves reset, so the held settings are applied. A core reset that
+ends while the handshake is closing gives either the reset values or the held
+values, but the same in the top and in all eight tiles.
 
-The top synchronizes ``rst_n`` and drives each tile's ``rst_n`` through
-three registers on the commit pulse's path: one in the band, column c's
-register and the register beside the tile. Each tile synchronizes it again,
-so the tiles leave reset five cycles after the band. These are timed paths
-like any other, since a tile times its ``rst_n`` port against its budget. A
-request that is pending when ``rst_n`` ends reaches the tiles' levels 12
-cycles after the band leaves reset. Scan shifting does not reset anything.
+Each tile's ``rst_n`` passes three registers on the commit pulse's path: its
+copy in the band, column c's register and the register beside the tile. Each
+tile synchronizes it again, so the tiles leave reset four cycles after the
+band. These are timed paths like any other, since a tile times its ``rst_n``
+port against its budget. A request that is pending when ``rst_n`` ends
+reaches the tiles' levels 12 cycles after the band leaves reset. Scan
+shifting does not reset anything.
 
 The ring shift and hold registers have no reset, so ``ring_out`` is unknown
 after power-up until 808 bits have been shifted in. Every other output is
-known from the third cycle of ``rst_n``.
+known from the fourth cycle of ``rst_n``.
 
 Buffer band
 ===========

@@ -1,7 +1,8 @@
 // Block packer that cuts the corrected stream into the ten-sample words of each column's blocks.
 module block_packer (
     input  wire         clk,
-    input  wire         rst,
+    input  wire         rst,             // stream start
+    input  wire [3:0]   column_rst,      // each column's cutter and output register
     input  wire         early_valid,     // valid of in_sample, one cycle ahead
     input  wire [599:0] in_sample,
     output wire [647:0] out_stream,      // lanes 92 to 99 of the previous word above the word
@@ -111,7 +112,7 @@ module block_packer (
 
             (* keep *)
             always @(posedge clk) begin
-                if (rst) begin
+                if (column_rst[c]) begin
                     column_valid[c] <= 1'b0;
                 end else begin
                     column_valid[c] <= early_valid;
@@ -120,7 +121,7 @@ module block_packer (
 
             (* keep *)
             always @(posedge clk) begin
-                if (rst) begin
+                if (column_rst[c]) begin
                     rotation <= EVEN ? 5'd22 : 5'd3;
                     step     <= EVEN ? 3'sd1 : -3'sd2;
                     upper    <= 1'b0;
@@ -178,7 +179,7 @@ module block_packer (
             wire finish = column_valid[c] & done & cut_own[c];
 
             always @(posedge clk) begin
-                if (rst) begin
+                if (column_rst[c]) begin
                     base_row[c]   <= 8'd0;
                     base_macro[c] <= 3'd0;
                     bank[c]       <= 1'b0;
@@ -220,19 +221,17 @@ module block_packer (
     reg [10:0]  out_base  [0:3];
     reg [647:0] stream;
 
-    always @(posedge clk) begin
-        if (rst) begin
-            out_valid[0] <= 25'd0;
-            out_valid[1] <= 25'd0;
-            out_valid[2] <= 25'd0;
-            out_valid[3] <= 25'd0;
-        end else begin
-            out_valid[0] <= cut_own[0] ? cut_valid[0] & {25{column_valid[0]}} : 25'd0;
-            out_valid[1] <= cut_own[1] ? cut_valid[1] & {25{column_valid[1]}} : 25'd0;
-            out_valid[2] <= cut_own[2] ? cut_valid[2] & {25{column_valid[2]}} : 25'd0;
-            out_valid[3] <= cut_own[3] ? cut_valid[3] & {25{column_valid[3]}} : 25'd0;
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : g_out_valid
+            always @(posedge clk) begin
+                if (column_rst[c]) begin
+                    out_valid[c] <= 25'd0;
+                end else begin
+                    out_valid[c] <= cut_own[c] ? cut_valid[c] & {25{column_valid[c]}} : 25'd0;
+                end
+            end
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         out_bank    <= bank;

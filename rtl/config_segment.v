@@ -105,7 +105,7 @@ module config_segment (
     endgenerate
 
     // COMMIT
-    // The tiles leave reset five cycles after the band, so a commit waits
+    // The tiles leave reset four cycles after the band, so a commit waits
     // until the core has been out of reset for 8 cycles to reach them all.
     reg  [3:0] awake;
     reg  [2:0] tile_wait;

@@ -28,9 +28,7 @@ module mlse_top (
     // RESETS
     wire core_reset_n;
     wire ring_reset_n;
-    wire reset      = ~core_reset_n;
     wire ring_reset = ~ring_reset_n;
-    reg  band_rst_n;
 
     sync_2ff u_core_reset_sync (
         .clk (clk),
@@ -44,8 +42,77 @@ module mlse_top (
         .q   (ring_reset_n)
     );
 
+    // BAND RESET COPIES
+    // The synchronizer drives only these registers, one for each band unit and
+    // one for each column of a unit that spans the band, so that no reset net
+    // crosses the band from it. The copies share their input, and keep stops
+    // synthesis from merging them.
+    reg       band_rst_n;               // first register of the tiles' path
+    reg       config_rst_n;
+    reg       canceller_rst_n;
+    reg       packer_rst_n;             // the packer's stream start
+    reg [3:0] packer_column_rst_n;      // the packer's logic beside each column
+    reg [3:0] column_store_rst_n;
+    reg [3:0] commit_rst_n;             // commit registers of each column and its two tiles
+    reg [7:0] decision_rst_n;
+    reg       output_rst_n;
+
+    (* keep *)
     always @(posedge clk) begin
         band_rst_n <= core_reset_n;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        config_rst_n <= core_reset_n;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        canceller_rst_n <= core_reset_n;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        packer_rst_n <= core_reset_n;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        output_rst_n <= core_reset_n;
+    end
+
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : g_column_reset
+            (* keep *)
+            always @(posedge clk) begin
+                packer_column_rst_n[c] <= core_reset_n;
+            end
+
+            (* keep *)
+            always @(posedge clk) begin
+                column_store_rst_n[c] <= core_reset_n;
+            end
+
+            (* keep *)
+            always @(posedge clk) begin
+                commit_rst_n[c] <= core_reset_n;
+            end
+        end
+
+        for (x = 0; x < 8; x = x + 1) begin : g_decision_reset
+            (* keep *)
+            always @(posedge clk) begin
+                decision_rst_n[x] <= core_reset_n;
+            end
+        end
+    endgenerate
+
+    // copies leave reset together
+    always @(posedge clk) begin
+        assert ({config_rst_n, canceller_rst_n, packer_rst_n, packer_column_rst_n, column_store_rst_n,
+                 commit_rst_n, decision_rst_n, output_rst_n} == {24{band_rst_n}})
+            else $error("the band's reset copies differ, so its units would leave reset in different cycles");
     end
 
     // CONFIGURATION
@@ -63,7 +130,7 @@ module mlse_top (
 
     config_segment u_config (
         .clk            (clk),
-        .reset          (reset),
+        .reset          (~config_rst_n),
         .ring_clk       (ring_clk),
         .ring_reset     (ring_reset),
         .ring_in        (ring_in),
@@ -95,7 +162,7 @@ module mlse_top (
         for (c = 0; c < 4; c = c + 1) begin : g_column_path
             (* keep *)
             always @(posedge clk) begin
-                if (reset) begin
+                if (~commit_rst_n[c]) begin
                     column_commit[c] <= 1'b0;
                 end else begin
                     column_commit[c] <= cfg_commit;
@@ -124,7 +191,7 @@ module mlse_top (
 
     reflection_canceller u_canceller (
         .clk         (clk),
-        .rst         (reset),
+        .rst         (~canceller_rst_n),
         .rx_valid    (rx_valid),
         .rx_sample   (rx_sample),
         .rx_tent     (rx_tent),
@@ -139,7 +206,8 @@ module mlse_top (
 
     block_packer u_packer (
         .clk              (clk),
-        .rst              (reset),
+        .rst              (~packer_rst_n),
+        .column_rst       (~packer_column_rst_n),
         .early_valid      (corrected_early),
         .in_sample        (corrected),
         .out_stream       (stream),
@@ -190,7 +258,7 @@ module mlse_top (
         for (c = 0; c < 4; c = c + 1) begin : g_column
             column_store u_column (
                 .clk             (clk),
-                .rst             (reset),
+                .rst             (~column_store_rst_n[c]),
                 .scan_en         (scan_en),
                 .in_valid        (column_valid[c]),
                 .in_bank         (column_bank[c]),
@@ -254,7 +322,7 @@ module mlse_top (
             // commit and reset beside the tile
             (* keep *)
             always @(posedge clk) begin
-                if (reset) begin
+                if (~commit_rst_n[x % 4]) begin
                     tile_commit <= 1'b0;
                 end else begin
                     tile_commit <= column_commit[x % 4];
@@ -269,7 +337,7 @@ module mlse_top (
             // The tile copies its levels two cycles after tile_commit, so
             // every tile changes its levels at the fourth edge after the commit.
             always @(posedge clk) begin
-                assert ($past(reset) | $past(reset, 2) | (tile_commit == $past(cfg_commit, 2)))
+                assert (~$past(commit_rst_n[x % 4]) | ~$past(commit_rst_n[x % 4], 2) | (tile_commit == $past(cfg_commit, 2)))
                     else $error("tile %0d would change its levels out of step with the other tiles or not at the fourth edge after the commit", x);
             end
 
@@ -306,7 +374,7 @@ module mlse_top (
                 .ENGINES (ENGINES)
             ) u_store (
                 .clk          (clk),
-                .reset        (reset),
+                .reset        (~decision_rst_n[x]),
                 .scan_en      (scan_en),
                 .dw_valid     (dw_valid),
                 .dw_eng       (dw_eng),
@@ -337,7 +405,7 @@ module mlse_top (
         .ENGINES (ENGINES)
     ) u_output (
         .clk          (clk),
-        .reset        (reset),
+        .reset        (~output_rst_n),
         .accepted     (accepted),
         .fetch_valid  (fetch_valid),
         .fetch_slot   (fetch_slot),

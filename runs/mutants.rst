@@ -37,12 +37,18 @@ decisions and an underrun). Each survivor that is left has its answer below.
      - A read waits one cycle inside its window. No run and no schedule model
        run (paced 850 to 1000, random and burst gaps) brought such a read to
        its deadline. Not shown unreachable.
-   * - top 97, 99, 107
-     - engine gate enable, landing group count, one south engine's start
-       delay
-     - No run found that shows them (paced 850 to 950, ``test=gaps`` with
-       seeds 3 to 40 for 99 and 107). Not shown unreachable. The control bar
-       is met.
+   * - top 98, 100
+     - engine gate enable, landing group count
+     - Mutants of the same kind survived the draw before the band's reset
+       copies (97 and 99), where no run showed them (paced 850 to 950,
+       ``test=gaps`` with seeds 3 to 40 for 99). Not shown unreachable. The
+       control bar is met.
+   * - top 104
+     - column 3's valid copy in the packer not cleared by its reset
+     - The canceller's valid is cleared at the same edge, so the copy holds
+       0 from the second cycle of the band's reset, and every register that
+       it feeds is held in reset meanwhile. Only a reset shorter than the
+       minimum can show it (see below).
 
 Faults placed by hand
 ---------------------

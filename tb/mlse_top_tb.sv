@@ -9,6 +9,7 @@ module mlse_top_tb;
   localparam int  RING_BITS = 808;
   localparam real RING_PERIOD = 10.0;
   localparam int  QUIET = 20;                    // idle cycles after a core reset ends
+  localparam int  WAKE = 3;                      // cycles from the rise of rst_n to the first word taken
   localparam int  OLD_LIMIT = 301;               // commit window, one cycle of slack on each side
   localparam int  NEW_LIMIT = 9;
   localparam real HANDSHAKE_NS = 400.0;          // a handshake is surely closed after this
@@ -439,6 +440,8 @@ module mlse_top_tb;
   int  reset_fall_cycle = 0;
   real reset_fall_time = 0.0;
   int  live_from = 0;
+  int  wake_from = 0;                            // first cycle in which rx_valid counts
+  bit  wake_word = 1'b0;                         // the next stream starts in that cycle
   bit  want_reset = 1'b0;
   bit  want_release = 1'b0;
   bit  want_restart = 1'b0;
@@ -481,7 +484,9 @@ module mlse_top_tb;
     if (core_state == CORE_QUIET && cycle >= live_from)
       core_state = CORE_LIVE;
     if (core_state == CORE_LIVE && send_left > 0) begin
-      if (force_window && $realtime > load_planned_at - 4.0 * period_ns
+      if (wake_word && cycle == wake_from)
+        send = 1'b1;
+      else if (force_window && $realtime > load_planned_at - 4.0 * period_ns
           && $realtime < load_planned_at + 14.0 * period_ns)
         send = 1'b1;
       else if (pace_milli > 0) begin
@@ -518,7 +523,8 @@ module mlse_top_tb;
         blocks_done++;
       end
     end else begin
-      rx_valid = core_state == CORE_DEAD && junk_in_reset && !junk_hold ? 1'(rnd() % 2) : 1'b0;
+      rx_valid = (core_state == CORE_DEAD || core_state == CORE_QUIET && cycle < wake_from)
+                 && junk_in_reset && !junk_hold ? 1'(rnd() % 2) : 1'b0;
       if (junk_when_idle || rx_valid) begin
         for (int i = 0; i < 20; i++)
           rx_sample[30 * i +: 30] = 30'(rnd());
@@ -532,9 +538,9 @@ module mlse_top_tb;
   endfunction
 
   // OUTPUT MONITOR
-  int     judge_from = 3;
+  int     judge_from = 4;
   bit     dying = 1'b1;                          // a core reset has begun
-  int     dying_end = 2;
+  int     dying_end = 3;
   int     next_out = 0;
   int     outputs_checked = 0;
   longint exact_symbols = 0;
@@ -648,7 +654,7 @@ module mlse_top_tb;
     reset_fall_time = $realtime;
     core_state = CORE_DEAD;
     dying = 1'b1;
-    dying_end = cycle + 2;
+    dying_end = cycle + 3;
     gap_left = 0;
   endfunction
 
@@ -662,7 +668,8 @@ module mlse_top_tb;
     dying = 1'b0;
     last_code = 0;
     core_state = CORE_QUIET;
-    live_from = cycle + QUIET;
+    wake_from = cycle + WAKE;
+    live_from = wake_word ? wake_from : cycle + QUIET;
     first = reset_image();
     if (pending) begin
       pending = 1'b0;
@@ -1047,6 +1054,18 @@ module mlse_top_tb;
     release_core_reset();
   endtask
 
+  // rst_n low for exactly low_cycles edges, with junk on rx_valid up to the last cycle
+  // that the core ignores and the next stream's word 0 in the first cycle that it takes
+  task automatic core_reset_exact(input int low_cycles);
+    assert_core_reset();
+    wait_cycles(low_cycles);
+    wake_word = 1'b1;
+    want_release = 1'b1;
+    wait (!want_release);
+    wait (cycle > wake_from);
+    wake_word = 1'b0;
+  endtask
+
   task automatic send(input int count);
     send_left = send_left + count;
     while (send_left > 0)
@@ -1354,6 +1373,17 @@ module mlse_top_tb;
     fork
       core_reset(40);
       ring_reset(5, 1'b1);
+    join
+    wait_cycles(500);
+
+    $display("INFO cycle %0d: rst_n alone at 16 cycles, word 0 in the first cycle after it", cycle);
+    core_reset_exact(16);
+    wait_cycles(500);
+
+    $display("INFO cycle %0d: both resets at their minimum lengths", cycle);
+    fork
+      core_reset_exact(16);
+      ring_reset(3, 1'b1);
     join
     wait_cycles(500);
 

@@ -144,9 +144,10 @@ module reset_xcheck_tile_tb;
     end
 
     // CHECKS
-    // As in the top run, every cycle from the third edge of rst_n is checked
-    // at the falling edge. dw_eng and dw_index must be known with dw_valid,
-    // since the band stores the word by them.
+    // Every cycle from the third edge of rst_n is checked at the falling edge,
+    // where each output holds the value the next rising edge samples. dw_eng
+    // and dw_index must be known with dw_valid, since the band stores the
+    // word by them.
     integer edges = 0;
     integer checked = 0;
     integer failures = 0;

@@ -116,7 +116,7 @@ module reset_xcheck_top_tb;
     end
 
     // CHECKS
-    // Every cycle from the third edge of rst_n on is checked at the falling
+    // Every cycle from the fourth edge of rst_n on is checked at the falling
     // edge, where each output holds the value the next rising edge samples.
     integer edges = 0;
     integer checked = 0;
@@ -139,7 +139,7 @@ module reset_xcheck_top_tb;
     endtask
 
     always @(negedge clk) begin
-        if (edges >= 3 && !finished) begin
+        if (edges >= 4 && !finished) begin
             checked = checked + 1;
             if (dec_valid !== 1'b0 && dec_valid !== 1'b1) begin
                 complain("dec_valid is unknown");
@@ -178,7 +178,7 @@ module reset_xcheck_top_tb;
             $display("FAIL: %0d unknown or unmasked outputs", failures);
             $fatal(1);
         end
-        $display("PASS: mlse_top outputs known from the third cycle of the reset");
+        $display("PASS: mlse_top outputs known from the fourth cycle of the reset");
         $finish;
     end
 

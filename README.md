@@ -136,7 +136,7 @@ checks in `flow/checks/`, each with a break run that must fail:
 |---|---|---|
 | floorplan rules | `floorplan_rules.tcl` | outline grid, utilization of the rows, routing layers, pin edges and layers, macro orientation and keep-outs, reserved M7 tracks, scan chains |
 | scan shift | `scan_shift.sh`, `scan_shift.tcl` | a shift through all 40 chains in the kit's cell models |
-| reset | `reset_xcheck.sh` | every output known from the third cycle of `rst_n`, in four-state simulation |
+| reset | `reset_xcheck.sh` | every output known from the fourth cycle of `rst_n` at the top and the third in the tile, in four-state simulation |
 | flat timing | `flat_timing.sh`, `flat_timing.tcl` | both levels' netlists and SPEFs together, both modes at SS and FF |
 | Vt mix | `vt_mix.tcl` | RVT at least 35% and SLVT at most 25% of the cells |
 | reserved tracks | `reserved_tracks.tcl` | no shape of the top on a reserved M7 track |
