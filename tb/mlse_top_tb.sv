@@ -525,6 +525,10 @@ module mlse_top_tb;
     end else begin
       rx_valid = (core_state == CORE_DEAD || core_state == CORE_QUIET && cycle < wake_from)
                  && junk_in_reset && !junk_hold ? 1'(rnd() % 2) : 1'b0;
+
+      // A band that left reset one edge early would take only this word, so it is always sent.
+      if (wake_word && cycle == wake_from - 1)
+        rx_valid = 1'b1;
       if (junk_when_idle || rx_valid) begin
         for (int i = 0; i < 20; i++)
           rx_sample[30 * i +: 30] = 30'(rnd());
@@ -1055,7 +1059,8 @@ module mlse_top_tb;
   endtask
 
   // rst_n low for exactly low_cycles edges, with junk on rx_valid up to the last cycle
-  // that the core ignores and the next stream's word 0 in the first cycle that it takes
+  // that the core ignores, always in that cycle, and the next stream's word 0 in the
+  // first cycle that it takes
   task automatic core_reset_exact(input int low_cycles);
     assert_core_reset();
     wait_cycles(low_cycles);
