@@ -1400,8 +1400,8 @@ module mlse_top_tb;
   endtask
 
   // rst_n at every cycle of a handshake, with a load refused two ring edges into it, then
-  // ring_rst_n at each ring cycle of one, and ring_rst_n that clears the request while the
-  // core takes the commit
+  // ring_rst_n at each ring cycle of one, both at their minimum lengths, and ring_rst_n
+  // that clears the request while the core takes the commit
   task automatic test_handshake();
     image_t settings, loads_raced [2];
     int loads;
@@ -1424,11 +1424,13 @@ module mlse_top_tb;
           wait (accepted_loads > loads);
           wait_cycles(offset);
           assert_core_reset();
+          $display("INFO cycle %0d: rst_n %0d cycles after the load", cycle, offset);
+
+          // 16 edges low with the release's three
+          wait_cycles(13);
+          release_core_reset();
         end
       join
-      $display("INFO cycle %0d: rst_n %0d cycles after the load", cycle, offset);
-      wait_cycles(20);
-      release_core_reset();
       send(24);
       drain();
     end
@@ -1439,7 +1441,7 @@ module mlse_top_tb;
       ring_load_accepted();
       repeat (edge_count) @(negedge ring_clk);
       $display("INFO cycle %0d: ring_rst_n %0d ring cycles after the load", cycle, edge_count + 1);
-      ring_reset(5, 1'b0);
+      ring_reset(3, 1'b0);
       race_declared = 1'b0;
       send(24);
       drain();
