@@ -785,8 +785,18 @@ module column_scheduler (
         end
     end
 
+    // The benches start every register at a random value, so the checks wait
+    // for a reset.
+    reg reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (!rst) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset_seen & !rst) begin
             assert (!overflow_event) else $error("column store staging overflow");
             assert (!underrun_event) else $error("column store read past its deadline");
             assert (!(|doubled)) else $error("column store block released to an engine with one waiting");
@@ -796,7 +806,7 @@ module column_scheduler (
     // The write queues keep one block per bank. A bank is empty well before
     // its next block lands, and the block base has the bank's parity.
     always @(posedge clk) begin
-        if (!rst & landing) begin
+        if (reset_seen & !rst & landing) begin
             assert (!(in_valid[0] & |(full[25*in_bank +: 25] & ~clear[25*in_bank +: 25])))
                 else $error("column store bank still holds its previous block");
             assert (in_base[0] == in_bank) else $error("column store block base of the wrong parity");

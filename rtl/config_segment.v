@@ -151,14 +151,31 @@ module config_segment (
     end
 
     // commit timing checks
+    // The benches start every register at a random value, so the checks wait
+    // for a reset. Icarus has no $past, so the reset X-check runs without the
+    // first one.
+    reg reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        assert ($past(reset) | ~$past(ack) | ack | (&{$past(ack, 2), $past(ack, 3), $past(ack, 4), $past(ack, 5)}))
-            else $error("acknowledge dropped before the fifth edge after the commit");
+        if (reset) begin
+            reset_seen <= 1'b1;
+        end
     end
 
+`ifndef __ICARUS__
+    always @(posedge clk) begin
+        if (reset_seen) begin
+            assert ($past(reset) | ~$past(ack) | ack | (&{$past(ack, 2), $past(ack, 3), $past(ack, 4), $past(ack, 5)}))
+                else $error("acknowledge dropped before the fifth edge after the commit");
+        end
+    end
+`endif
+
     always @(posedge ring_clk) begin
-        assert (~accept | (tile_wait == 3'd0))
-            else $error("load accepted while the tiles have still to copy their hold registers");
+        if (reset_seen) begin
+            assert (~accept | (tile_wait == 3'd0))
+                else $error("load accepted while the tiles have still to copy their hold registers");
+        end
     end
 
     // The hold register is stable while the request is high, so it is

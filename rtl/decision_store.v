@@ -55,8 +55,18 @@ module decision_store #(
         end
     end
 
+    // The benches start every register at a random value, so the check waits
+    // for a reset.
+    reg reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (!reset) begin
+        if (reset) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset_seen & !reset) begin
             assert (!lost) else $error("decision word lost in the skid buffer");
         end
     end

@@ -108,11 +108,15 @@ module mlse_top (
         end
     endgenerate
 
-    // copies leave reset together
+    // check start
+    // The benches start every register at a random value, so a check waits
+    // for the edges that have loaded what it reads.
+    reg [1:0] loaded_edges = 2'd0;
+
     always @(posedge clk) begin
-        assert ({config_rst_n, canceller_rst_n, packer_rst_n, packer_column_rst_n, column_store_rst_n,
-                 commit_rst_n, decision_rst_n, output_rst_n} == {24{band_rst_n}})
-            else $error("the band's reset copies differ, so its units would leave reset in different cycles");
+        if (loaded_edges != 2'd3) begin
+            loaded_edges <= loaded_edges + 2'd1;
+        end
     end
 
     // CONFIGURATION
@@ -160,9 +164,11 @@ module mlse_top (
 
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_column_path
+            wire commit_reset = ~commit_rst_n[c];
+
             (* keep *)
             always @(posedge clk) begin
-                if (~commit_rst_n[c]) begin
+                if (commit_reset) begin
                     column_commit[c] <= 1'b0;
                 end else begin
                     column_commit[c] <= cfg_commit;
@@ -318,11 +324,12 @@ module mlse_top (
             wire        err_overrun;
             reg         tile_commit;
             reg         tile_rst_n;
+            wire        commit_reset = ~commit_rst_n[x % 4];
 
             // commit and reset beside the tile
             (* keep *)
             always @(posedge clk) begin
-                if (~commit_rst_n[x % 4]) begin
+                if (commit_reset) begin
                     tile_commit <= 1'b0;
                 end else begin
                     tile_commit <= column_commit[x % 4];
@@ -336,10 +343,15 @@ module mlse_top (
 
             // The tile copies its levels two cycles after tile_commit, so
             // every tile changes its levels at the fourth edge after the commit.
+            // Icarus has no $past, so the reset X-check runs without this one.
+`ifndef __ICARUS__
             always @(posedge clk) begin
-                assert (~$past(commit_rst_n[x % 4]) | ~$past(commit_rst_n[x % 4], 2) | (tile_commit == $past(cfg_commit, 2)))
-                    else $error("tile %0d would change its levels out of step with the other tiles or not at the fourth edge after the commit", x);
+                if (loaded_edges[1]) begin
+                    assert ($past(commit_reset) | $past(commit_reset, 2) | (tile_commit == $past(cfg_commit, 2)))
+                        else $error("tile %0d would change its levels out of step with the other tiles or not at the fourth edge after the commit", x);
+                end
             end
+`endif
 
             mlse_tile u_tile (
                 .clk          (clk),
@@ -420,5 +432,36 @@ module mlse_top (
     assign overflow_event = |column_overflow | |store_overflow;
     assign underrun_event = |column_underrun | |tile_underrun;
     assign late_event     = |store_late | |tile_overrun;
+
+    // CHECKS
+    // Each unit's reset is compared as the unit takes it, so that a unit fed
+    // from the wrong register fails as well as a copy that differs.
+    always @(posedge clk) begin
+        if (loaded_edges != 2'd0) begin
+            assert ({u_config.reset, u_canceller.rst, u_packer.rst, u_output.reset} === {4{~band_rst_n}})
+                else $error("a band unit leaves reset in another cycle than the band");
+        end
+    end
+
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : g_column_check
+            always @(posedge clk) begin
+                if (loaded_edges != 2'd0) begin
+                    assert ({u_packer.column_rst[c], g_column[c].u_column.rst, g_column_path[c].commit_reset}
+                            === {3{~band_rst_n}})
+                        else $error("column %0d leaves reset in another cycle than the band", c);
+                end
+            end
+        end
+
+        for (x = 0; x < 8; x = x + 1) begin : g_tile_check
+            always @(posedge clk) begin
+                if (loaded_edges != 2'd0) begin
+                    assert ({g_tile[x].u_store.reset, g_tile[x].commit_reset} === {2{~band_rst_n}})
+                        else $error("tile %0d's store or commit register leaves reset in another cycle than the band", x);
+                end
+            end
+        end
+    endgenerate
 
 endmodule

@@ -13,9 +13,8 @@ if [ "$design" = mlse_top ]; then
     macros=$(ls tb/macros/*.v)
 fi
 
-# The kit's sequential models give the clock gate cell. Icarus has no $past,
-# so the RTL's assertions are left out here and run in the Verilator benches.
-iverilog -g2012 -gno-assertions -o "$out/$design.vvp" flow/checks/reset_xcheck_${design#mlse_}_tb.v \
+# The kit's sequential models give the clock gate cell.
+iverilog -g2012 -o "$out/$design.vvp" flow/checks/reset_xcheck_${design#mlse_}_tb.v \
     $files $macros "$models/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$out/$design.build.log" 2>&1 || {
     tail -5 "$out/$design.build.log"
     exit 1
@@ -23,4 +22,11 @@ iverilog -g2012 -gno-assertions -o "$out/$design.vvp" flow/checks/reset_xcheck_$
 status=0
 vvp -n "$out/$design.vvp" "$@" > "$out/$design.log" 2>&1 || status=$?
 grep -E "^(FAIL|PASS|note|mlse_)" "$out/$design.log"
+
+# An assertion in the RTL that fires on an unknown is a failure too.
+if grep -q "^ERROR" "$out/$design.log"; then
+    grep "^ERROR" "$out/$design.log" | sort | uniq -c | head -5
+    echo "FAIL: assertions in the RTL fired"
+    exit 1
+fi
 [ $status -eq 0 ] && grep -q "^PASS" "$out/$design.log"
