@@ -172,10 +172,8 @@ module config_segment (
 `endif
 
     always @(posedge ring_clk) begin
-        if (reset_seen) begin
-            assert (~accept | (tile_wait == 3'd0))
-                else $error("load accepted while the tiles have still to copy their hold registers");
-        end
+        assert (~reset_seen | ~accept | (tile_wait == 3'd0))
+            else $error("load accepted while the tiles have still to copy their hold registers");
     end
 
     // The hold register is stable while the request is high, so it is
