@@ -91,12 +91,20 @@ proc region_margin {name index} {
 
 # MEMBERS
 # A column's logic, its sample macros, and the decision stores of tiles c
-# and c+4 with their macros.
+# and c+4 with their macros. The core reset copies of the column's packer
+# logic, column store, commit registers and two decision stores are top-level
+# flops, named by their bit ($_DFF_P_ after synthesis), and join it too.
 proc member_column {name} {
     if {[regexp {^g_column\[(\d+)\]\.} $name -> column]} {
         return $column
     }
     if {[regexp {^g_tile\[(\d+)\]\.u_store/} $name -> tile]} {
+        return [expr {$tile % 4}]
+    }
+    if {[regexp {^(?:packer_column|column_store|commit)_rst_n\[(\d+)\]\$} $name -> column]} {
+        return $column
+    }
+    if {[regexp {^decision_rst_n\[(\d+)\]\$} $name -> tile]} {
         return [expr {$tile % 4}]
     }
     return -1
