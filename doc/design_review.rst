@@ -166,7 +166,8 @@ The first full pass of both levels was read against the requirements once it
 had reached GDS and a whole sign-off run. Each row gives what the run showed,
 the fix and the run that covers it. The rows marked CR came from a review of
 the specification's changes for C2 and C3 by a reader who had no part in
-them, held before the RTL was changed.
+them, held before the RTL was changed. CR10 to CR16 came from a review of
+the change for C14 after its RTL and bench were committed.
 
 .. list-table::
    :header-rows: 1
@@ -345,6 +346,19 @@ them, held before the RTL was changed.
        ``ring_*`` entry now stands first.
      - The committed ``.ci/run`` passed all 9 steps in 15 minutes on this
        machine (commit ac95986) while the top was being routed beside it.
+   * - C14
+     - The synchronized core reset crossed the band in one cycle from the
+       synchronizer into the reset logic of every unit. A placement probe
+       gave -225.4 ps at SS on that path to the packer.
+     - The synchronizer drives 25 kept copy registers: one for each band
+       unit, one per column for the packer, the column stores and the commit
+       registers, and one per decision store. Each unit's reset logic is fed
+       by its own copy, so the path across the band runs from register to
+       register. The band enters and leaves reset one edge later, at the
+       fourth edge of ``rst_n``.
+     - Top bench 12 of 12, coverage 100% of lines and branches, and the
+       reset X-check with outputs known from the fourth cycle. No placement
+       has run on the copies yet.
    * - CR1
      - "The pulse has left the last band register" can be read as a test of
        the registers beside the tiles, which would bring the die-wide path
@@ -405,5 +419,59 @@ them, held before the RTL was changed.
      - The tiles' ``rst_n`` is one register that drives all eight tiles, as
        ``cfg_commit`` did.
      - It takes the same three-register path, and the tiles leave reset
-       five cycles after the band.
+       four cycles after the band.
      - Top bench reset runs and the four-state reset check.
+   * - CR10
+     - The bench failed the RTL from before the copies only by chance. The
+       junk on ``rx_valid`` in the last cycle that the core must ignore was
+       a random bit, and that edge is the only one at which the two RTLs
+       differ.
+     - After a 16-cycle core reset the bench always drives ``rx_valid`` with
+       junk data in that cycle.
+     - ``test=resets`` at seeds 1 to 8 fails both minimum-length cases on
+       the RTL from before the copies, and passes on the current RTL.
+   * - CR11
+     - From a random start (``+verilator+rand+reset+2``) the bench stopped
+       at time 0 on the copies' assertion, and the tile commit, column store
+       and decision store assertions could fire there too.
+     - The top's checks wait for the first edge, or for two when they look
+       back, and the checks inside units wait for a reset.
+     - ``test=workload`` and ``test=resets`` from a random start at seeds 1
+       to 3. A copy broken on purpose still fails there.
+   * - CR12
+     - The assertion compared only the copies with each other, so a unit
+       fed from another register, or one that delayed its reset, passed it.
+     - The check compares the reset that each unit takes, at its port or in
+       its register's reset term, with the band's.
+     - It fails on the canceller fed from a column's tile reset register (a
+       cycle late), on column store 2 fed from the synchronizer (a cycle
+       early) and on decision store 5's copy taken from the band register.
+   * - CR13
+     - The reset X-check was built without the RTL's assertions and no
+       longer failed on one that fired, which turned off every assertion in
+       four-state simulation and not only those that Icarus cannot build.
+     - Only the two checks that use ``$past`` are left out under Icarus, and
+       any assertion error fails the check again.
+     - ``make reset-xcheck`` passes and fails on a broken copy, and
+       ``make reset-xcheck-break`` fails.
+   * - CR14
+     - The Resets section said that no reset net crosses the band, though
+       the synchronizer's output still reaches 25 copies along it. The
+       packer's row left out the block base and bank, the Buffer band
+       section left out the copies, and nothing said that an edge of the
+       asynchronous ``rst_n`` can be counted one later.
+     - Reworded and completed in the Resets and Buffer band sections.
+     - Reading of the specification.
+   * - CR15
+     - The handshake runs reset the core for about 23 cycles and the ring
+       for 6 ring cycles, not at the minimum lengths.
+     - Both resets in the handshake runs are at their minimum lengths, 16
+       ``clk`` and 4 ``ring_clk`` cycles.
+     - ``test=handshake +seed=5`` and ``test=handshake +seed=9
+       +period_ns=5``.
+   * - CR16
+     - The column regions for global placement took none of the new copy
+       registers, which were free to drift away from the units they reset.
+     - Each column's copies and those of its two decision stores join the
+       column's region by their flops' names.
+     - No placement has run on it.

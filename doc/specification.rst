@@ -324,12 +324,16 @@ from the first edge at which ``rst_n`` is high.
 
 The synchronized core reset drives nothing but the band's reset copies. Each
 band unit takes its reset from a copy of its own, and a unit that spans the
-band takes one copy per column, so that no reset net crosses the band from
-the synchronizer. The copies are kept apart in synthesis and take the
+band takes one copy per column. The synchronizer's output still fans out
+along the band to the 25 copies, but that path now runs from register to
+register with no logic between, where it used to run into the reset logic of
+every unit. The copies are kept apart in synthesis and take the
 synchronizer's output on the same edge, so every band unit enters and leaves
 reset at the same edge. The band enters reset at the fourth edge at which
 ``rst_n`` is low. It leaves reset at the fourth edge at which ``rst_n`` is
-high, which is the first edge that takes ``rx_valid``.
+high, which is the first edge that takes ``rx_valid``. Since ``rst_n`` is
+asynchronous, each of these edges comes one later when ``rst_n`` changes
+inside the setup window of the synchronizer's first flop.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +347,8 @@ high, which is the first edge that takes ``rx_valid``.
    * - 1
      - the packer's stream start
    * - 4
-     - the packer's valid copy, cutter and output register of each column
+     - the packer's valid copy, cutter, block base (row and macro), bank and
+       output register of each column
    * - 4
      - each column store with its scheduler
    * - 4
@@ -382,7 +387,8 @@ east edge. Every stage passes a valid bit with its data, so a gap travels as
 a bubble. The units, in the order of the data, are the input register, the
 reflection canceller, the block packer, the four column stores, the eight
 decision stores and the output buffer. The configuration segment and the
-reset synchronizers sit beside them.
+reset synchronizers sit beside them. Each unit's copies of the core reset sit
+with the unit, one in each column where the unit spans the band.
 
 Input register and canceller
 ----------------------------
