@@ -28,9 +28,7 @@ module mlse_top (
     // RESETS
     wire core_reset_n;
     wire ring_reset_n;
-    wire reset      = ~core_reset_n;
     wire ring_reset = ~ring_reset_n;
-    reg  band_rst_n;
 
     sync_2ff u_core_reset_sync (
         .clk (clk),
@@ -44,8 +42,81 @@ module mlse_top (
         .q   (ring_reset_n)
     );
 
+    // BAND RESET COPIES
+    // The synchronizer drives only these registers, one for each band unit and
+    // one for each column of a unit that spans the band, so that no reset net
+    // crosses the band from it. The copies share their input, and keep stops
+    // synthesis from merging them.
+    reg       band_rst_n;               // first register of the tiles' path
+    reg       config_rst_n;
+    reg       canceller_rst_n;
+    reg       packer_rst_n;             // the packer's stream start
+    reg [3:0] packer_column_rst_n;      // the packer's logic beside each column
+    reg [3:0] column_store_rst_n;
+    reg [3:0] commit_rst_n;             // commit registers of each column and its two tiles
+    reg [7:0] decision_rst_n;
+    reg       output_rst_n;
+
+    (* keep *)
     always @(posedge clk) begin
         band_rst_n <= core_reset_n;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        config_rst_n <= core_reset_n;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        canceller_rst_n <= core_reset_n;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        packer_rst_n <= core_reset_n;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        output_rst_n <= core_reset_n;
+    end
+
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : g_column_reset
+            (* keep *)
+            always @(posedge clk) begin
+                packer_column_rst_n[c] <= core_reset_n;
+            end
+
+            (* keep *)
+            always @(posedge clk) begin
+                column_store_rst_n[c] <= core_reset_n;
+            end
+
+            (* keep *)
+            always @(posedge clk) begin
+                commit_rst_n[c] <= core_reset_n;
+            end
+        end
+
+        for (x = 0; x < 8; x = x + 1) begin : g_decision_reset
+            (* keep *)
+            always @(posedge clk) begin
+                decision_rst_n[x] <= core_reset_n;
+            end
+        end
+    endgenerate
+
+    // check start
+    // The benches start every register at a random value, so a check waits
+    // for the edges that have loaded what it reads.
+    reg [1:0] loaded_edges = 2'd0;
+
+    always @(posedge clk) begin
+        if (loaded_edges != 2'd3) begin
+            loaded_edges <= loaded_edges + 2'd1;
+        end
     end
 
     // CONFIGURATION
@@ -63,7 +134,7 @@ module mlse_top (
 
     config_segment u_config (
         .clk            (clk),
-        .reset          (reset),
+        .reset          (~config_rst_n),
         .ring_clk       (ring_clk),
         .ring_reset     (ring_reset),
         .ring_in        (ring_in),
@@ -93,9 +164,11 @@ module mlse_top (
 
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_column_path
+            wire commit_reset = ~commit_rst_n[c];
+
             (* keep *)
             always @(posedge clk) begin
-                if (reset) begin
+                if (commit_reset) begin
                     column_commit[c] <= 1'b0;
                 end else begin
                     column_commit[c] <= cfg_commit;
@@ -124,7 +197,7 @@ module mlse_top (
 
     reflection_canceller u_canceller (
         .clk         (clk),
-        .rst         (reset),
+        .rst         (~canceller_rst_n),
         .rx_valid    (rx_valid),
         .rx_sample   (rx_sample),
         .rx_tent     (rx_tent),
@@ -139,7 +212,8 @@ module mlse_top (
 
     block_packer u_packer (
         .clk              (clk),
-        .rst              (reset),
+        .rst              (~packer_rst_n),
+        .column_rst       (~packer_column_rst_n),
         .early_valid      (corrected_early),
         .in_sample        (corrected),
         .out_stream       (stream),
@@ -190,7 +264,7 @@ module mlse_top (
         for (c = 0; c < 4; c = c + 1) begin : g_column
             column_store u_column (
                 .clk             (clk),
-                .rst             (reset),
+                .rst             (~column_store_rst_n[c]),
                 .scan_en         (scan_en),
                 .in_valid        (column_valid[c]),
                 .in_bank         (column_bank[c]),
@@ -250,11 +324,12 @@ module mlse_top (
             wire        err_overrun;
             reg         tile_commit;
             reg         tile_rst_n;
+            wire        commit_reset = ~commit_rst_n[x % 4];
 
             // commit and reset beside the tile
             (* keep *)
             always @(posedge clk) begin
-                if (reset) begin
+                if (commit_reset) begin
                     tile_commit <= 1'b0;
                 end else begin
                     tile_commit <= column_commit[x % 4];
@@ -268,10 +343,15 @@ module mlse_top (
 
             // The tile copies its levels two cycles after tile_commit, so
             // every tile changes its levels at the fourth edge after the commit.
+            // Icarus has no $past, so the reset X-check runs without this one.
+`ifndef __ICARUS__
             always @(posedge clk) begin
-                assert ($past(reset) | $past(reset, 2) | (tile_commit == $past(cfg_commit, 2)))
-                    else $error("tile %0d would change its levels out of step with the other tiles or not at the fourth edge after the commit", x);
+                if (loaded_edges[1]) begin
+                    assert ($past(commit_reset) | $past(commit_reset, 2) | (tile_commit == $past(cfg_commit, 2)))
+                        else $error("tile %0d would change its levels out of step with the other tiles or not at the fourth edge after the commit", x);
+                end
             end
+`endif
 
             mlse_tile u_tile (
                 .clk          (clk),
@@ -306,7 +386,7 @@ module mlse_top (
                 .ENGINES (ENGINES)
             ) u_store (
                 .clk          (clk),
-                .reset        (reset),
+                .reset        (~decision_rst_n[x]),
                 .scan_en      (scan_en),
                 .dw_valid     (dw_valid),
                 .dw_eng       (dw_eng),
@@ -337,7 +417,7 @@ module mlse_top (
         .ENGINES (ENGINES)
     ) u_output (
         .clk          (clk),
-        .reset        (reset),
+        .reset        (~output_rst_n),
         .accepted     (accepted),
         .fetch_valid  (fetch_valid),
         .fetch_slot   (fetch_slot),
@@ -352,5 +432,36 @@ module mlse_top (
     assign overflow_event = |column_overflow | |store_overflow;
     assign underrun_event = |column_underrun | |tile_underrun;
     assign late_event     = |store_late | |tile_overrun;
+
+    // CHECKS
+    // Each unit's reset is compared as the unit takes it, so that a unit fed
+    // from the wrong register fails as well as a copy that differs.
+    always @(posedge clk) begin
+        if (loaded_edges != 2'd0) begin
+            assert ({u_config.reset, u_canceller.rst, u_packer.rst, u_output.reset} === {4{~band_rst_n}})
+                else $error("a band unit leaves reset in another cycle than the band");
+        end
+    end
+
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : g_column_check
+            always @(posedge clk) begin
+                if (loaded_edges != 2'd0) begin
+                    assert ({u_packer.column_rst[c], g_column[c].u_column.rst, g_column_path[c].commit_reset}
+                            === {3{~band_rst_n}})
+                        else $error("column %0d leaves reset in another cycle than the band", c);
+                end
+            end
+        end
+
+        for (x = 0; x < 8; x = x + 1) begin : g_tile_check
+            always @(posedge clk) begin
+                if (loaded_edges != 2'd0) begin
+                    assert ({g_tile[x].u_store.reset, g_tile[x].commit_reset} === {2{~band_rst_n}})
+                        else $error("tile %0d's store or commit register leaves reset in another cycle than the band", x);
+                end
+            end
+        end
+    endgenerate
 
 endmodule
