@@ -256,7 +256,14 @@ the change for C14 after its RTL and bench were committed.
      - On r7's placement: a median lead of 54.1 ps at SS (-43.5 to +70.5
        ps) and 30.5 ps at FF. 20 of 48 pins meet both targets. The 16 pins
        of the history macros at the west end find no early enough net
-       within 200 um, so this item stays open.
+       within 200 um. The tree now gives those 16 pins a feed of their own
+       from the trunk, one buffer above the west end's branch, and the
+       chain model takes a fixed delay for a chain's ends and RVT copies of
+       its last buffers for steps finer than a buffer. With the chains
+       rebuilt on top r10's tree, all 48 pins lead by 42.9 to 60.2 ps at
+       SS (median 52.8 ps) and 30.3 to 46.3 ps at FF on the placement
+       estimate. The whole tree stage has not run with it yet, so the item
+       stays open until a tree stage and a routed top read it.
    * - C6
      - The top repairs neither setup, hold, slew nor capacitance after the
        tree or the global route, and its detailed route runs pass 0 only.

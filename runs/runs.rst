@@ -286,3 +286,23 @@ Runs
      - not routed
      - 33,127 (own cells, taps in)
      - Top r10: per-column cutters, new tree-stage repair
+   * - top r11
+     - top
+     - tree stage (valid copies); global route in a scratch build
+     - -48.7 (SS, tree stage; placed -227.9)
+     - -3,330.5 (placed -132,312)
+     - +3.1 (FF)
+     - see record
+     - not routed
+     - 33,127 (own cells placed, taps in)
+     - Top r11: the valid registered beside each column
+   * - top placement probe (reset copies)
+     - top
+     - detailed placement in a scratch build, no Vt recovery
+     - -201.1
+     - -98,241
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - Top r11: the valid registered beside each column
