@@ -279,3 +279,39 @@ finished when this record was written. The tile went from 21,117 violations
 after pass 0 to none in seven passes. At the top, pass 1 alone covered 60%
 of the die in 44 minutes, so a full route takes several hours, and only one
 such job fits in memory at a time.
+
+The second attempt ran alone at 10 threads, on a scratch copy of the same
+global route, with the router's full passes. The violations after each pass
+fell steadily:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations after the pass
+     - time
+   * - 0
+     - 121,507
+     - 45 min
+   * - 1
+     - 37,997
+     - 47 min
+   * - 2
+     - 34,848
+     - 33 min
+   * - 3
+     - 7,234
+     - 27 min
+   * - 4
+     - 3,916
+     - not recorded
+   * - 5
+     - 3,780 at 30% of the die
+     - stopped
+
+Its peak memory was 31.7 GB. The session that ran it stopped during pass 5,
+and with it the route, so the route's end, the finish and every sign-off
+check on it were not run. The route was converging: the count fell by a
+factor of 30 in four passes, and most of what was left sat on M2, where the
+regions' cells stand at the 0.68 target density with their pins close
+together.
