@@ -25,15 +25,18 @@ full pass reached GDS (top r6 and r7) with no repair after the clock tree
 and the router's pass 0 only, and the work since then has moved the top's
 structure and flow towards closure without a new routed top:
 
-- The RTL changed three times after the freeze at 0498dc3, each for a
+- The RTL changed five times after the freeze at 0498dc3, each for a
   report: the packer's rotators moved into the column stores with a
   registered copy of each cutter's control (the rotation register drove
   1,320 multiplexers across the band), `cfg_commit` and the tiles' reset
   now reach every tile through a register per column and one beside each
-  tile (one register had driven all eight tiles, -1,045.2 ps), and every
+  tile (one register had driven all eight tiles, -1,045.2 ps), every
   column keeps its own copy of its cutter (one cutter had served two
-  columns 370 um apart, top r9's worst placed paths). Both benches,
-  coverage and the mutants pass on the new RTL.
+  columns 370 um apart, top r9's worst placed paths), every column
+  registers the stream's valid beside itself (commit 09f36a4), and every
+  unit of the band takes the core reset from a registered copy of its own
+  (commit a2a7514, 25 copies where one synchronizer drove the band).
+  Both benches, coverage and the mutants pass on the new RTL.
 - The top is now placed on the routed tile's abstract and views, the rows
   keep clear of the band macros' pins, register arrays keep their RTL names
   through synthesis, and the floorplan rules pass at the top (top r8).
@@ -59,23 +62,34 @@ structure and flow towards closure without a new routed top:
 - The global route of r9's tree stage has no overflow with 50 iterations
   (99 after 5) and reads -49.9 ps at SS before any repair with the
   resistance-aware layer assignment (-151.8 ps after repair_design with the
-  stock one). Its detailed route with the router's full passes left
-  121,507 violations after pass 0 (62 minutes); it was stopped by the
-  memory limit in pass 1 and runs again, so no top has a complete detailed
-  route yet.
+  stock one). Its detailed route is described below.
 - A timing ECO stage on the extracted routed database follows the detailed
   route. On the tile, with margins raised to give it work, it routed clean
   and raised setup from +27.7 to +33.9 ps and hold from +13.6 to +16.5 ps;
   it routes every net again, because routing only the changed nets among
   kept wires failed (see `runs/eco_stage.rst`).
 - Every column now keeps its own copy of its cutter and its own registered
-  valid. Top r10 placed the cutter copies at -286.8 ps, bound by the valid's
-  crossing of the band, which the valid copies (commit 09f36a4) remove: a
-  placement probe with them reads -227.9 ps, now bound by column 0's
-  scheduler and the band's synchronized reset. Top r10's tree stage, on
-  the earlier RTL, ends at -46.7 ps of setup at SS with hold met at both
-  corners (13,744 hold buffers), the registers within 38.1 ps of their
-  mean and the ring clock's pins at 70.3 ps (see `runs/top_r10.rst`).
+  valid. Top r11 (commit 09f36a4's RTL) places at -227.9 ps, bound by column
+  0's scheduler and the band's synchronized reset; its tree stage ends at
+  -48.7 ps of setup at SS with hold met at both corners (+22.8 / +3.1 ps,
+  13,702 hold buffers), the registers within 42.5 ps of their mean and the
+  port registers within 26.6 ps (see `runs/top_r11.rst`). A placement probe
+  with the reset copies reads -201.1 ps, now bound by the canceller's first
+  tap, the canceller's `accepted` crossing the band to the output buffer,
+  and the schedulers of columns 0 and 1.
+- The SRAM clock chains now take the west end's 16 history-macro pins from
+  a feed of their own off the trunk, with a chain model that counts the
+  chain ends and finer steps from RVT copies of the last buffers (commit
+  50d1cc7). Rebuilt on r10's tree they lead their registers by 42.9 to
+  60.2 ps at SS; no full tree stage has run with them yet.
+- The top's global route now runs repair_design once in its closing hook,
+  with one incremental route after it (commit 9fd8e88), where the stock
+  repair with an incremental route after every move ran two hours on r9
+  without finishing. It was run on the tile's tree database only.
+- A second detailed route of r9's global route with the router's full
+  passes went from 121,507 violations after pass 0 to 3,916 after pass 4
+  (about 2.5 hours at 10 threads, 31.7 GB) and was stopped with the session
+  in pass 5, so no top has a complete detailed route yet.
 - Top r7's layout now has a power figure (138.2 mW without the tiles, which
   add 54.7 mW each) and a static drop of 0.96% (VDD) and 1.06% (VSS).
 
@@ -108,12 +122,12 @@ and a whole sign-off run of a closed top.
 | top's own cells at synthesis | <= 255,000 (1.5 x 170,000) | 202,545 (packer change alone) | C2 synthesis, 04df0d5 |
 | top die area (goal) | <= 291,100 um2 | 291,014 um2 | top r8, fa17db5 |
 | top floorplan rules | pass | pass (utilization 34.1% of the rows) | top r8, fa17db5 |
-| top placed WNS at SS | >= -47 ps | -227.9 ps (TNS -116,902 ps) in a placement probe; r10 -286.8 ps, r9 -255.5 ps | probe with valid copies, 09f36a4; top r10, 6f19717; open |
-| top clock tree, register arrivals at SS | within 47 ps of the mean | 702.9 / 741.1 / 774.7 ps (38.1 ps off the mean); port registers within 24.6 ps; placement estimate | top r10 tree stage, 6f19717, open until routed |
-| top setup / hold after the tree and repair (SS) | >= 0 | -46.7 ps / +27.4 ps (FF hold +5.0 ps), placement estimate | top r10 tree stage, 6f19717, open |
-| SRAM clock lead at SS | 50 +/- 15 ps | median +46.2 ps (-53.3 to +65.1) | top r10 tree stage, 6f19717, open |
+| top placed WNS at SS | >= -47 ps | -201.1 ps (TNS -98,241 ps) in a placement probe with the reset copies; r11 -227.9 ps, r10 -286.8 ps, r9 -255.5 ps | probe with reset copies, 5b0093d; top r11, 09f36a4 RTL; open after four attempts |
+| top clock tree, register arrivals at SS | within 47 ps of the mean | 700.9 / 743.4 / 781.4 ps (42.5 ps off the mean); port registers within 26.6 ps (SS) / 23.1 ps (FF); placement estimate | top r11 tree stage, 09f36a4 RTL, open until routed |
+| top setup / hold after the tree and repair (SS) | >= 0 | -48.7 ps / +22.8 ps (FF hold +3.1 ps), placement estimate | top r11 tree stage, 09f36a4 RTL, open |
+| SRAM clock lead at SS | 50 +/- 15 ps | median +45.0 ps (-52.3 to +64.8) in r11; the chains of 50d1cc7 rebuilt on r10's tree: 42.9 to 60.2 ps | top r11 tree stage; chain rebuild, 50d1cc7; open |
 | top global route overflow | 0 before detailed routing | 0, setup -49.9 ps at SS before repair | top r9 global route again, dbb70d6 |
-| top routed layout and GDS | exists, clean | GDS; 101,657 detailed route violations after pass 0 | top r7 route, 4f0fcf9, open |
+| top routed layout and GDS | exists, clean | GDS with 101,657 violations after pass 0 (r7); r9: 3,916 violations after pass 4, stopped in pass 5 | top r7 route, 4f0fcf9; top r9 route, dbb70d6; open |
 | top whole sign-off run | PASS | SIGNOFF FAIL: 14 checks pass, 14 fail | top r6 route, 5bef1ff, open |
 | top flat timing, both levels (func SS) | >= 0 | setup -1,087.5 ps, hold -206.5 ps | top r7 route, 4f0fcf9, open |
 | top power at the workload (sign-off) | reported | 138.2 mW without the tiles | top r7 route, 4f0fcf9 |
