@@ -359,6 +359,28 @@ the change for C14 after its RTL and bench were committed.
      - Top bench 12 of 12, coverage 100% of lines and branches, and the
        reset X-check with outputs known from the fourth cycle. No placement
        has run on the copies yet.
+   * - C15
+     - The canceller's input-register valid at the west end fed the output
+       buffer's skip counter at the east end in one cycle. Placement of the
+       top read -187.0 ps at SS from ``u_canceller/stage_valid[0]`` to
+       ``u_output/skipped[1]``, with about 640 ps in repeaters.
+     - The output buffer registers the valid again on its own side, kept in
+       synthesis, and runs one cycle behind the canceller. Its skip counter
+       takes the band's reset one edge later and both taps are one stage
+       shorter, while the mask stays at 306 cycles, so no port changes. RTL
+       assertions hold the copy and the delayed reset equal to their sources
+       one cycle earlier. Icarus has no ``$past``, so the reset X-check runs
+       without them.
+     - Top bench 12 of 12, ``test=resets`` at seeds 1 to 8, ``test=handshake``
+       at seeds 1, 2, 3, 5 and 7 and at seeds 4 and 9 with a 5 ns ``clk``,
+       and ``test=workload`` and ``test=resets`` from a random start at seeds
+       1 to 3. A side-by-side simulation of the old and new buffer (five
+       seeds of 200,000 cycles, resets of 16 to 40 cycles) gives the same
+       outputs in every cycle. With 16-cycle resets every mask from 302 to
+       311 cycles does, so 306 leaves 4 and 5 cycles. Coverage 100% of lines
+       and branches, mutants 26 of 30 and 17 of 20 as before, the reset
+       X-check passes and its one-cycle break fails. Each assertion fails on
+       a copy broken on purpose. No placement has run on it.
    * - CR1
      - "The pulse has left the last band register" can be read as a test of
        the registers beside the tiles, which would bring the die-wide path

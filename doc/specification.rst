@@ -329,11 +329,13 @@ along the band to the 25 copies, but that path now runs from register to
 register with no logic between, where it used to run into the reset logic of
 every unit. The copies are kept apart in synthesis and take the
 synchronizer's output on the same edge, so every band unit enters and leaves
-reset at the same edge. The band enters reset at the fourth edge at which
-``rst_n`` is low. It leaves reset at the fourth edge at which ``rst_n`` is
-high, which is the first edge that takes ``rx_valid``. Since ``rst_n`` is
-asynchronous, each of these edges comes one later when ``rst_n`` changes
-inside the setup window of the synchronizer's first flop.
+reset at the same edge. Only the output buffer's skip counter takes the reset
+one edge later, in step with the buffer's own copy of the input valid. The
+band enters reset at the fourth edge at which ``rst_n`` is low. It leaves
+reset at the fourth edge at which ``rst_n`` is high, which is the first edge
+that takes ``rx_valid``. Since ``rst_n`` is asynchronous, each of these edges
+comes one later when ``rst_n`` changes inside the setup window of the
+synchronizer's first flop.
 
 .. list-table::
    :header-rows: 1
@@ -632,6 +634,25 @@ a+253 and is written in a+254, so the engine must start by P+55. The schedule
 model's longest start lag is 31 cycles (paced input at 890 and 895 words per
 1000 cycles), which leaves 24 cycles of margin. The top bench checks the
 ``late`` flag in every run.
+
+The valid bit of the input register sits at the west end of the band, and
+the output buffer at the east end. The buffer therefore registers that bit
+once more on its own side and runs one cycle behind the canceller. For a
+word accepted at the port in cycle P, the pulse enters the shift register
+in P+3, and both taps are one stage shorter, so the pulse still reaches the
+fetch tap in P+308 and the cut tap in P+318. The counter that skips the
+first three pulses takes the core reset one cycle after the rest of the
+buffer, so that it skips the same words. No port sees the extra register.
+``dec_valid``, ``dec_data`` and the fetch commands keep their cycles, also
+after a core reset of any length from the minimum on.
+
+The shift register is not reset. Its taps are masked for 306 cycles after
+the band's reset ends, counted from the band's reset and not from the skip
+counter's. After a 16-cycle reset the zeros shifted in have cleared every
+older pulse from the cut tap 4 cycles before the mask opens, and the first
+pulse of the new stream reaches the fetch tap 5 cycles after it opens. An
+RTL assertion holds the buffer's copy of the valid bit and its skip
+counter's reset each equal to its source one cycle earlier.
 
 Floorplan
 =========

@@ -15,28 +15,69 @@ module output_buffer #(
 );
 
     // For a word taken at the port in cycle P, the pulse sits in line[i] in
-    // cycle P+2+i. It reaches line[CUT_TAP] in P+L_OUT-2, the cut controls in
+    // cycle P+3+i. It reaches line[CUT_TAP] in P+L_OUT-2, the cut controls in
     // P+L_OUT-1 and dec_valid in P+L_OUT. The fetch tap is FETCH_LEAD cycles
     // before dec_valid.
     localparam L_OUT      = 320;
     localparam FETCH_LEAD = 12;
-    localparam CUT_TAP    = L_OUT - 4;
-    localparam FETCH_TAP  = L_OUT - FETCH_LEAD - 2;
+    localparam CUT_TAP    = L_OUT - 5;
+    localparam FETCH_TAP  = L_OUT - FETCH_LEAD - 3;
 
     // The delay line is not reset. Its taps stay masked for FLUSH cycles after
     // a reset. By then the zeros shifted in during the reset (16 cycles or
     // more) have pushed out every older pulse, and no pulse of the new stream
-    // has reached the fetch tap yet.
-    localparam [8:0] FLUSH = FETCH_TAP;
+    // has reached the fetch tap yet. The mask counts from the band's reset and
+    // not from the skip counter's, so it stays at 306 cycles.
+    localparam [8:0] FLUSH = FETCH_TAP + 1;
+
+    // ACCEPTED COPY
+    // The canceller's input register sits at the west end of the band, so its
+    // valid is registered again here and the whole buffer runs one cycle
+    // behind it. The skip counter takes the reset one cycle late for the same
+    // reason. The taps above are one stage shorter, so every output keeps its
+    // cycle. Keep holds the copy as a register of this unit.
+    reg accepted_copy;
+    reg count_reset;
+
+    (* keep *)
+    always @(posedge clk) begin
+        accepted_copy <= accepted;
+    end
+
+    always @(posedge clk) begin
+        count_reset <= reset;
+    end
+
+    // copy checks
+    // The benches start every register at a random value, so the checks wait
+    // for a reset. Icarus has no $past, so the reset X-check runs without them.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+`ifndef __ICARUS__
+    always @(posedge clk) begin
+        if (reset_seen) begin
+            assert (accepted_copy == $past(accepted))
+                else $error("the output buffer's accepted copy is not the canceller's valid one cycle late");
+            assert (count_reset == $past(reset))
+                else $error("the output buffer's skip counter does not take its reset one cycle late");
+        end
+    end
+`endif
 
     // SKIP THE FIRST THREE WORDS
     reg  [1:0] skipped;
     wire       counted = skipped == 2'd3;
 
     always @(posedge clk) begin
-        if (reset) begin
+        if (count_reset) begin
             skipped <= 2'd0;
-        end else if (accepted & ~counted) begin
+        end else if (accepted_copy & ~counted) begin
             skipped <= skipped + 2'd1;
         end
     end
@@ -47,7 +88,7 @@ module output_buffer #(
     wire            flushed = flush == FLUSH;
 
     always @(posedge clk) begin
-        line <= {line[CUT_TAP-1:0], accepted & counted};
+        line <= {line[CUT_TAP-1:0], accepted_copy & counted};
     end
 
     always @(posedge clk) begin
