@@ -381,6 +381,33 @@ the change for C14 after its RTL and bench were committed.
        and branches, mutants 26 of 30 and 17 of 20 as before, the reset
        X-check passes and its one-cycle break fails. Each assertion fails on
        a copy broken on purpose. No placement has run on it.
+   * - C16
+     - Placement of the top read -201.1 ps at SS from a history tap's valid
+       register (``u_canceller/u_tap1/lane_low_valid``) to the canceller's
+       output register (``out_sample[593]``). Each tap's two valid registers
+       and the four weight registers (w and 3w of each tap) drove all 100
+       lanes, each lane through 12 gates of tap term, sum and saturation. In
+       a synthesis of the canceller alone that register has 139 loads and
+       the weight bits 100 to 206.
+     - Each group of ten lanes takes both taps' valid bits and w and 3w from
+       copies of its own (40 valid and 280 weight registers in place of 4
+       and 32), kept in synthesis, so that no copy drives more than about 20
+       loads. RTL assertions hold every copy equal to its source one cycle
+       earlier. Icarus has no ``$past``, so the reset X-check runs without
+       them.
+     - The canceller alone, synthesized on the RVT cells and timed at SS
+       without wires: from the valid copies to the output registers +154 ps
+       at worst (single registers +137 to -55 ps), from the weight copies
+       +233 ps (-67 to -370 ps), and from the per-lane level registers, which
+       feed the same gates, +240 ps; 292 more flops. A side-by-side
+       simulation of the old and new canceller with the settings changed at
+       random gives the same outputs (eight seeds of 200,000 cycles). Top
+       bench 12 of 12 and the runs of C15, and ``test=delays``, ``commit`` and
+       ``gaps`` from a random start. Coverage 100% of lines and branches,
+       mutants 26 of 30 and 17 of 20 as before, and four faults placed by
+       hand in one group's copies fail the bench. The reset X-check passes and
+       its break fails. Each assertion fails on a copy broken on purpose. No
+       placement has run on it.
    * - CR1
      - "The pulse has left the last band register" can be read as a test of
        the registers beside the tiles, which would bring the die-wide path

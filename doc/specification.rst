@@ -403,6 +403,16 @@ reflection canceller section. It hands the corrected 600-bit word to the
 packer, and the word's valid bit one cycle earlier, so that the packer can
 register the valid bit itself.
 
+The lanes are served in ten groups of ten. Each group takes w and 3w of both
+taps, and each tap's two lane valid bits (which clear the tap term, one for
+lanes i >= r and one for lanes i < r), from registers of its own. One
+register would otherwise drive the tap terms of all 100 lanes, each through
+about a dozen gates of the lane's sum and saturation into the canceller's
+output register. The copies are loaded on the same edge from the same stage,
+hold equal values and are kept apart in synthesis. An RTL assertion holds
+each equal to its source one cycle earlier. The canceller's latency and its
+corrected word are unchanged.
+
 Block packer
 ------------
 

@@ -160,8 +160,8 @@ module history_tap (
     reg [8:0] lane_tens_above;   // bit j: tens of r > j
     reg [9:0] lane_tens_equal;   // bit j: tens of r == j
     reg [8:0] lane_units_above;  // bit j: units of r > j
-    reg       lane_high_valid;
-    reg       lane_low_valid;
+    reg [9:0] lane_high_valid;   // one copy for each ten lanes
+    reg [9:0] lane_low_valid;
 
     genvar digit;
 
@@ -180,10 +180,38 @@ module history_tap (
         end
     endgenerate
 
+    // Each group of ten lanes takes its valid bits from copies of its own,
+    // so that no valid register drives all 100 lanes. The copies hold equal
+    // values, and keep stops synthesis from merging them.
+    genvar group;
+
+    generate
+        for (group = 0; group < 10; group = group + 1) begin : g_valid
+            (* keep *)
+            always @(posedge clk) begin
+                lane_high_valid[group] <= window_high_valid;
+                lane_low_valid[group]  <= window_low_valid;
+            end
+        end
+    endgenerate
+
+    // valid copy checks
+    // The tap has no reset, so the check waits for the first edge. Icarus has
+    // no $past, so the reset X-check runs without it.
+    reg loaded = 1'b0;
+
     always @(posedge clk) begin
-        lane_high_valid <= window_high_valid;
-        lane_low_valid  <= window_low_valid;
+        loaded <= 1'b1;
     end
+
+`ifndef __ICARUS__
+    always @(posedge clk) begin
+        if (loaded) begin
+            assert ({lane_high_valid, lane_low_valid} == {{10{$past(window_high_valid)}}, {10{$past(window_low_valid)}}})
+                else $error("a lane group's valid copy is not the window stage's valid one cycle late");
+        end
+    end
+`endif
 
     genvar lane;
 
@@ -206,7 +234,7 @@ module history_tap (
             end else begin : g_inner
                 assign low_half = lane_tens_above[lane / 10] | (lane_tens_equal[lane / 10] & lane_units_above[lane % 10]);
             end
-            assign lane_valid[lane] = low_half ? lane_low_valid : lane_high_valid;
+            assign lane_valid[lane] = low_half ? lane_low_valid[lane / 10] : lane_high_valid[lane / 10];
         end
     endgenerate
 

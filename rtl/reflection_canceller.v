@@ -105,24 +105,62 @@ module reflection_canceller (
     reg [599:0] lane_sample;
     reg [5:0]   window_weight1;
     reg [5:0]   window_weight2;
-    reg [7:0]   single1;   // w1
-    reg [7:0]   triple1;   // 3*w1
-    reg [7:0]   single2;
-    reg [7:0]   triple2;
 
     wire [7:0] window_single1 = {{2{window_weight1[5]}}, window_weight1};
     wire [7:0] window_single2 = {{2{window_weight2[5]}}, window_weight2};
+    wire [7:0] window_triple1 = window_single1 + {window_single1[6:0], 1'b0};
+    wire [7:0] window_triple2 = window_single2 + {window_single2[6:0], 1'b0};
 
     always @(posedge clk) begin
         window_sample  <= input_sample;
         lane_sample    <= window_sample;
         window_weight1 <= input_weight1;
         window_weight2 <= input_weight2;
-        single1        <= window_single1;
-        triple1        <= window_single1 + {window_single1[6:0], 1'b0};
-        single2        <= window_single2;
-        triple2        <= window_single2 + {window_single2[6:0], 1'b0};
     end
+
+    // WEIGHT COPIES
+    // Each group of ten lanes takes w and 3w from registers of its own, so
+    // that no weight register drives all 100 lanes. The copies hold equal
+    // values, and keep stops synthesis from merging them.
+    reg [59:0] single1;   // w1, six bits for each group
+    reg [79:0] triple1;   // 3*w1, eight bits for each group
+    reg [59:0] single2;
+    reg [79:0] triple2;
+
+    genvar group;
+
+    generate
+        for (group = 0; group < 10; group = group + 1) begin : g_weight
+            (* keep *)
+            always @(posedge clk) begin
+                single1[6*group +: 6] <= window_weight1;
+                triple1[8*group +: 8] <= window_triple1;
+                single2[6*group +: 6] <= window_weight2;
+                triple2[8*group +: 8] <= window_triple2;
+            end
+        end
+    endgenerate
+
+    // weight copy checks
+    // The benches start every register at a random value, so the check waits
+    // for a reset. Icarus has no $past, so the reset X-check runs without it.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+`ifndef __ICARUS__
+    always @(posedge clk) begin
+        if (reset_seen) begin
+            assert ({single1, triple1, single2, triple2}
+                    == {{10{$past(window_weight1)}}, {10{$past(window_triple1)}}, {10{$past(window_weight2)}}, {10{$past(window_triple2)}}})
+                else $error("a lane group's weight copy is not the window stage's weight one cycle late");
+        end
+    end
+`endif
 
     // LANE ARITHMETIC
     // The tap term -w*a is one of 0, +-w and +-3w. A negative term is formed as
@@ -144,9 +182,13 @@ module reflection_canceller (
 
     generate
         for (lane = 0; lane < 100; lane = lane + 1) begin : g_lane
-            wire [5:0] sample = lane_sample[6*lane +: 6];
-            wire [8:0] term1  = tap_term(tap1_level[2*lane +: 2], tap1_valid[lane], single1, triple1);
-            wire [8:0] term2  = tap_term(tap2_level[2*lane +: 2], tap2_valid[lane], single2, triple2);
+            localparam GROUP = lane / 10;
+
+            wire [5:0] weight1 = single1[6*GROUP +: 6];
+            wire [5:0] weight2 = single2[6*GROUP +: 6];
+            wire [5:0] sample  = lane_sample[6*lane +: 6];
+            wire [8:0] term1   = tap_term(tap1_level[2*lane +: 2], tap1_valid[lane], {{2{weight1[5]}}, weight1}, triple1[8*GROUP +: 8]);
+            wire [8:0] term2   = tap_term(tap2_level[2*lane +: 2], tap2_valid[lane], {{2{weight2[5]}}, weight2}, triple2[8*GROUP +: 8]);
 
             // 8x + 4 - w1*a1 - w2*a2 modulo 1024, in carry-save form. Each sign
             // bit is inverted in place of a sign extension, and the constant
