@@ -375,7 +375,9 @@ tile synchronizes it again, so the tiles leave reset four cycles after the
 band. These are timed paths like any other, since a tile times its ``rst_n``
 port against its budget. A request that is pending when ``rst_n`` ends
 reaches the tiles' levels 12 cycles after the band leaves reset. Scan
-shifting does not reset anything.
+shifting does not reset anything. RTL assertions hold the first of these
+registers equal to the synchronized reset one cycle earlier, and each of the
+other two equal to the one before it one cycle earlier.
 
 The ring shift and hold registers have no reset, so ``ring_out`` is unknown
 after power-up until 808 bits have been shifted in. Every other output is
@@ -444,7 +446,10 @@ kept apart in synthesis. The valid bit of the input word is registered in
 the packer too, once for each column and once for the kept lanes, so that
 placement can put each copy beside the logic that reads it. A single valid
 register in the canceller would drive all four columns across the band.
-These five copies are also kept apart in synthesis.
+These five copies are also kept apart in synthesis. RTL assertions hold each
+valid copy equal to the canceller's early valid one cycle earlier (0 after a
+reset), and each cutter copy equal to the other copy of its parity at every
+edge after the reset.
 
 The packer registers the input word with the eight lanes that it keeps of
 the previous one (648 bits) once and sends it to all four columns, beside

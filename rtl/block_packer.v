@@ -62,6 +62,29 @@ module block_packer (
         end
     end
 
+    // copy checks
+    // The benches start every register at a random value, so the checks wait
+    // for an edge that resets the stream start and every column. Icarus has
+    // no $past, so the reset X-check runs without the valid checks.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (rst & (&column_rst)) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+`ifndef __ICARUS__
+    always @(posedge clk) begin
+        if (reset_seen) begin
+            assert (stream_valid == $past(early_valid & ~rst))
+                else $error("the packer's stream valid copy is not the canceller's early valid one cycle late");
+            assert (column_valid == $past({4{early_valid}} & ~column_rst))
+                else $error("a column's valid copy is not the canceller's early valid one cycle late");
+        end
+    end
+`endif
+
     // STREAM START
     reg        started;                 // a word has been accepted since reset
     reg [47:0] previous_tail;           // lanes 92 to 99 of the previous word
@@ -191,6 +214,19 @@ module block_packer (
             end
         end
     endgenerate
+
+    // cutter copy checks
+    // Columns 2 and 3 hold the same cutter state as columns 0 and 1 at every
+    // edge after the reset.
+    always @(posedge clk) begin
+        if (reset_seen) begin
+            assert ({g_column[2].rotation, g_column[2].step, g_column[2].upper,
+                     g_column[3].rotation, g_column[3].step, g_column[3].upper}
+                    == {g_column[0].rotation, g_column[0].step, g_column[0].upper,
+                        g_column[1].rotation, g_column[1].step, g_column[1].upper})
+                else $error("a column's cutter copy differs from the other copy of its parity");
+        end
+    end
 
     // ROTATION CONTROL
     // Each column store registers its cutter's control on the edge that

@@ -443,6 +443,20 @@ module mlse_top (
         end
     end
 
+    // The band's reset copy and the tiles' reset path are compared with their
+    // sources one edge back. Icarus has no $past, so the reset X-check runs
+    // without these.
+`ifndef __ICARUS__
+    always @(posedge clk) begin
+        if (loaded_edges[1]) begin
+            assert (band_rst_n == $past(core_reset_n))
+                else $error("the band's reset copy is not the synchronized reset one cycle late");
+            assert (column_rst_n == {4{$past(band_rst_n)}})
+                else $error("a column's tile reset register is not the band's reset one cycle late");
+        end
+    end
+`endif
+
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_column_check
             always @(posedge clk) begin
@@ -461,6 +475,15 @@ module mlse_top (
                         else $error("tile %0d's store or commit register leaves reset in another cycle than the band", x);
                 end
             end
+
+`ifndef __ICARUS__
+            always @(posedge clk) begin
+                if (loaded_edges[1]) begin
+                    assert (g_tile[x].tile_rst_n == $past(column_rst_n[x % 4]))
+                        else $error("tile %0d's reset register is not its column's one cycle late", x);
+                end
+            end
+`endif
         end
     endgenerate
 

@@ -48,7 +48,8 @@ decisions and an underrun). Each survivor that is left has its answer below.
      - The canceller's valid is cleared at the same edge, so the copy holds
        0 from the second cycle of the band's reset, and every register that
        it feeds is held in reset meanwhile. Only a reset shorter than the
-       minimum can show it (see below).
+       minimum can show it at a port (see below). The RTL assertion on the
+       valid copies fails on it, but the mutants run without assertions.
 
 Faults placed by hand
 ---------------------
@@ -64,12 +65,15 @@ ahead of the reset in ``test=resets`` did not either). The shared cutter
 had the same gap. The same fault in column 2's copy cannot show at any
 port. This is an open weakness of the bench.
 
-The stream's valid is now registered in the packer, once for the stream
-start and once beside each column. A copy stuck at 1 and a column that reads
-the valid a cycle early both fail the bench. A copy that is not cleared by
-reset, for the stream start or for column 3, does not: under the reset rule
-of the specification (``rst_n`` low for at least 16 cycles) the copy takes
-the canceller's cleared valid from the second reset cycle, and every
-register that it feeds is held in reset meanwhile. No run can show it
+The stream's valid is now registered in the packer, once for the stream start
+and once beside each column. A copy stuck at 1 and a column that reads the
+valid a cycle early both fail the bench. A copy that is not cleared by reset,
+for the stream start or for column 3, does not: under the reset rule of the
+specification (``rst_n`` low for at least 16 cycles) the copy takes the
+canceller's cleared valid from the second reset cycle, and every register
+that it feeds is held in reset meanwhile. No run can show it at a port
 without a reset shorter than the rule allows; the packer's induction proof,
-in which the early valid is free during reset, does.
+in which the early valid is free during reset, does. The RTL assertions on
+the valid copies fail on both, in ``test=delays``, ``test=resets +seed=4``
+and ``test=reload``, because the copy takes the canceller's valid at the
+first edge of the reset, before the canceller clears it.
