@@ -31,8 +31,7 @@ The first form of the stage then took the wires off the 286 nets of those
 cells only and let the detailed router route them among the kept wires. The
 router's first pass read 985,841 violations at 30% of the die, mostly on M2
 among nets that the ECO had not touched, and the run was stopped. The cause
-was not found. The guides of the incremental global route cover every net,
-and the router appears to route them anew over the kept wires.
+was found later (below): the session had extracted the wires itself.
 
 Repair, every net routed again
 ------------------------------
@@ -75,3 +74,64 @@ round will cost about as much as the route itself.
 
 Not run: the ECO on a routed top, sign-off on the ECO'd tile, and a second
 repair round inside the stage.
+
+Extraction apart, changed nets only
+-----------------------------------
+
+``extract_parasitics`` orders the wires of every net again (OpenROAD's
+``orderWires``) in the database that it reads, and that rewrite does not keep
+every shape as it was. The stage had extracted in the session that then
+routed, so the router saw the reordered wires of every untouched net, which
+explains the 985,841 violations of the first form. The stage now extracts in
+a session of its own (``flow/scripts/extract_spef.tcl``, before the repair
+and again on the written result) and reads only the SPEF, and it routes again
+only the nets whose pins changed or moved (``ECO_WIRES = changed``; ``all``
+keeps the full reroute).
+
+The trial was repeated on the rebuilt tile (tile r4, the same database as
+tile route r3 to the figure) with the same margins, 4 threads, beside the
+top's placement. The repair had already taken the wires off every net that
+it changed: the stage's own pin comparison found no wired net left to undo,
+and 292 signal nets had no wire when the router started::
+
+   [INFO FLW-0967] 143 new or resized cells; 0 wires taken off here, 292 signal nets to route (changed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - every net routed again
+     - changed nets only
+   * - setup WNS at SS
+     - +33.9 ps
+     - +43.4 ps
+   * - hold WNS at FF
+     - +16.5 ps
+     - +18.8 ps
+   * - hold WNS at SS
+     - +44.0 ps
+     - +45.0 ps
+   * - cells changed
+     - 1 Vt swap, 67 hold buffers
+     - 1 Vt swap, 67 hold buffers
+   * - detailed route violations by pass
+     - 20,868, 2,640, 1,907, 46, 6, 6, 0
+     - 294, 122, 124, 2, 1, 1, 0
+   * - detailed route time, peak memory
+     - 99 minutes at 4 threads, 21.7 GB
+     - 35 minutes at 4 threads, 25.5 GB
+   * - whole stage
+     - not recorded
+     - 47 minutes
+
+The first two passes still take about 15 minutes each on the tile, because
+the router visits every region, but the count stays in the hundreds and the
+later passes take two minutes or less. Setup ends higher than with the full
+reroute because the untouched nets keep the detailed route's own wires.
+
+The figures are from the first run of the stage as committed but for its
+count line, which was added after it (it then counted wires taken off only).
+A second run with the committed script matched it to pass 0 (292 nets to
+route, 294 violations) and was stopped there to free memory for the top's
+tree stage. Sign-off was not run on the ECO'd tile, and the stage has not
+run on a routed top.

@@ -7,13 +7,18 @@ set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # PARASITICS
-# The routed wires are extracted and read for each corner. The SDC takes its
-# port references from the clock arrivals, so it is read again once the
-# wires are in.
-define_process_corner -ext_model_index 0 X
-proc load_extracted {spef} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+# The routed wires are extracted in a session of their own and read for each
+# corner. The SDC takes its port references from the clock arrivals, so it
+# is read again once the wires are in.
+proc load_extracted {odb spef} {
+    set ::env(EXTRACT_INPUT) $odb
+    set ::env(EXTRACT_SDC) $::env(ECO_INPUT_SDC)
+    set ::env(EXTRACT_SPEF) $spef
+    file delete $spef
+    exec {*}$::env(OPENROAD_CMD) $::env(FLOW_SCRIPTS)/extract_spef.tcl >& [file rootname $spef].log
+    if {![file exists $spef]} {
+        utl::error FLW 969 "Extraction of $odb wrote no $spef."
+    }
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }
@@ -32,7 +37,7 @@ proc timing_rows {label} {
     }
 }
 
-load_extracted $::env(RESULTS_DIR)/eco_before.spef
+load_extracted $::env(ECO_INPUT) $::env(RESULTS_DIR)/eco_before.spef
 timing_rows before
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before  [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -44,10 +49,39 @@ if {$setup_before >= $::env(ECO_SETUP_MARGIN) && $hold_before >= $::env(ECO_HOLD
 
 # REPAIR
 # Cells are remembered by name and master, so that afterwards only new and
-# resized cells move.
+# resized cells move, and each routed net by its pins, so that only nets
+# whose pins changed or moved are routed again.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+            [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+proc routed_signal_nets {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        lappend nets $net
+    }
+    return $nets
+}
+
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before {}
+foreach net [routed_signal_nets $block] {
+    dict set pins_before [$net getName] [net_pins $net]
 }
 
 remove_fillers
@@ -78,21 +112,27 @@ foreach inst $locked {
 check_placement -verbose
 
 # WIRES
-# Every signal net is routed again from the global route's guides. Routed
-# over the wires that it kept, the detailed router's first pass on the tile
-# found 985,841 violations at 30% with only the changed nets' wires taken
-# out, so none are kept.
-set routed 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+# ECO_WIRES = changed routes again only the nets whose pins changed or moved,
+# among the kept wires of the others; all routes every signal net again. On
+# the tile the repair had already taken the wires off every net that it
+# changed, so the loop is a guard for nets whose cells moved.
+set destroyed 0
+foreach net [routed_signal_nets $block] {
+    set name [$net getName]
+    if {$::env(ECO_WIRES) eq "changed" && [dict exists $pins_before $name] \
+            && [dict get $pins_before $name] eq [net_pins $net]} {
         continue
     }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr routed
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+}
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL"} {
+        incr unrouted
     }
 }
-utl::info FLW 967 "$changed new or resized cells; $routed nets routed again."
+utl::info FLW 967 "$changed new or resized cells; $destroyed wires taken off here, $unrouted signal nets to route ($::env(ECO_WIRES))."
 
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
@@ -101,6 +141,6 @@ global_connect
 check_placement -verbose
 
 # RESULT
-load_extracted $::env(RESULTS_DIR)/eco_after.spef
-timing_rows after
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+load_extracted $::env(ECO_OUTPUT) $::env(RESULTS_DIR)/eco_after.spef
+timing_rows after

@@ -229,18 +229,18 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 # TIMING ECO
 # Setup and then hold are repaired on the extracted routed database, where
 # the estimates of the earlier stages no longer count. Only new and resized
-# cells move, and every signal net is routed again from the updated global
-# route. The flow's run target passes no exit status through, so the stage
-# is judged by its output.
+# cells move, and only the nets whose pins changed or moved are routed again
+# (TOP_ECO_WIRES = all routes every signal net again). The flow's run target
+# passes no exit status through, so the stage is judged by its output.
 $(TOP_STAMPS)/eco.sha: FORCE
-	$(call content_stamp,flow/scripts/eco_timing.tcl flow/scripts/corner_timing.tcl flow/top/cts.mk flow/top/mlse_top.sdc)
+	$(call content_stamp,flow/scripts/eco_timing.tcl flow/scripts/extract_spef.tcl flow/scripts/corner_timing.tcl flow/top/cts.mk flow/top/mlse_top.sdc)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sha
 	rm -f $@
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_INPUT=5_3_fillcell.odb ECO_INPUT_SDC=5_1_grt.sdc ECO_OUTPUT=5_route.odb \
 		ECO_SDC=$(CURDIR)/flow/top/mlse_top.sdc ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-		ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+		ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_WIRES=$(TOP_ECO_WIRES)
 	@test -f $@ || { echo "The timing ECO wrote no database."; exit 1; }
 	$(TOP_ORFS) do-5_route.sdc
 
@@ -248,6 +248,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sh
 # few ps cover the difference between the flow's timer and sign-off's.
 TOP_ECO_SETUP_MARGIN ?= 5
 TOP_ECO_HOLD_MARGIN  ?= 5
+TOP_ECO_WIRES        ?= changed
 
 # FINISH
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/finish.sha $(TOP_STAMPS)/tile_layout.sha
