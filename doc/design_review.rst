@@ -415,6 +415,49 @@ the change for C14 after its RTL and bench were committed.
        hand in one group's copies fail the bench. The reset X-check passes and
        its break fails. Each assertion fails on a copy broken on purpose. No
        placement has run on it.
+   * - C18
+     - In the top's tree stage on commit 1a9bd09 (SS, propagated clocks,
+       placement parasitics) the setup repair took the worst slack from
+       -307.6 ps to -88.5 ps and then stalled for thousands of moves at
+       ``u_config/flags[1]$_SDFF_PP0_/D``. Each sticky flag at the west end
+       (x about 86 um) took the OR of 12 or 16 event registers spread over
+       the whole band (the column stores, the decision stores and the
+       registers beside the tiles) in one cycle. A source 550 um away costs
+       about 640 ps of repeaters at SS, as the canceller's ``accepted`` did
+       in C15.
+     - Each event is registered beside its column, which ORs the events of
+       the column store and of its two tiles and decision stores, and again
+       by a band register that ORs the four columns. The band register joins
+       column 2's placement region, whose west edge lies near the middle of
+       the band, so no hop spans much more than 300 um. A flag takes an
+       event at the third edge after its source register, two edges later
+       than before, and a new event still wins over a clear at the same
+       edge. The two stages have no reset, since the band's and the tiles'
+       resets clear every source at least eight cycles before the flags
+       leave reset. RTL assertions hold each stage equal to its sources one
+       cycle earlier. Icarus has no ``$past``, so the reset X-check runs
+       without them.
+     - A proof in Yosys (``tests/test_flag_events.py``) of the top's flag
+       path, with every unit and tile reduced to its ports and their outputs
+       free, and the ring on the core clock so that a clearing commit can
+       come in any cycle. From any state, each flag is 0 in reset and
+       otherwise its former value, less the commit's clear, OR its sources
+       three edges earlier (k-induction at depth 6, which also proves the
+       top's own assertions). Covers reach a one-cycle
+       event that meets the commit clearing its flag, and column 3's
+       underrun setting a flag, after resets of minimum length. The proof
+       fails on a column register that drops a tile, a band register that
+       drops a column, a path without the band register and a clear that
+       wins over an event, and the top's assertions fail on the first two.
+       Top bench 12 of 12, and ``test=workload`` and ``test=resets`` from a
+       random start at seeds 1 to 3. Coverage 100% of lines and branches,
+       mutants 26 of 30 and 17 of 20 with the same survivors as before (a
+       column register inverted, drawn this time, fails ``test=ring``). The
+       reset X-check passes and its break fails. The bench never raises an
+       event, since each source is an RTL assertion failure or a case that
+       the model runs never reach, so the stages' assertions see only zeros
+       in its runs. No placement has run on it, and the region script's new
+       names are not yet checked against a synthesized netlist.
    * - CR1
      - "The pulse has left the last band register" can be read as a test of
        the registers beside the tiles, which would bring the die-wide path

@@ -294,6 +294,45 @@ flags). An accepted load clears each flag whose status bit in the shift
 register is 1: ``refused`` at the load edge, and the core flags when the core
 takes the commit.
 
+Each core flag collects the events below. Every event comes from a register
+of its unit, or for a tile's outputs from the register beside the tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flag
+     - events
+   * - ``overflow``
+     - a staged word lands on a full slot of a column store, or a decision
+       word is lost to a decision store's full skid buffer
+   * - ``underrun``
+     - a column store misses a read deadline, or a tile pulses
+       ``err_underrun``
+   * - ``late``
+     - a decision store's fetch finds its block late, or a tile pulses
+       ``err_overrun``
+
+The flags sit in the configuration segment at the west end of the band,
+while the sources lie along the whole band. A source at the east end is
+about 550 um away, which takes about 640 ps of repeaters at SS, and an OR of
+12 or 16 sources and the flag's own logic do not fit beside that in a 941 ps
+cycle. Each event is therefore registered twice on its way. A register
+beside each column takes the events of the column store and of the column's
+two tiles and decision stores. A band register takes the four columns and is
+placed with column 2, at the west edge of the column's placement region near
+the middle of the band. No hop then spans much more than 300 um, or about
+350 ps of repeaters at SS.
+
+A flag takes an event at the third edge after the edge that loads the event
+into its source register, so three core cycles pass from the event register
+to the flag. With the commit edge as E, the commit clears the
+events that their sources took at E-4 or earlier. An event taken at E-3 or
+later sets the flag, even one that lasts a single cycle, because a new event
+wins over a clear at the same edge. The two event registers have no reset.
+The band's reset copies and the tiles' own resets clear every source at
+least eight cycles before the band leaves reset, so no event from before a
+core reset sets a flag after it.
+
 Resets
 ======
 

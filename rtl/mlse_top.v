@@ -429,9 +429,37 @@ module mlse_top (
     );
 
     // STICKY FLAG EVENTS
-    assign overflow_event = |column_overflow | |store_overflow;
-    assign underrun_event = |column_underrun | |tile_underrun;
-    assign late_event     = |store_late | |tile_overrun;
+    // The flags sit at the west end and their sources along the whole band, so
+    // each event is registered beside its column and once more in the middle
+    // of the band. A flag takes an event at the third edge after its source.
+    // These registers have no reset: the band's and the tiles' resets clear
+    // every source at least eight cycles before the flags leave reset.
+    reg [3:0] column_overflow_event;
+    reg [3:0] column_underrun_event;
+    reg [3:0] column_late_event;
+    reg       band_overflow_event;
+    reg       band_underrun_event;
+    reg       band_late_event;
+
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : g_column_events
+            always @(posedge clk) begin
+                column_overflow_event[c] <= column_overflow[c] | store_overflow[c] | store_overflow[c+4];
+                column_underrun_event[c] <= column_underrun[c] | tile_underrun[c] | tile_underrun[c+4];
+                column_late_event[c]     <= store_late[c] | store_late[c+4] | tile_overrun[c] | tile_overrun[c+4];
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        band_overflow_event <= |column_overflow_event;
+        band_underrun_event <= |column_underrun_event;
+        band_late_event     <= |column_late_event;
+    end
+
+    assign overflow_event = band_overflow_event;
+    assign underrun_event = band_underrun_event;
+    assign late_event     = band_late_event;
 
     // CHECKS
     // Each unit's reset is compared as the unit takes it, so that a unit fed
@@ -453,6 +481,19 @@ module mlse_top (
                 else $error("the band's reset copy is not the synchronized reset one cycle late");
             assert (column_rst_n == {4{$past(band_rst_n)}})
                 else $error("a column's tile reset register is not the band's reset one cycle late");
+        end
+    end
+
+    // Every flag event passes both stages one edge at a time, however short.
+    always @(posedge clk) begin
+        if (loaded_edges[1]) begin
+            assert (column_overflow_event == $past(column_overflow | store_overflow[3:0] | store_overflow[7:4])
+                    && column_underrun_event == $past(column_underrun | tile_underrun[3:0] | tile_underrun[7:4])
+                    && column_late_event == $past(store_late[3:0] | store_late[7:4] | tile_overrun[3:0] | tile_overrun[7:4]))
+                else $error("a column's flag event register is not its sources one cycle late");
+            assert ({band_overflow_event, band_underrun_event, band_late_event}
+                    == {$past(|column_overflow_event), $past(|column_underrun_event), $past(|column_late_event)})
+                else $error("the band's flag event register is not the columns' one cycle late");
         end
     end
 `endif

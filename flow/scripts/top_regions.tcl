@@ -93,7 +93,13 @@ proc region_margin {name index} {
 # A column's logic, its sample macros, and the decision stores of tiles c
 # and c+4 with their macros. The core reset copies of the column's packer
 # logic, column store, commit registers and two decision stores are top-level
-# flops, named by their bit ($_DFF_P_ after synthesis), and join it too.
+# flops, named by their bit ($_DFF_P_ after synthesis), and join it too, as
+# do the column's flag event registers.
+#
+# The band's flag event registers join column 2's region. Its west edge lies
+# near the middle of the band, so that neither the hop from column 3 nor the
+# hop to the configuration segment at the west end crosses much more than
+# half the band.
 proc member_column {name} {
     if {[regexp {^g_column\[(\d+)\]\.} $name -> column]} {
         return $column
@@ -106,6 +112,12 @@ proc member_column {name} {
     }
     if {[regexp {^decision_rst_n\[(\d+)\]\$} $name -> tile]} {
         return [expr {$tile % 4}]
+    }
+    if {[regexp {^column_(?:overflow|underrun|late)_event\[(\d+)\]\$} $name -> column]} {
+        return $column
+    }
+    if {[regexp {^band_(?:overflow|underrun|late)_event\$} $name]} {
+        return 2
     }
     return -1
 }

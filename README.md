@@ -141,6 +141,7 @@ The figures come from the runs named in the run table (`runs/runs.rst`).
 The project needs the installed `signoff` command, which is the project's
 sign-off: only `SIGNOFF PASS` signs off. It also needs OpenROAD with
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its built-in `read_slang`,
+SymbiYosys with Yices (the flag path's proof among the pytest tests),
 Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 
 Beside the two whole sign-off runs, `make signoff` runs the project's own
