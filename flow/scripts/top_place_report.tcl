@@ -39,6 +39,32 @@ close $summary
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > paths.rpt
 report_checks -path_delay max -fields {fanout cap slew} -digits 1 {*}$registers >> paths.rpt
 
+# FAILING ENDPOINTS BY UNIT
+proc unit_of {name} {
+    if {[regexp {^(g_column\[\d+\]\.u_column/u_\w+|g_column\[\d+\]\.u_column|g_tile\[\d+\]\.u_store|u_canceller/u_tap\d|u_\w+)/} $name -> unit]} {
+        return $unit
+    }
+    return "(top)"
+}
+
+set failing [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set unit [unit_of [get_full_name [get_property $path endpoint]]]
+    set slack [get_property $path slack]
+    if {![dict exists $failing $unit]} {
+        dict set failing $unit [list 0 $slack 0.0]
+    }
+    lassign [dict get $failing $unit] count worst total
+    dict set failing $unit [list [incr count] [expr {min($worst, $slack)}] [expr {$total + $slack}]]
+}
+set unit_slack [open unit_slack.rpt w]
+puts $unit_slack [format "%-34s %9s %9s %12s" unit endpoints worst_ps tns_ps]
+foreach unit [lsort -dictionary [dict keys $failing]] {
+    lassign [dict get $failing $unit] count worst total
+    puts $unit_slack [format "%-34s %9d %9.1f %12.1f" $unit $count $worst $total]
+}
+close $unit_slack
+
 # AREA
 # The top's own cells are every standard cell, taps and endcaps aside.
 # Utilization counts all standard cells over the rows, which the macros and
