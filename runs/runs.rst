@@ -306,3 +306,33 @@ Runs
      - not routed
      - not recorded
      - Top r11: the valid registered beside each column
+   * - tile r4 (rebuild)
+     - tile
+     - routed, recovered, views (empty build folder, commit 1a9bd09)
+     - +27.7
+     - 0
+     - +13.6 (FF)
+     - 0
+     - 0 (router)
+     - 11,956
+     - Top r12: the band's units on reset copies
+   * - tile ECO trial (changed nets)
+     - tile
+     - timing ECO on tile r4's route, 40 / 20 ps margins
+     - +43.4
+     - 0
+     - +18.8 (FF)
+     - 0
+     - 0 (router)
+     - not recorded
+     - Timing ECO stage, first trials on the tile
+   * - top r12
+     - top
+     - tree stage; global route running
+     - -27.1 (SS, tree stage; placed -272.8)
+     - -2,710.4 (placed -169,177)
+     - +7.8 (FF)
+     - see record
+     - not routed
+     - 33,333 placed (214,654 with the tiles' abstracts after the tree)
+     - Top r12: the band's units on reset copies

@@ -1,0 +1,149 @@
+=============================================
+Top r12: the band's units on reset copies
+=============================================
+
+Top r12 is a full build of both levels from an empty build folder at commit
+1a9bd09, at 8 threads (``make tile-views``, then ``make top-report top-cts
+top-grt``). Its RTL has every band unit on a registered reset copy of its own
+(C14), the output buffer's copy of ``accepted`` (C15) and the canceller's
+per-group copies of the tap valids and weights (C16). Its flow has the SRAM
+chains with the west end's own feed (C5, commit 50d1cc7) and the global
+route's single repair (commit 9fd8e88).
+
+The tile was rebuilt first. It reproduces tile route r3 to the figure:
+21,117 violations after the router's pass 0 and none after pass 6, setup
++27.7 ps at SS and hold +13.6 ps at FF before the finish's recovery, 89,898
+cells, RVT 82.0% before and 95.0% after the recovery. The tile took about 90
+minutes from RTL to its views.
+
+Placement
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top r11
+     - top r12
+   * - placed WNS / TNS at SS, ideal clocks
+     - -227.9 / -132,312 ps
+     - -272.8 / -169,177 ps
+   * - own cells placed (taps left out)
+     - 222,838
+     - 224,654
+   * - utilization of the rows
+     - 33.9%
+     - 34.1%
+   * - Vt mix after the placement recovery (R / L / SL)
+     - 88.0 / 2.9 / 9.1 %
+     - 89.9 / 2.4 / 7.6 %
+
+The canceller's and the output buffer's paths no longer bind. The worst
+paths are now all inside the column schedulers. The placement report's new
+table of failing endpoints by unit (``unit_slack.rpt``, run by hand on r12's
+placement with the committed report script) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - failing endpoints
+     - worst (ps)
+     - TNS (ps)
+   * - column 0 scheduler
+     - 746
+     - -272.8
+     - -63,780
+   * - column 1 scheduler
+     - 560
+     - -188.4
+     - -33,797
+   * - column 2 scheduler
+     - 476
+     - -176.2
+     - -26,090
+   * - column 3 scheduler
+     - 393
+     - -121.2
+     - -15,603
+   * - canceller, first tap / second tap / rest
+     - 134 / 116 / 121
+     - -158.2 / -115.6 / -103.3
+     - -7,188 / -3,355 / -3,027
+   * - output buffer
+     - 209
+     - -119.2
+     - -13,011
+
+The worst path runs from ``stage_south[2]`` of column 0's scheduler, an
+SDFHx1 with 12 loads (185.7 ps), through 24 levels of logic, two of them
+with fanouts of 8 and 24, and four wire buffers (140 ps) to ``underrun``::
+
+  -272.8  g_column[0].u_column/u_scheduler/stage_south[2]$_DFF_P_/QN  g_column[0].u_column/u_scheduler/underrun$_SDFF_PP0_/D
+
+Column 0 has no region of its own, so its scheduler spreads further than
+those of columns 1 to 3, but all four fail on the same logic. The scheduler's
+depth is a fault of its structure, not of the floorplan.
+
+Clock tree and repair
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top r11
+     - top r12
+   * - setup WNS / TNS at SS at the end of the stage
+     - -48.7 / -3,330.5 ps
+     - -27.1 / -2,710.4 ps
+   * - hold WNS at SS / FF
+     - +22.8 / +3.1 ps
+     - +22.9 / +7.8 ps
+   * - registers at SS (min / mean / max, largest distance from the mean)
+     - 700.9 / 743.4 / 781.4 ps, 42.5 ps
+     - 747.1 / 781.0 / 836.2 ps, 55.2 ps
+   * - port registers off their mean at SS / FF
+     - 26.6 / 23.1 ps
+     - 23.8 / 21.1 ps
+   * - largest clock-pin slew at SS, clk
+     - 57.6 ps
+     - 61.4 ps
+   * - SRAM clock leads at SS (median, range)
+     - +45.0 ps (-52.3 to +64.8)
+     - +53.5 ps (+42.0 to +63.6)
+   * - SRAM clock leads at FF (median, range)
+     - not recorded
+     - +35.0 ps (+26.6 to +42.7)
+   * - cells (taps in, fill and decap out), SLVT share
+     - 247,772
+     - 250,527, 8.4%
+
+The SRAM chains of commit 50d1cc7 bring every lead inside 50 +/- 15 ps at
+SS for the first time, from the chain script's own figures::
+
+  [INFO FLW-0944] 48 SRAM clock pins at WC on buffers of their own (19 moved after the first round), leads 42.0 to 63.6 ps, median 53.5 ps.
+  [INFO FLW-0944] 48 SRAM clock pins at BC on buffers of their own (19 moved after the first round), leads 26.6 to 42.7 ps, median 35.0 ps.
+
+Three pins stay under the 30 ps asked for at FF (26.6 ps at worst), so the
+item stays open.
+
+The registers' spread misses its 47 ps target for the first time since r9:
+column 0's gated registers reach 836.2 ps, 55.2 ps over the mean. Column 0's
+scheduler is spread widest (above), and its gated branch is the one that
+the tree could not pad down.
+
+The setup repair went from -307.6 to -88.5 ps in the flow's timer and then
+stalled for thousands of moves at ``u_config/flags[1]``. Read again on the
+stage's database with the stage report's settings, that path meets by 8.0
+ps, but only because about 800 ps of its 941 ps are data: column 3's
+scheduler's ``underrun`` at the east end reaches the configuration segment at
+the west end through three BUFx12f and four BUFx4f repeaters and the flags'
+OR. The sticky flags' events now pass a register beside each column and one
+in the band's middle (C18, commit b50d762), which r12 does not have.
+
+Not run
+-------
+
+The tree stage's figures are on the placement estimate. No detailed route,
+ECO or sign-off check ran on r12.
