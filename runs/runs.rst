@@ -334,5 +334,5 @@ Runs
      - +7.8 (FF)
      - see record
      - not routed
-     - 33,333 placed (214,654 with the tiles' abstracts after the tree)
+     - 33,333 placed (214,654 with the macros, after the tree)
      - Top r12: the band's units on reset copies
