@@ -25,18 +25,22 @@ full pass reached GDS (top r6 and r7) with no repair after the clock tree
 and the router's pass 0 only, and the work since then has moved the top's
 structure and flow towards closure without a new routed top:
 
-- The RTL changed five times after the freeze at 0498dc3, each for a
+- The RTL changed eight times after the freeze at 0498dc3, each for a
   report: the packer's rotators moved into the column stores with a
   registered copy of each cutter's control (the rotation register drove
   1,320 multiplexers across the band), `cfg_commit` and the tiles' reset
   now reach every tile through a register per column and one beside each
   tile (one register had driven all eight tiles, -1,045.2 ps), every
   column keeps its own copy of its cutter (one cutter had served two
-  columns 370 um apart, top r9's worst placed paths), every column
-  registers the stream's valid beside itself (commit 09f36a4), and every
-  unit of the band takes the core reset from a registered copy of its own
-  (commit a2a7514, 25 copies where one synchronizer drove the band).
-  Both benches, coverage and the mutants pass on the new RTL.
+  columns 370 um apart), every column registers the stream's valid beside
+  itself (commit 09f36a4), every unit of the band takes the core reset from
+  a registered copy of its own (commit a2a7514), the output buffer
+  registers the canceller's `accepted` on its own side and the canceller's
+  lane groups take copies of the tap valids and weights (commits c43d589
+  and 659a064), and the sticky flags' events pass a register beside each
+  column and one in the band's middle (commit b50d762). Every kept copy
+  has an RTL assertion against its source. Both benches, coverage and the
+  mutants pass on the new RTL.
 - The top is now placed on the routed tile's abstract and views, the rows
   keep clear of the band macros' pins, register arrays keep their RTL names
   through synthesis, and the floorplan rules pass at the top (top r8).
@@ -68,24 +72,28 @@ structure and flow towards closure without a new routed top:
   and raised setup from +27.7 to +33.9 ps and hold from +13.6 to +16.5 ps;
   it routes every net again, because routing only the changed nets among
   kept wires failed (see `runs/eco_stage.rst`).
-- Every column now keeps its own copy of its cutter and its own registered
-  valid. Top r11 (commit 09f36a4's RTL) places at -227.9 ps, bound by column
-  0's scheduler and the band's synchronized reset; its tree stage ends at
-  -48.7 ps of setup at SS with hold met at both corners (+22.8 / +3.1 ps,
-  13,702 hold buffers), the registers within 42.5 ps of their mean and the
-  port registers within 26.6 ps (see `runs/top_r11.rst`). A placement probe
-  with the reset copies reads -201.1 ps, now bound by the canceller's first
-  tap, the canceller's `accepted` crossing the band to the output buffer,
-  and the schedulers of columns 0 and 1.
-- The SRAM clock chains now take the west end's 16 history-macro pins from
-  a feed of their own off the trunk, with a chain model that counts the
-  chain ends and finer steps from RVT copies of the last buffers (commit
-  50d1cc7). Rebuilt on r10's tree they lead their registers by 42.9 to
-  60.2 ps at SS; no full tree stage has run with them yet.
+- Top r12 (commit 1a9bd09) was built from an empty build folder; the
+  tile reproduced tile route r3 to the figure. The top places at -272.8 ps
+  with every worst path inside the column schedulers (about 24 levels of
+  logic from one stage register; the canceller and output buffer no longer
+  bind), and its tree stage ends at -27.1 ps of setup at SS with hold met
+  (+22.9 / +7.8 ps), the port registers within 23.8 ps of their mean and
+  the registers as a whole within 55.2 ps, over the 47 ps target in column
+  0's gated branch (see `runs/top_r12.rst`; r11's tree stage read -48.7 ps).
+- The SRAM clock chains take the west end's 16 history-macro pins from a
+  feed of their own off the trunk (commit 50d1cc7). In r12 every lead lies
+  inside 50 +/- 15 ps at SS (+42.0 to +63.6 ps), and three pins are under
+  the 30 ps asked for at FF (+26.6 ps at worst).
 - The top's global route now runs repair_design once in its closing hook,
   with one incremental route after it (commit 9fd8e88), where the stock
   repair with an incremental route after every move ran two hours on r9
-  without finishing. It was run on the tile's tree database only.
+  without finishing.
+- The timing ECO stage now extracts the routed database in a session of its
+  own and routes again only the nets whose pins changed: extraction reorders
+  every net's wires in the database that it reads, which had made routing
+  over kept wires fail. On the rebuilt tile the router went from 294
+  violations to none in seven passes, 35 minutes at 4 threads against 99
+  for a full reroute (see `runs/eco_stage.rst`).
 - A second detailed route of r9's global route with the router's full
   passes went from 121,507 violations after pass 0 to 3,916 after pass 4
   (about 2.5 hours at 10 threads, 31.7 GB) and was stopped with the session
@@ -103,7 +111,7 @@ minutes under load).
 
 Open: everything in `signoff/pending`. The largest items are the top's
 timing (no routed top has the repairs after the tree), its routing (no
-complete detailed route yet), the SRAM clock leads of the west end, the ring
+complete detailed route yet), the SRAM clock leads at FF, the registers' spread after the tree, the ring
 clock's slew at the tiles on a routed top, leakage recovery on a closed top,
 and a whole sign-off run of a closed top.
 
@@ -122,17 +130,17 @@ and a whole sign-off run of a closed top.
 | top's own cells at synthesis | <= 255,000 (1.5 x 170,000) | 202,545 (packer change alone) | C2 synthesis, 04df0d5 |
 | top die area (goal) | <= 291,100 um2 | 291,014 um2 | top r8, fa17db5 |
 | top floorplan rules | pass | pass (utilization 34.1% of the rows) | top r8, fa17db5 |
-| top placed WNS at SS | >= -47 ps | -201.1 ps (TNS -98,241 ps) in a placement probe with the reset copies; r11 -227.9 ps, r10 -286.8 ps, r9 -255.5 ps | probe with reset copies, 5b0093d; top r11, 09f36a4 RTL; open after four attempts |
-| top clock tree, register arrivals at SS | within 47 ps of the mean | 700.9 / 743.4 / 781.4 ps (42.5 ps off the mean); port registers within 26.6 ps (SS) / 23.1 ps (FF); placement estimate | top r11 tree stage, 09f36a4 RTL, open until routed |
-| top setup / hold after the tree and repair (SS) | >= 0 | -48.7 ps / +22.8 ps (FF hold +3.1 ps), placement estimate | top r11 tree stage, 09f36a4 RTL, open |
-| SRAM clock lead at SS | 50 +/- 15 ps | median +45.0 ps (-52.3 to +64.8) in r11; the chains of 50d1cc7 rebuilt on r10's tree: 42.9 to 60.2 ps | top r11 tree stage; chain rebuild, 50d1cc7; open |
+| top placed WNS at SS | >= -47 ps | -201.1 ps (TNS -98,241 ps) in a placement probe with the reset copies; r12 -272.8 ps (column schedulers), r11 -227.9 ps, r10 -286.8 ps, r9 -255.5 ps | probe, 5b0093d; top r12, 1a9bd09; open after five attempts |
+| top clock tree, register arrivals at SS | within 47 ps of the mean | 747.1 / 781.0 / 836.2 ps (55.2 ps off the mean, column 0's gated branch); port registers within 23.8 ps (SS) / 21.1 ps (FF); placement estimate (r11: 42.5 ps) | top r12 tree stage, 1a9bd09, open |
+| top setup / hold after the tree and repair (SS) | >= 0 | -27.1 ps / +22.9 ps (FF hold +7.8 ps), placement estimate | top r12 tree stage, 1a9bd09, open |
+| SRAM clock lead at SS / FF | 50 +/- 15 ps / >= 30 ps | +42.0 to +63.6 ps (median 53.5) / +26.6 to +42.7 ps (three pins under 30 ps) | top r12 tree stage, 1a9bd09, open at FF |
 | top global route overflow | 0 before detailed routing | 0, setup -49.9 ps at SS before repair | top r9 global route again, dbb70d6 |
 | top routed layout and GDS | exists, clean | GDS with 101,657 violations after pass 0 (r7); r9: 3,916 violations after pass 4, stopped in pass 5 | top r7 route, 4f0fcf9; top r9 route, dbb70d6; open |
 | top whole sign-off run | PASS | SIGNOFF FAIL: 14 checks pass, 14 fail | top r6 route, 5bef1ff, open |
 | top flat timing, both levels (func SS) | >= 0 | setup -1,087.5 ps, hold -206.5 ps | top r7 route, 4f0fcf9, open |
 | top power at the workload (sign-off) | reported | 138.2 mW without the tiles | top r7 route, 4f0fcf9 |
 | top static drop (sign-off) | <= 2.5% | 0.96% / 1.06% (tiles' current left out) | top r7 route, 4f0fcf9 |
-| Vt mix, top (R / L / SL) | RVT >= 35%, SLVT <= 25% | 87.9 / 2.9 / 9.2 % (placed, after the placement recovery) | top r10, 6f19717 |
+| Vt mix, top (R / L / SL) | RVT >= 35%, SLVT <= 25% | 89.9 / 2.4 / 7.6 % placed after the placement recovery; 86.0 / 5.6 / 8.4 % after the tree | top r12, 1a9bd09 |
 
 The figures come from the runs named in the run table (`runs/runs.rst`).
 
