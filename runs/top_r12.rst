@@ -85,6 +85,19 @@ Column 0 has no region of its own, so its scheduler spreads further than
 those of columns 1 to 3, but all four fail on the same logic. The scheduler's
 depth is a fault of its structure, not of the floorplan.
 
+Global placement did not converge. Its last run, with the regions, ended on
+the placer's divergence guard and went back to an earlier iteration with
+25% overflow left::
+
+  [WARNING GPL-0324] Divergence detected between reported values. Overflow change: 0.146394, HPWL increase: 32.8063%.
+  [WARNING GPL-0999] Revert to iter: 1774 overflow: 0.249 HPWL: 1888527293
+
+The detailed placer then spread what the global placer left overlapped. A
+placement probe of commit 022b982 (the flag stages added) diverged at the
+same point (iteration 1783, overflow 0.246). The logs of r9 to r11 did not
+survive, so when the divergence began is not known. Whether it costs the
+placed timing much was not measured.
+
 Clock tree and repair
 ---------------------
 
