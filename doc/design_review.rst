@@ -415,6 +415,42 @@ the change for C14 after its RTL and bench were committed.
        hand in one group's copies fail the bench. The reset X-check passes and
        its break fails. Each assertion fails on a copy broken on purpose. No
        placement has run on it.
+   * - C17
+     - A placement of the top with commit 1a9bd09's RTL (SS, ideal clocks)
+       was bound by the four column schedulers, with 746, 560, 476 and 393
+       failing endpoints and -272.8, -188.4, -176.2 and -121.2 ps at worst in
+       columns 0 to 3. The worst path ran from column 0's ``stage_south[2]``
+       through 21 gates and 4 wire buffers (140 ps), by way of the tile
+       limit, an engine's grant (24 loads) and the OR of the 28 engines'
+       missed reads, into ``underrun``. Other paths ended in the engines'
+       counts, macros and lines, or ran from an engine's count through stage
+       1 to ``stage_ahead``. Each cycle carried stage 2 and the engines'
+       update, or the count comparators and stage 1.
+     - Stage 2 ends at one register per engine, and the engine's registers
+       hold its state without the grant of the cycle before. Stage 1 reads
+       the state after the grant through one multiplexer, from values
+       registered beside the held state (the count's thresholds, the
+       engine's eligibility and its macro after a grant). Each engine
+       registers its own bit of the tile's release, and the overflow and
+       underrun are gathered from registers with a short term after the
+       grants. Stage 1 reads the grant register through a copy kept in
+       synthesis. No port changes in any cycle. RTL assertions hold the copy
+       and the release bits equal to their sources, and the derived
+       registers equal to what the held state gives.
+     - The scheduler alone, synthesized with the flow's ABC script on the
+       RVT cells and timed at SS without wires: worst slack from +80.6 to
+       +242.7 ps, longest path from 24 to 20 cells (583 endpoints at 19
+       cells or more before, 8 after), 1,217 to 1,903 flops and 16,722 to
+       19,880 cells. A side-by-side simulation of the old and new scheduler
+       (16 seeds of 200,000 cycles each for arbitrary inputs, paced blocks
+       and blocks at the port limit, with random resets) gives the same
+       outputs in every cycle. Top bench 12 of 12, ``test=workload`` and
+       ``test=resets`` at seeds 1 to 3 and ``test=delays``, ``commit`` and
+       ``gaps`` from a random start, coverage 100% of lines and branches,
+       mutants 17 of 20 in control logic as before but 25 of 30 over all
+       modules (see Mutant survivors), the reset X-check passes and its
+       break fails. Each assertion fails on a register broken on purpose,
+       and the bench fails on a broken copy. No placement has run on it.
    * - CR1
      - "The pulse has left the last band register" can be read as a test of
        the registers beside the tiles, which would bring the die-wide path

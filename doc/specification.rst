@@ -570,6 +570,23 @@ Stage 2, in cycle i, grants:
 #. Of a tile's reads, the one from the lower macro goes out on ``sw0`` and the
    other on ``sw1``.
 
+Stage 2 ends at one register per engine. The grant of cycle i is applied to
+the engine's state in cycle i+1, where stage 1 reads the engine through a
+multiplexer between its held state and the state after the grant. Both are
+formed from the engine's own registers (a granted read sets the count 9 above
+the count before the grant, a granted start sets it to 9), and an engine is
+never a candidate in the cycle after its grant, so stage 2 reads a
+candidate's registers directly. The thresholds of each count (count k or
+less, k from 0 to 12), the engine's eligibility and its macro after a grant
+are registered beside the count, and each engine registers its own bit of
+the tile's release, so that stage 1 starts from registers and not from
+comparators. Stage 1 reads the grant register through a copy of its own,
+which synthesis keeps. The staging overflow and the read underrun are each
+gathered from registers and completed by a short term after the grants. No
+port of the scheduler changes in any cycle. RTL assertions hold the copy and
+the release bits equal to their sources, and the thresholds and the values
+after a grant equal to those of the held state.
+
 A read never targets a word that is not yet written, because a block is
 released only after its last write, and a write never reaches a word that is
 not yet read, because a slot of the circular buffer is reused 53 blocks, or

@@ -250,13 +250,16 @@ module column_scheduler (
     // Engine n is engine n mod E of the north tile (n < E) or the south tile.
     wire [N-1:0]    request;
     wire [N-1:0]    busy_all;
-    wire [4*N-1:0]  slack_all;            // low bits of the count of a request
+    wire [11*N-1:0] below_all;            // count thresholds 0 to 10 as stage 1 sees them
     wire [10*N-1:0] level_all;
     wire [6*N-1:0]  target_all;
+    wire [6*N-1:0]  read_target_all;      // the registers of a stage-2 candidate
     wire [8*N-1:0]  line_all;
-    wire [N-1:0]    missed;
+    wire [N-1:0]    late_busy;
+    wire [6*N-1:0]  late_offer;           // a candidate past its deadline targets the macro
     wire [N-1:0]    doubled;              // a block released to an engine that has one waiting
     reg  [ENGINES-1:0] next_engine [0:1]; // one-hot engine that takes the tile's next block
+    reg  [N-1:0]       handed;            // the tile's block was released to the engine in the cycle before
 
     generate
         for (n = 0; n < N; n = n + 1) begin : g_engine
@@ -267,90 +270,156 @@ module column_scheduler (
             localparam [7:0]   FIRST_ROW   = FIRST_LINE[7:0];
             localparam [5:0]   FIRST_MACRO = 6'b000001 << (FIRST_BASE % 6);
 
-            reg       busy;               // reading words 1 to 24 of a block
-            reg       pending;            // a released block waits for this engine
-            reg [4:0] count;
-            reg [4:0] word;
-            reg [5:0] macro;              // of the next read
-            reg [7:0] line;
+            // The registers hold the engine's state as it would be without
+            // the grant of the cycle before, and stepped applies that grant.
+            // A grant thus ends in one flop per engine, and stage 1 sees the
+            // engine through one multiplexer. An engine is never a candidate
+            // in the cycle after its grant, so stage 2 reads a candidate's
+            // registers directly.
+            reg        state_busy;        // reading words 1 to 24 of a block
+            reg        state_pending;     // a released block waits for this engine
+            reg [4:0]  state_count;
+            reg [12:0] state_below;       // bit k is set when the count is k or less
+            reg [4:0]  state_word;
+            reg        state_jump;        // busy with word 24
+            reg [5:0]  state_macro;       // of the next read
+            reg [7:0]  state_line;
+            reg        state_offer;       // eligible to read unless a block is just released to it
+            reg        state_idle;        // free, and a released block could start
+            reg        stepped;           // granted in the cycle before, and not past its deadline
+            reg        stepped_view;      // copy of stepped for the view of stage 1
+            reg [5:0]  granted_macro;     // the macro after a grant of the held state
+            reg        granted_offer;     // the same for offer
 
-            wire waiting = pending | (released[TILE] & next_engine[TILE][INDEX]);
-            wire late    = count == 5'd0;
-            wire advance = granted[n] | (busy & late);
-            wire start   = granted[n] & ~busy;
-            wire last    = word == 5'd24;
-            wire jump    = busy & last;
-            wire hold    = ~busy & ~waiting & (count <= 5'd3);
+            wire       carry_step = state_macro[5];
+            wire       carry_jump = (JUMP_MACRO == 0) ? 1'b0 : |(state_macro >> (6 - JUMP_MACRO));
 
-            wire [5:0] macro_step = {macro[4:0], macro[5]};
-            wire [5:0] macro_jump = (JUMP_MACRO == 0) ? macro : ((macro << JUMP_MACRO) | (macro >> (6 - JUMP_MACRO)));
-            wire       carry_step = macro[5];
-            wire       carry_jump = (JUMP_MACRO == 0) ? 1'b0 : |(macro >> (6 - JUMP_MACRO));
+            wire [4:0] word_next  = state_busy ? state_word + 5'd1 : 5'd1;
+            wire [7:0] line_next  = state_line + (state_jump ? JUMP_ROW + {7'd0, carry_jump} : {7'd0, carry_step});
 
+            // STATE AFTER THE LAST GRANT
+            // A granted read sets the count 9 above the one before the grant,
+            // which is 10 above the one held, and a granted start sets it to 9.
+            wire        busy    = stepped ? ~state_jump : state_busy;
+            wire        pending = state_pending & (~stepped | state_busy);
+            wire [12:0] below   = ~stepped ? state_below : state_busy ? {state_below[2:0], 10'd0} : {4'b1111, 9'd0};
+            wire [5:0]  macro   = stepped_view ? granted_macro : state_macro;
+            wire        offer   = stepped_view ? granted_offer : state_offer;
+            wire        idle    = ~stepped_view & state_idle;
+            wire [10:0] level   = ~stepped_view ? state_below[10:0] : {state_busy ? state_below[0] : 1'b1, ~state_busy, 9'd0};
+
+            wire waiting = pending | handed[n];
+            wire late    = below[0];
+            wire hold    = ~busy & ~waiting & below[3];
+            wire overdue = busy & late;
+
+            // NEXT STATE
             // A grant, or a read past its deadline, moves the engine to its
             // next word. After word 24 the count runs on to the start of the
             // next block and holds at 3 until a block waits, which then starts
-            // at slack 1. A missed start holds at 0.
+            // at slack 1. A missed start holds at 0. A granted engine has a
+            // count of 9 or more, so it neither holds nor defers, and a read
+            // past its deadline moves on from a held count of 0 like a read
+            // granted there.
             //
             // A south engine that is already free when its block is released
             // reloads the count with 7 and starts five cycles later. Blocks
             // paced ten cycles apart would otherwise start both tiles' engines
             // in one phase and crowd their reads onto three macros.
-            wire [4:0] count_next = busy ? count + 5'd9 : 5'd9;
-            wire       defer      = (TILE == 1) & released[TILE] & next_engine[TILE][INDEX] & ~busy & (count <= 5'd3);
-            wire [4:0] count_wait = defer ? 5'd7 : (hold | late) ? count : count - 5'd1;
-            wire [4:0] word_next  = busy ? word + 5'd1 : 5'd1;
-            wire [5:0] macro_next = jump ? macro_jump : macro_step;
-            wire [7:0] line_next  = line + (jump ? JUMP_ROW + {7'd0, carry_jump} : {7'd0, carry_step});
+            wire        advanced   = stepped | overdue;
+            wire        defer      = (TILE == 1) & handed[n] & ~busy & below[3];
+            wire [4:0]  count_wait = defer ? 5'd7 : (hold | late) ? state_count : state_count - 5'd1;
+            wire [12:0] below_wait = defer ? {6'b111111, 7'd0} : (hold | late) ? state_below
+                                   : {state_count <= 5'd13, state_below[12:1]};
+
+            wire [4:0]  count_kept = advanced ? (state_busy ? state_count + 5'd9 : 5'd8) : count_wait;
+            wire [12:0] below_kept = advanced ? (state_busy ? {state_below[3:0], 9'd0} : {5'b11111, 8'd0}) : below_wait;
+            wire        busy_kept  = advanced ? ~state_jump : state_busy;
+            wire [4:0]  word_kept  = advanced ? word_next : state_word;
+            wire [5:0]  macro_kept = advanced ? granted_macro : state_macro;
+            wire        jump_kept  = busy_kept & (word_kept == 5'd24);
+
+            wire [5:0] macro_kept_step = {macro_kept[4:0], macro_kept[5]};
+            wire [5:0] macro_kept_jump = (JUMP_MACRO == 0) ? macro_kept
+                                       : ((macro_kept << JUMP_MACRO) | (macro_kept >> (6 - JUMP_MACRO)));
 
             always @(posedge clk) begin
                 if (rst) begin
-                    busy    <= 1'b0;
-                    pending <= 1'b0;
-                    count   <= 5'd3;
-                    word    <= 5'd0;
-                    macro   <= FIRST_MACRO;
-                    line    <= FIRST_ROW;
+                    state_busy    <= 1'b0;
+                    state_pending <= 1'b0;
+                    state_count   <= 5'd3;
+                    state_below   <= 13'b1111111111000;
+                    state_word    <= 5'd0;
+                    state_jump    <= 1'b0;
+                    state_macro   <= FIRST_MACRO;
+                    state_line    <= FIRST_ROW;
+                    state_offer   <= 1'b0;
+                    state_idle    <= 1'b1;
+                    stepped       <= 1'b0;
+                    granted_macro <= {FIRST_MACRO[4:0], FIRST_MACRO[5]};
+                    granted_offer <= 1'b1;
                 end else begin
-                    if (advance) begin
-                        busy  <= ~busy | ~last;
-                        count <= count_next;
-                        word  <= word_next;
-                        macro <= macro_next;
-                        line  <= line_next;
-                    end else begin
-                        count <= count_wait;
-                    end
-
-                    pending <= waiting & ~start;
+                    state_busy    <= busy_kept;
+                    state_pending <= waiting;
+                    state_count   <= count_kept;
+                    state_below   <= below_kept;
+                    state_word    <= word_kept;
+                    state_jump    <= jump_kept;
+                    state_macro   <= macro_kept;
+                    state_line    <= advanced ? line_next : state_line;
+                    state_offer   <= busy_kept ? below_kept[11] : (waiting & below_kept[3]);
+                    state_idle    <= ~busy_kept & below_kept[3];
+                    stepped       <= granted[n] & ~(state_busy & state_below[0]);
+                    granted_macro <= jump_kept ? macro_kept_jump : macro_kept_step;
+                    granted_offer <= ~busy_kept | (~jump_kept & below_kept[1]);
                 end
             end
 
-            wire ready = busy ? (count <= 5'd11) : ((TILE == 1 ? pending : waiting) & (count <= 5'd3));
+            // Stage 1 reads stepped through a copy of its own, which keep
+            // holds apart from the copy that the next state reads.
+            (* keep *)
+            always @(posedge clk) begin
+                if (rst) begin
+                    stepped_view <= 1'b0;
+                end else begin
+                    stepped_view <= granted[n] & ~(state_busy & state_below[0]);
+                end
+            end
+
+            wire ready = offer | ((TILE == 0) & idle & handed[n]);
 
             assign request[n]          = ready & ~candidate[n];
-            assign busy_all[n]         = busy;
-            assign slack_all[4*n +: 4] = count[3:0];
+            assign below_all[11*n +: 11] = level;
             assign target_all[6*n +: 6] = macro;
-            assign line_all[8*n +: 8]  = line;
-            assign missed[n]           = late & (busy | granted[n]);
-            assign doubled[n]          = released[TILE] & next_engine[TILE][INDEX] & pending;
+            assign late_busy[n]        = overdue;
+            assign busy_all[n]         = state_busy;
+            assign read_target_all[6*n +: 6] = state_macro;
+            assign line_all[8*n +: 8]  = state_line;
+            assign late_offer[6*n +: 6] = {6{state_below[0] & candidate[n]}} & state_macro;
+            assign doubled[n]          = handed[n] & pending;
 
             for (q = 0; q < 9; q = q + 1) begin : g_level
-                assign level_all[10*n + q] = count <= q + 2;
+                assign level_all[10*n + q] = level[q + 2];
             end
 
             assign level_all[10*n + 9] = 1'b1;
         end
     endgenerate
 
+    // Each engine registers its own bit of released & next_engine, so that
+    // the two release registers do not drive all 28 engines' request logic.
     generate
         for (t = 0; t < 2; t = t + 1) begin : g_next
+            wire [ENGINES-1:0] next_after = released[t] ? {next_engine[t][ENGINES-2:0], next_engine[t][ENGINES-1]}
+                                                        : next_engine[t];
+
             always @(posedge clk) begin
                 if (rst) begin
-                    next_engine[t] <= {{(ENGINES-1){1'b0}}, 1'b1};
-                end else if (released[t]) begin
-                    next_engine[t] <= {next_engine[t][ENGINES-2:0], next_engine[t][ENGINES-1]};
+                    next_engine[t]                <= {{(ENGINES-1){1'b0}}, 1'b1};
+                    handed[ENGINES*t +: ENGINES] <= {ENGINES{1'b0}};
+                end else begin
+                    next_engine[t]                <= next_after;
+                    handed[ENGINES*t +: ENGINES] <= {ENGINES{release_block[t]}} & next_after;
                 end
             end
         end
@@ -422,7 +491,7 @@ module column_scheduler (
 
                     if (a < c && a * GROUPS / ENGINES == c * GROUPS / ENGINES) begin : g_pair
                         wire same   = |(target_all[6*A +: 6] & target_all[6*C +: 6]);
-                        wire sooner = slack_all[4*C +: 4] < slack_all[4*A +: 4];
+                        wire sooner = |(below_all[11*C +: 11] & ~below_all[11*A +: 11]);
 
                         assign beaten[A*ENGINES + c] = request[C] & same & sooner;
                         assign beaten[C*ENGINES + a] = request[A] & same & ~sooner;
@@ -591,7 +660,7 @@ module column_scheduler (
             for (n = 0; n < ENGINES; n = n + 1) begin : g_engine
                 localparam integer K = ENGINES * t + n;
 
-                assign granted[K] = candidate[K] & |(target_all[6*K +: 6] & serve);
+                assign granted[K] = candidate[K] & |(read_target_all[6*K +: 6] & serve);
             end
 
             for (m = 0; m < 6; m = m + 1) begin : g_macro
@@ -604,7 +673,7 @@ module column_scheduler (
                 for (n = 0; n < ENGINES; n = n + 1) begin : g_engine
                     localparam [3:0] NUMBER = n;
 
-                    assign pick[n]        = candidate[ENGINES*t + n] & target_all[6*(ENGINES*t + n) + m];
+                    assign pick[n]        = candidate[ENGINES*t + n] & read_target_all[6*(ENGINES*t + n) + m];
                     assign row_part[n]    = line_all[8*(ENGINES*t + n) +: 8] & {8{pick[n]}};
                     assign engine_part[n] = NUMBER & {4{pick[n]}};
 
@@ -772,8 +841,53 @@ module column_scheduler (
     end
 
     // STATUS
-    wire overflow_event = |(land & full & ~clear);
-    wire underrun_event = |missed;
+    // Both events are split at the grants: the terms that do not wait for
+    // stage 2 are gathered from registers, and only a short tail follows
+    // serve_* and grant_write.
+    wire [11:0] late_serve;               // tile t of macro m at 6t+m
+    wire [11:0] landed_on;                // class (b, r) at 6b+r has a picked slot that lands again
+    wire [11:0] class_written;
+
+    generate
+        for (t = 0; t < 2; t = t + 1) begin : g_late
+            for (m = 0; m < 6; m = m + 1) begin : g_macro
+                wire [ENGINES-1:0] offer;
+
+                for (n = 0; n < ENGINES; n = n + 1) begin : g_engine
+                    assign offer[n] = late_offer[6*(ENGINES*t + n) + m];
+                end
+
+                assign late_serve[6*t + m] = |offer;
+            end
+        end
+
+        for (b = 0; b < 2; b = b + 1) begin : g_refill
+            for (r = 0; r < 6; r = r + 1) begin : g_class
+                localparam integer M0 = (r + b) % 6;
+                localparam integer M1 = (r + 2 + b) % 6;
+                localparam integer M2 = (r + 4 + b) % 6;
+
+                wire [2:0] phase = bank_phase[b];
+                wire [4:0] again;
+
+                for (q = 0; q < 5; q = q + 1) begin : g_word
+                    if (r + 6 * q <= 24) begin : g_slot
+                        assign again[q] = land[25*b + r + 6*q] & full[25*b + r + 6*q] & write_pick[25*b + r + 6*q];
+                    end else begin : g_none
+                        assign again[q] = 1'b0;
+                    end
+                end
+
+                assign landed_on[6*b + r]     = |again;
+                assign class_written[6*b + r] = (phase[0] & grant_write[M0])
+                                              | (phase[1] & grant_write[M1])
+                                              | (phase[2] & grant_write[M2]);
+            end
+        end
+    endgenerate
+
+    wire overflow_event = |(land & full & ~write_pick) | |(landed_on & ~class_written);
+    wire underrun_event = |late_busy | |(late_serve[5:0] & serve_north) | |(late_serve[11:6] & serve_south);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -802,6 +916,50 @@ module column_scheduler (
             assert (!(|doubled)) else $error("column store block released to an engine with one waiting");
         end
     end
+
+    // Every register that is formed beside another one must match it. The
+    // view copy of stepped and each engine's release bit are copies, and the
+    // thresholds and the values after a grant follow from the held state.
+    generate
+        for (n = 0; n < N; n = n + 1) begin : g_engine_check
+            localparam integer TILE  = n / ENGINES;
+            localparam integer INDEX = n % ENGINES;
+
+            wire [4:0]  count = g_engine[n].state_count;
+            wire [5:0]  macro = g_engine[n].state_macro;
+            wire        busy  = g_engine[n].state_busy;
+            wire [12:0] below = g_engine[n].state_below;
+            wire        jump  = g_engine[n].state_jump;
+            wire [12:0] thresholds;
+
+            wire [5:0] macro_step = {macro[4:0], macro[5]};
+            wire [5:0] macro_jump = (JUMP_MACRO == 0) ? macro : ((macro << JUMP_MACRO) | (macro >> (6 - JUMP_MACRO)));
+
+            for (q = 0; q < 13; q = q + 1) begin : g_threshold
+                assign thresholds[q] = count <= q;
+            end
+
+            always @(posedge clk) begin
+                if (reset_seen) begin
+                    assert (g_engine[n].stepped_view == g_engine[n].stepped)
+                        else $error("column scheduler engine %0d: stage 1 copy of stepped differs", n);
+                    assert (handed[n] == (released[TILE] & next_engine[TILE][INDEX]))
+                        else $error("column scheduler engine %0d: release bit differs from the tile's release", n);
+                    assert (!(candidate[n] & g_engine[n].stepped))
+                        else $error("column scheduler engine %0d: candidate in the cycle after its grant", n);
+                    assert (below == thresholds)
+                        else $error("column scheduler engine %0d: thresholds differ from the count", n);
+                    assert (jump == (busy & (g_engine[n].state_word == 5'd24))
+                            && g_engine[n].state_offer == (busy ? below[11] : (g_engine[n].state_pending & below[3]))
+                            && g_engine[n].state_idle == (~busy & below[3]))
+                        else $error("column scheduler engine %0d: held flags differ from the held state", n);
+                    assert (g_engine[n].granted_macro == (jump ? macro_jump : macro_step)
+                            && g_engine[n].granted_offer == (~busy | (~jump & below[1])))
+                        else $error("column scheduler engine %0d: values after a grant differ from the held state", n);
+                end
+            end
+        end
+    endgenerate
 
     // The write queues keep one block per bank. A bank is empty well before
     // its next block lands, and the block base has the bank's parity.

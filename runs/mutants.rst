@@ -4,9 +4,13 @@ Mutant survivors
 
 ``signoff run --only mutants`` at both levels, with the default draw. The
 tile catches 29 of 30 over all modules and 20 of 20 in control logic. The top
-catches 26 of 30 and 17 of 20, after ``test=sweep`` was made to start at 885
+caught 26 of 30 and 17 of 20, after ``test=sweep`` was made to start at 885
 words per 1000 cycles (the rate at which survivor 3 of the top shows wrong
-decisions and an underrun). Each survivor that is left has its answer below.
+decisions and an underrun). With the column schedulers' grant register
+(Design review, C17) the draw takes five mutants of the new engine logic, and
+the top catches 25 of 30, below the bar of 85%, and 17 of 20. Survivors 25
+and 104 of the earlier draw are now 27 and 107. Each survivor that is left
+has its answer below.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +32,7 @@ decisions and an underrun). Each survivor that is left has its answer below.
      - The write moves half a cycle with the same address, data and enable.
        A read never meets the write address (specification, History window),
        so no port can show it.
-   * - top 25
+   * - top 27
      - decision store ``lost`` with ``pop`` stuck at 0
      - Differs only for a push into a full skid buffer, which the two-cycle
        ``dw_ready`` rule never allows (specification, Decision collection).
@@ -37,13 +41,20 @@ decisions and an underrun). Each survivor that is left has its answer below.
      - A read waits one cycle inside its window. No run and no schedule model
        run (paced 850 to 1000, random and burst gaps) brought such a read to
        its deadline. Not shown unreachable.
+   * - top 24
+     - an engine's grant register set by a grant past its deadline
+     - Differs only when stage 2 grants a read whose count has reached 0,
+       which is the underrun itself, so every run in which it could show
+       already fails on the status flags (and on the RTL assertion). The
+       term keeps the scheduler equal to the one before in that case too.
+       No passing run can catch it.
    * - top 98, 100
      - engine gate enable, landing group count
      - Mutants of the same kind survived the draw before the band's reset
        copies (97 and 99), where no run showed them (paced 850 to 950,
        ``test=gaps`` with seeds 3 to 40 for 99). Not shown unreachable. The
        control bar is met.
-   * - top 104
+   * - top 107
      - column 3's valid copy in the packer not cleared by its reset
      - The canceller's valid is cleared at the same edge, so the copy holds
        0 from the second cycle of the band's reset, and every register that
