@@ -48,6 +48,21 @@ has its answer below.
        already fails on the status flags (and on the RTL assertion). The
        term keeps the scheduler equal to the one before in that case too.
        No passing run can catch it.
+
+       A test that provokes an underrun and expects the flag needs an input
+       that makes a read miss its deadline, and the scheduler sees nothing of
+       the input but the timing of its words (a core reset clears it). We
+       found none. The schedule model shows no engine wait at any paced rate
+       from 800 to 999 words per 1000 cycles (20,000 cycles each), nor in 400
+       random gap patterns of 8,000 cycles, and a search that moved gaps of
+       paced input (885 to 905) brought reads to their last cycle but never
+       past it. Even with such an input, the mutant shows at the ports after
+       the underrun only when the missed read is word 24 of engine 8 of
+       column 1, where the second step starts a block without its word 0 and
+       leaves the engine one block ahead (read from the RTL, not simulated).
+       A missed read of any other word changes only the decisions of the
+       block that underran, which neither the bench's reference nor the model
+       predicts. Not shown unreachable.
    * - top 98, 100
      - engine gate enable, landing group count
      - Mutants of the same kind survived the draw before the band's reset
