@@ -4,9 +4,13 @@ Mutant survivors
 
 ``signoff run --only mutants`` at both levels, with the default draw. The
 tile catches 29 of 30 over all modules and 20 of 20 in control logic. The top
-catches 26 of 30 and 17 of 20, after ``test=sweep`` was made to start at 885
+caught 26 of 30 and 17 of 20, after ``test=sweep`` was made to start at 885
 words per 1000 cycles (the rate at which survivor 3 of the top shows wrong
-decisions and an underrun). Each survivor that is left has its answer below.
+decisions and an underrun). With the column schedulers' grant register
+(Design review, C17) the draw takes five mutants of the new engine logic, and
+the top catches 25 of 30, below the bar of 85%, and 17 of 20. Survivors 25
+and 104 of the earlier draw are now 27 and 107. Each survivor that is left
+has its answer below.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +32,7 @@ decisions and an underrun). Each survivor that is left has its answer below.
      - The write moves half a cycle with the same address, data and enable.
        A read never meets the write address (specification, History window),
        so no port can show it.
-   * - top 25
+   * - top 27
      - decision store ``lost`` with ``pop`` stuck at 0
      - Differs only for a push into a full skid buffer, which the two-cycle
        ``dw_ready`` rule never allows (specification, Decision collection).
@@ -37,13 +41,35 @@ decisions and an underrun). Each survivor that is left has its answer below.
      - A read waits one cycle inside its window. No run and no schedule model
        run (paced 850 to 1000, random and burst gaps) brought such a read to
        its deadline. Not shown unreachable.
+   * - top 24
+     - an engine's grant register set by a grant past its deadline
+     - Differs only when stage 2 grants a read whose count has reached 0,
+       which is the underrun itself, so every run in which it could show
+       already fails on the status flags (and on the RTL assertion). The
+       term keeps the scheduler equal to the one before in that case too.
+       No passing run can catch it.
+
+       A test that provokes an underrun and expects the flag needs an input
+       that makes a read miss its deadline, and the scheduler sees nothing of
+       the input but the timing of its words (a core reset clears it). We
+       found none. The schedule model shows no engine wait at any paced rate
+       from 800 to 999 words per 1000 cycles (20,000 cycles each), nor in 400
+       random gap patterns of 8,000 cycles, and a search that moved gaps of
+       paced input (885 to 905) brought reads to their last cycle but never
+       past it. Even with such an input, the mutant shows at the ports after
+       the underrun only when the missed read is word 24 of engine 8 of
+       column 1, where the second step starts a block without its word 0 and
+       leaves the engine one block ahead (read from the RTL, not simulated).
+       A missed read of any other word changes only the decisions of the
+       block that underran, which neither the bench's reference nor the model
+       predicts. Not shown unreachable.
    * - top 98, 100
      - engine gate enable, landing group count
      - Mutants of the same kind survived the draw before the band's reset
        copies (97 and 99), where no run showed them (paced 850 to 950,
        ``test=gaps`` with seeds 3 to 40 for 99). Not shown unreachable. The
        control bar is met.
-   * - top 104
+   * - top 107
      - column 3's valid copy in the packer not cleared by its reset
      - The canceller's valid is cleared at the same edge, so the copy holds
        0 from the second cycle of the band's reset, and every register that
