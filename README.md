@@ -25,7 +25,7 @@ full pass reached GDS (top r6 and r7) with no repair after the clock tree
 and the router's pass 0 only, and the work since then has moved the top's
 structure and flow towards closure without a new routed top:
 
-- The RTL changed eight times after the freeze at 0498dc3, each for a
+- The RTL changed nine times after the freeze at 0498dc3, each for a
   report: the packer's rotators moved into the column stores with a
   registered copy of each cutter's control (the rotation register drove
   1,320 multiplexers across the band), `cfg_commit` and the tiles' reset
@@ -39,8 +39,13 @@ structure and flow towards closure without a new routed top:
   lane groups take copies of the tap valids and weights (commits c43d589
   and 659a064), and the sticky flags' events pass a register beside each
   column and one in the band's middle (commit b50d762). Every kept copy
-  has an RTL assertion against its source. Both benches, coverage and the
-  mutants pass on the new RTL.
+  has an RTL assertion against its source. The column schedulers now end
+  their grant stage on a register per engine (commit 47ac4c7), which cut
+  the longest path from 24 to 20 cells and its slack in a synthesis of the
+  scheduler alone from +80.6 to +242.7 ps; no placement has run on it.
+  Both benches and coverage pass on the new RTL. The top's mutants fall to
+  25 of 30 with it: survivor 24 lies in logic that only a read past its
+  deadline reaches, which no input found by the schedule model causes.
 - The top is now placed on the routed tile's abstract and views, the rows
   keep clear of the band macros' pins, register arrays keep their RTL names
   through synthesis, and the floorplan rules pass at the top (top r8).
@@ -103,7 +108,7 @@ structure and flow towards closure without a new routed top:
 
 Closed: the specification and review table, the bit-exact and schedule
 models, the RTL of both levels with both benches (all runs pass, both
-throughput goals met, 100% line and branch coverage) and the mutants draws,
+throughput goals met, 100% line and branch coverage), the tile's mutants draw,
 the tile (SIGNOFF PASS), scan at both levels with a shift simulation of all
 40 chains, the reset, Vt mix and clock-summary checks, flat timing of the
 routed tile, the floorplan rules at both levels, and CI (9 steps, 22
@@ -120,7 +125,7 @@ and a whole sign-off run of a closed top.
 | decided symbols per cycle, top | >= 100 | 100.0 | top bench `test=workload`, a6e71e9 |
 | decided symbols per cycle, tile | >= 12.5 | 12.645 | tile route r3 sign-off, 9008812 |
 | line and branch coverage | >= 90% | 100% / 100% at both levels | `signoff run --only coverage`, a6e71e9 |
-| mutants, top (all / control) | >= 85% / >= 70% | 86.7% / 85% | `signoff run --only mutants`, a6e71e9 |
+| mutants, top (all / control) | >= 85% / >= 70% | 83.3% / 85% (25 of 30, survivor 24 unreached, listed); 86.7% / 85% before the scheduler change | `signoff run --only mutants`, 47ac4c7; a6e71e9 |
 | tile whole sign-off run | PASS | SIGNOFF PASS, 27 checks, before and after recovery | tile route r3, 9008812; tile recovery r3, 45d39d9 |
 | tile routed setup / hold (SS / FF) | >= 0 | +27.7 ps / +13.6 ps | tile route r3, 9008812 |
 | tile static drop (sign-off) | <= 0.5% | 0.21% (VDD) | tile route r3, 9008812 |
