@@ -328,11 +328,21 @@ Runs
      - Timing ECO stage, first trials on the tile
    * - top r12
      - top
-     - tree stage; global route running
+     - tree stage; global route with 244 overflow, its repair stopped with the session
      - -27.1 (SS, tree stage; placed -272.8)
      - -2,710.4 (placed -169,177)
      - +7.8 (FF)
-     - see record
+     - 244
      - not routed
      - 33,333 placed (214,654 with the macros, after the tree)
+     - Top r12: the band's units on reset copies
+   * - top placement probe (flag stages)
+     - top
+     - global and detailed placement in a scratch build (commit 022b982)
+     - -183.1 (in the Vt recovery's timer)
+     - not recorded
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
      - Top r12: the band's units on reset copies

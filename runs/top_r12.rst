@@ -155,8 +155,49 @@ the west end through three BUFx12f and four BUFx4f repeaters and the flags'
 OR. The sticky flags' events now pass a register beside each column and one
 in the band's middle (C18, commit b50d762), which r12 does not have.
 
+Global route
+------------
+
+The global route's 50 extra iterations did not clear the overflow, as they
+had on r9 and r10: 244 over 73 congested places were left, 53 of them within
+50 um of tile 2's decision store at the band's north edge (x = 450 to 500
+um, y = 250 to 300 um), where r11's route also crowded, and most of the
+rest beside column 3 (x = 600 to 650 um)::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2             2947931        939625           31.87%             3 /  0 /  8
+  M3             3916761       1341207           34.24%             0 / 14 / 77
+  M4             2996599        986949           32.94%             4 /  0 / 16
+  M5             3144006        638051           20.29%             0 /  4 / 47
+  M6             2235087        582092           26.04%             4 /  0 / 81
+  M7             1134571        163292           14.39%             1 /  1 / 15
+  Total         16374955       4651216           28.40%            12 / 19 / 244
+
+The stage's closing hook then ran repair_design on the global route's
+parasitics. It went through the nets at about 1,300 a minute (43,000 of
+254,520 after nine minutes), so it would have taken about three hours. On
+r9's tree stage the stock repair_design had taken 34 minutes. Why this one
+was so much slower was not found. The session ended before the stage did,
+so r12 has no global-route database, timing or congestion picture.
+
+With overflow left, r12 would not have gone on to detailed routing. The
+crowding by tile 2's store is the same place that r11 showed.
+
+Placement probe of the flag stages
+----------------------------------
+
+A placement of commit 022b982 (the flag stages of C18 added to r12's RTL)
+in a scratch build at 4 threads read -183.1 ps at SS in the placement's Vt
+recovery, against -272.4 ps for r12 in the same step. Its report had not
+been written when this record was. The flag stages do not touch the
+schedulers, so most of that 89 ps is the spread between two placements of
+nearly the same netlist, which is as large as most single fixes measured at
+placement.
+
 Not run
 -------
 
-The tree stage's figures are on the placement estimate. No detailed route,
-ECO or sign-off check ran on r12.
+The tree stage's figures are on the placement estimate. The global route
+did not finish its stage. No detailed route, ECO or sign-off check ran on
+r12, and no placement has run on the column schedulers' grant register
+(C17, commit 47ac4c7).
