@@ -92,7 +92,9 @@ structure and flow towards closure without a new routed top:
 - The top's global route now runs repair_design once in its closing hook,
   with one incremental route after it (commit 9fd8e88), where the stock
   repair with an incremental route after every move ran two hours on r9
-  without finishing.
+  without finishing. On r12 the route itself left 244 overflow, most of it
+  by tile 2's decision store, and the hook's repair_design went through the
+  nets at about 1,300 a minute, too slow to finish in the session.
 - The timing ECO stage now extracts the routed database in a session of its
   own and routes again only the nets whose pins changed: extraction reorders
   every net's wires in the database that it reads, which had made routing
@@ -139,7 +141,7 @@ and a whole sign-off run of a closed top.
 | top clock tree, register arrivals at SS | within 47 ps of the mean | 747.1 / 781.0 / 836.2 ps (55.2 ps off the mean, column 0's gated branch); port registers within 23.8 ps (SS) / 21.1 ps (FF); placement estimate (r11: 42.5 ps) | top r12 tree stage, 1a9bd09, open |
 | top setup / hold after the tree and repair (SS) | >= 0 | -27.1 ps / +22.9 ps (FF hold +7.8 ps), placement estimate | top r12 tree stage, 1a9bd09, open |
 | SRAM clock lead at SS / FF | 50 +/- 15 ps / >= 30 ps | +42.0 to +63.6 ps (median 53.5) / +26.6 to +42.7 ps (three pins under 30 ps) | top r12 tree stage, 1a9bd09, open at FF |
-| top global route overflow | 0 before detailed routing | 0, setup -49.9 ps at SS before repair | top r9 global route again, dbb70d6 |
+| top global route overflow | 0 before detailed routing | r12: 244 after 50 iterations (tile 2's decision store); r9: 0, setup -49.9 ps at SS before repair | top r12, 1a9bd09; top r9 global route again, dbb70d6; open |
 | top routed layout and GDS | exists, clean | GDS with 101,657 violations after pass 0 (r7); r9: 3,916 violations after pass 4, stopped in pass 5 | top r7 route, 4f0fcf9; top r9 route, dbb70d6; open |
 | top whole sign-off run | PASS | SIGNOFF FAIL: 14 checks pass, 14 fail | top r6 route, 5bef1ff, open |
 | top flat timing, both levels (func SS) | >= 0 | setup -1,087.5 ps, hold -206.5 ps | top r7 route, 4f0fcf9, open |
