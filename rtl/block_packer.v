@@ -62,7 +62,7 @@ module block_packer (
         end
     end
 
-    // copy checks
+    // COPY CHECKS
     // The benches start every register at a random value, so the checks wait
     // for an edge that resets the stream start and every column. Icarus has
     // no $past, so the reset X-check runs without the valid checks.
@@ -215,7 +215,7 @@ module block_packer (
         end
     endgenerate
 
-    // cutter copy checks
+    // CUTTER COPY CHECKS
     // Columns 2 and 3 hold the same cutter state as columns 0 and 1 at every
     // edge after the reset.
     always @(posedge clk) begin

@@ -150,7 +150,7 @@ module config_segment (
         end
     end
 
-    // commit timing checks
+    // COMMIT TIMING CHECKS
     // The benches start every register at a random value, so the checks wait
     // for a reset. Icarus has no $past, so the reset X-check runs without the
     // first one.

@@ -195,7 +195,7 @@ module history_tap (
         end
     endgenerate
 
-    // valid copy checks
+    // VALID COPY CHECKS
     // The tap has no reset, so the check waits for the first edge. Icarus has
     // no $past, so the reset X-check runs without it.
     reg loaded = 1'b0;

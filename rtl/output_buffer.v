@@ -48,7 +48,7 @@ module output_buffer #(
         count_reset <= reset;
     end
 
-    // copy checks
+    // COPY CHECKS
     // The benches start every register at a random value, so the checks wait
     // for a reset. Icarus has no $past, so the reset X-check runs without them.
     reg reset_seen = 1'b0;

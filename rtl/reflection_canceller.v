@@ -141,7 +141,7 @@ module reflection_canceller (
         end
     endgenerate
 
-    // weight copy checks
+    // WEIGHT COPY CHECKS
     // The benches start every register at a random value, so the check waits
     // for a reset. Icarus has no $past, so the reset X-check runs without it.
     reg reset_seen = 1'b0;
