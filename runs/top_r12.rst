@@ -174,8 +174,9 @@ rest beside column 3 (x = 600 to 650 um)::
   Total         16374955       4651216           28.40%            12 / 19 / 244
 
 The stage's closing hook then ran repair_design on the global route's
-parasitics. It went through the nets at about 1,300 a minute (43,000 of
-254,520 after nine minutes), so it would have taken about three hours. On
+parasitics. It went through the nets at about 1,300 a minute at first and
+about 600 later (51,000 of 254,520 after 23 minutes), so it would have taken
+well over three hours. On
 r9's tree stage the stock repair_design had taken 34 minutes. Why this one
 was so much slower was not found. The session ended before the stage did,
 so r12 has no global-route database, timing or congestion picture.

@@ -94,7 +94,7 @@ structure and flow towards closure without a new routed top:
   repair with an incremental route after every move ran two hours on r9
   without finishing. On r12 the route itself left 244 overflow, most of it
   by tile 2's decision store, and the hook's repair_design went through the
-  nets at about 1,300 a minute, too slow to finish in the session.
+  nets at 600 to 1,300 a minute, too slow to finish in the session.
 - The timing ECO stage now extracts the routed database in a session of its
   own and routes again only the nets whose pins changed: extraction reorders
   every net's wires in the database that it reads, which had made routing
