@@ -145,20 +145,17 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         continue
     }
-    set name [string map {\\ {}} [$inst getName]]
-    if {![regexp {^(g_column\[\d+\]\.u_column|g_tile\[\d+\]\.u_store|u_canceller/u_tap\d|u_\w+)/} $name -> unit]} {
-        set unit "(top)"
-    }
+    set unit [unit_of [string map {\\ {}} [$inst getName]]]
     lassign [$inst getLocation] x y
     dict incr counts $unit
     dict set x_sums $unit [expr {[dict exists $x_sums $unit] ? [dict get $x_sums $unit] + $x : $x}]
     dict set y_sums $unit [expr {[dict exists $y_sums $unit] ? [dict get $y_sums $unit] + $y : $y}]
 }
 set unit_report [open units.rpt w]
-puts $unit_report [format "%-24s %8s %9s %9s" unit cells x_um y_um]
+puts $unit_report [format "%-34s %8s %9s %9s" unit cells x_um y_um]
 foreach unit [lsort -dictionary [dict keys $counts]] {
     set count [dict get $counts $unit]
-    puts $unit_report [format "%-24s %8d %9.1f %9.1f" $unit $count \
+    puts $unit_report [format "%-34s %8d %9.1f %9.1f" $unit $count \
         [ord::dbu_to_microns [expr {[dict get $x_sums $unit] / $count}]] \
         [ord::dbu_to_microns [expr {[dict get $y_sums $unit] / $count}]]]
 }
