@@ -1,4 +1,11 @@
 # SLEW AND CAPACITANCE
+# On the placement estimate. On the global route's parasitics every move has
+# its nets routed again incrementally, and with overflow left (top r12, 244)
+# that went through 600 to 1,300 nets a minute, where the whole stage has
+# 254,520; top r9's route, with none left, took 34 minutes. The misses that
+# the global route's parasitics still show are counted below, and the timing
+# ECO on the routed database reads extracted parasitics.
+estimate_parasitics -placement
 repair_design_helper
 
 global_route -start_incremental
@@ -17,3 +24,5 @@ foreach corner $::env(CORNERS) {
         $corner {*}[corner_timing $corner]]
 }
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+utl::info FLW 969 [format "Global route: %d slew, %d capacitance and %d fanout misses on its parasitics after repair_design on the estimate." \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
