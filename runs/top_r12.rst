@@ -95,8 +95,17 @@ the placer's divergence guard and went back to an earlier iteration with
 The detailed placer then spread what the global placer left overlapped. A
 placement probe of commit 022b982 (the flag stages added) diverged at the
 same point (iteration 1783, overflow 0.246). The logs of r9 to r11 did not
-survive, so when the divergence began is not known. Whether it costs the
-placed timing much was not measured.
+survive, but the records of r6 and r7 show the same guard at nearly the same
+iteration (r6: 1,771, overflow 0.248; r7: 1,769, 0.249), while r5 converged
+at iteration 1,805. r5 placed at a target density of 0.68; from r6 on, the
+taller band lowered the placer's lower bound, so the same addend of 0.30
+gives 0.555 (r6) and 0.541 (r12). Read afterwards from r12's log, it is the
+top-level region (the cells outside the column ranges) whose overflow passed
+0.20 and then rose with its wire length (iterations 1,780 to 1,790:
+overflow 0.199 to 0.241, wire length +8.4%), while column 3's range still
+stood at 0.34 and column 2's at 0.23. The density penalty grew about 1% an
+iteration in every region. Whether it costs the placed timing much was not
+measured.
 
 Clock tree and repair
 ---------------------
@@ -183,6 +192,22 @@ so r12 has no global-route database, timing or congestion picture.
 
 With overflow left, r12 would not have gone on to detailed routing. The
 crowding by tile 2's store is the same place that r11 showed.
+
+Read afterwards from the stage's last congestion report and r12's tree-stage
+database: 121 of the 244 overflow are vertical, in the 20 um square at
+x = 460 to 480 um, y = 280 to 300 um. That is the channel between the band's
+north edge (281.9 um) and tile 2 (from 292.1 um), under the tile's clock,
+reset, ring, scan and configuration pins (x = 460 to 480 um) and beside its
+decision port (x = 480 to 530 um), and above the 10 um gap between column 2's
+third sample macro (to 469.2 um) and tile 2's decision macro (from 479.4 um).
+Most nets named there belong to the decision stores (416 mentions) and the
+merge bus (130). Every column has the same macro row and tile pins, but the
+cells differ: between the last sample macro and 7 um east of the decision
+macro, from y = 230 um to the band's edge, column 2 holds 530 um2 of cells
+(its own column store 147, tile 2's decision store 135, tile 6's 121),
+column 1 349 um2 and column 3 302 um2. Tile 6's decision store, whose macro
+is at the band's south edge, was placed by tile 2's at the north edge, where
+the merge bus runs from tile 2's store through tile 6's to tile 3's.
 
 Placement probe of the flag stages
 ----------------------------------
