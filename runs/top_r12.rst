@@ -205,9 +205,10 @@ merge bus (130). Every column has the same macro row and tile pins, but the
 cells differ: between the last sample macro and 7 um east of the decision
 macro, from y = 230 um to the band's edge, column 2 holds 530 um2 of cells
 (its own column store 147, tile 2's decision store 135, tile 6's 121),
-column 1 349 um2 and column 3 302 um2. Tile 6's decision store, whose macro
-is at the band's south edge, was placed by tile 2's at the north edge, where
-the merge bus runs from tile 2's store through tile 6's to tile 3's.
+column 1 349 um2 and column 3 302 um2. About a third of tile 6's decision
+store (121 of about 390 um2 of logic in synthesis), whose macro is at the
+band's south edge, was placed there by tile 2's at the north edge; the merge
+bus runs from tile 2's store through tile 6's to tile 3's.
 
 Placement probe of the flag stages
 ----------------------------------
