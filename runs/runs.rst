@@ -346,3 +346,13 @@ Runs
      - not routed
      - not recorded
      - Top r12: the band's units on reset copies
+   * - top r13
+     - top
+     - global placement, diverged in the top-level region and stopped (commit f2cd027)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - Top r13
