@@ -297,23 +297,28 @@ module mlse_top (
     endgenerate
 
     // TILES AND DECISION STORES
-    // The merge bus runs west to east through the columns, north store first,
-    // and ends in the output buffer.
+    // The merge bus runs in two chains west to east, one through the north
+    // tiles' stores and one through the south tiles' stores, so that each
+    // store's neighbours sit at its own edge of the band. The output buffer
+    // takes the OR of both chains' ends.
     wire [7:0]   fetch_valid;
     wire [4:0]   fetch_slot;
     wire [3:0]   fetch_engine;
     wire [55:0]  select;
-    wire [447:0] merge [0:8];
+    wire [447:0] merge [0:9];
+    wire [447:0] merge_words;
     wire [7:0]   store_overflow;
     wire [7:0]   store_late;
     reg  [7:0]   tile_underrun;
     reg  [7:0]   tile_overrun;
 
-    assign merge[0] = 448'd0;
+    assign merge[0]    = 448'd0;
+    assign merge[5]    = 448'd0;
+    assign merge_words = merge[4] | merge[9];
 
     generate
         for (x = 0; x < 8; x = x + 1) begin : g_tile
-            localparam CHAIN = 2 * (x % 4) + x / 4;
+            localparam CHAIN = x + x / 4;
 
             wire        dw_valid;
             wire [3:0]  dw_eng;
@@ -423,7 +428,7 @@ module mlse_top (
         .fetch_slot   (fetch_slot),
         .fetch_engine (fetch_engine),
         .select       (select),
-        .merge        (merge[8]),
+        .merge        (merge_words),
         .dec_valid    (dec_valid),
         .dec_data     (dec_data)
     );
