@@ -4,8 +4,14 @@
 # out into the channels between the regions (14,000 of its cells); at 0.4
 # (0.73) the placer diverged near the end (GPL-0307). At 0.3 it is 0.68, and
 # with the placer's largest step cut from the stock 1.05 to 1.0, as its
-# message advises, it converged (top r5).
-export PLACE_DENSITY_LB_ADDON = 0.30
+# message advises, it converged (top r5). The taller band of r6 lowered the
+# placer's lower bound, so the same addend gave 0.555 (r6) and 0.541 (r12),
+# and from r6 on global placement ended on its divergence guard near
+# iteration 1,770 with 25% overflow left, the top-level region diverging
+# while column 3's range still stood at 0.34 (r12). The target is therefore
+# set to the 0.68 at which r5 converged, not derived from the lower bound.
+export PLACE_DENSITY_LB_ADDON =
+export PLACE_DENSITY          = 0.68
 export MAX_PLACE_STEP_COEF    = 1.0
 
 # DESIGN REPAIR
