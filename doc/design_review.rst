@@ -494,6 +494,29 @@ the change for C14 after its RTL and bench were committed.
        the model runs never reach, so the stages' assertions see only zeros
        in its runs. No placement has run on it, and the region script's new
        names are not yet checked against a synthesized netlist.
+   * - C19
+     - Top r12's global route left 244 overflow, 121 of them vertical in
+       the channel between the band's north edge and tile 2, under the
+       tile's control pins and beside its decision port, where most nets
+       named were the decision stores' and the merge bus's. Column 2 held
+       530 um2 of cells there, columns 1 and 3 349 and 302 um2, and about a
+       third of tile 6's decision store had been placed by tile 2's, at the
+       opposite edge from its own macro. The merge bus ran through the
+       eight stores in one chain (tiles 0, 4, 1, 5, 2, 6, 3, 7), so each
+       south store sat between two north stores and was pulled to the north
+       edge, and the output buffer took an OR of eight stores in one cycle.
+     - The bus runs in two chains, through the north stores (tiles 0 to 3)
+       and through the south stores (tiles 4 to 7), and the output buffer
+       takes the OR of both ends. Each store's neighbours in its chain sit
+       at its own edge of the band, and the deepest chain is four stores.
+       No port, store or cycle changes: each lane is still the OR of every
+       store's selected word.
+     - Top bench 16 of 16 items, coverage 3 of 3 items, mutants 25 of 30
+       and 17 of 20 with the same survivors (``signoff run --only
+       lock,design,bench,coverage,mutants`` at four threads). With the
+       south chain left out of the OR on purpose, every one of the 12 bench
+       runs fails (first at output word 8, tile 4's decisions). Top r14
+       places and routes it globally (run record).
    * - CR1
      - "The pulse has left the last band register" can be read as a test of
        the registers beside the tiles, which would bring the die-wide path
