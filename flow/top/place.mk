@@ -14,6 +14,11 @@ export PLACE_DENSITY_LB_ADDON =
 export PLACE_DENSITY          = 0.68
 export MAX_PLACE_STEP_COEF    = 1.0
 
+# The last global placement stops at an overflow of 0.16 in every region
+# (the hook gives the reason), the first keeps the stock target.
+export TOP_GPL_OVERFLOW     = 0.16
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_global_place_pre.tcl
+
 # DESIGN REPAIR
 # As in the tile, repair_design after placement and on the global route keeps
 # 20% of slew and 10% of capacitance for the extracted wires.

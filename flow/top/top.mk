@@ -42,6 +42,7 @@ TOP_FLOORPLAN_INPUTS := flow/top/floorplan.mk \
 # change to the resize step's scripts keeps the global placement. Both read
 # place.mk.
 TOP_PLACE_INPUTS := flow/top/place.mk \
+	flow/scripts/top_global_place_pre.tcl \
 	flow/scripts/top_regions.tcl \
 	flow/scripts/top_global_place_post.tcl \
 	flow/scripts/scan_stitch.tcl \
