@@ -63,7 +63,18 @@ foreach {corner library} [setting VT_MACRO_LIBS ""] {
 # DESIGN AND PARASITICS
 read_db $::env(VT_ODB)
 
-if {$stage eq "late"} {
+# PARASITICS AS SPEF
+# replace_cell, like swapMaster, takes the estimated parasitics off the nets of
+# the cell that it swaps, and nothing estimates them again within the session,
+# so the checks then read those nets without wires. On top r14's placement the
+# early stage's own figures after 126,919 swaps read -179.5 ps (TNS -6,390
+# ps) at SS, and a session of its own on the database written read -247.2 ps
+# (TNS -98,123 ps). Parasitics read from a SPEF stay on the nets: with the
+# placement estimate written as a SPEF and read here, 5,013 swaps in one
+# scheduler gave the same TNS to 0.01 ps as a fresh estimate. The early stage
+# therefore takes VT_SPEF too (the flow writes the estimate first), and
+# estimates for itself only without one, as the sessions before did.
+if {$spef ne ""} {
     if {[llength $spef] == 1} {
         set spef [list SS $spef FF $spef]
     }
@@ -82,7 +93,7 @@ foreach mode $modes {
     sta::set_mode $mode
     foreach corner $corners {
         set scene ${corner}_$mode
-        if {$stage eq "late"} {
+        if {$spef ne ""} {
             define_scene $scene -mode $mode -liberty $corner_libs($corner) -spef $corner
         } else {
             define_scene $scene -mode $mode -liberty $corner_libs($corner)
@@ -94,7 +105,7 @@ foreach mode $modes {
 # The wire values are kept per scene, so they follow the scenes.
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
-if {$stage eq "early"} {
+if {$spef eq ""} {
     estimate_parasitics -placement
 }
 
@@ -112,7 +123,7 @@ foreach mode $modes {
 }
 sta::set_cmd_scene [sta::find_scene [lindex $corners 0]_func]
 
-if {$stage eq "early"} {
+if {$spef eq ""} {
     estimate_parasitics -placement
 }
 set loaded [clock seconds]

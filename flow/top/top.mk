@@ -53,7 +53,8 @@ TOP_RESIZE_INPUTS := flow/top/place.mk \
 	flow/scripts/scan_enable_tree.tcl \
 	flow/scripts/top_resize_pre.tcl \
 	flow/scripts/fanout_tree.tcl \
-	flow/scripts/vt_recovery.tcl
+	flow/scripts/vt_recovery.tcl \
+	flow/scripts/estimate_spef.tcl
 
 $(TOP_STAMPS)/views.sha: FORCE
 	$(call content_stamp,$(TOP_VIEW_INPUTS))
@@ -123,11 +124,18 @@ $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/pl
 
 # Synthesis maps for delay and takes SLVT everywhere. Once placed, every cell
 # with 30 ps of setup slack to spare goes back to LVT or RVT, so that the
-# repairs after the tree add SLVT only where a path needs it.
+# repairs after the tree add SLVT only where a path needs it. The recovery
+# reads the placement estimate as a SPEF written beforehand, since swapped
+# cells lose their nets' estimated parasitics within a session.
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_STAMPS)/resize.sha
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp
 	@mkdir -p $(TOP_FLOW)/place
+	EST_ODB=$(TOP_RESULTS)/3_5_place_dp.odb EST_SPEF=$(CURDIR)/$(TOP_FLOW)/place/3_5_estimate.spef \
+		EST_LIBS="$(filter-out SS FF,$(filter-out %_FF.lib,$(wordlist 1,6,$(TOP_STAGE_LIBS))))" FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/flow/scripts/estimate_spef.tcl \
+		> $(TOP_FLOW)/place/estimate_spef.log 2>&1 || { tail -n 20 $(TOP_FLOW)/place/estimate_spef.log; rm -f $@; exit 1; }
 	VT_STAGE=early VT_ODB=$(TOP_RESULTS)/3_5_place_dp.odb VT_OUT_ODB=$(TOP_RESULTS)/3_place.odb \
+		VT_SPEF=$(CURDIR)/$(TOP_FLOW)/place/3_5_estimate.spef \
 		VT_SDC=$(CURDIR)/flow/top/mlse_top.sdc VT_MACRO_LIBS="$(TOP_STAGE_LIBS)" \
 		VT_REPORT=$(CURDIR)/$(TOP_FLOW)/place/vt_recovery.rpt FLOW_HOME=$(FLOW_HOME) \
 		openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/flow/scripts/vt_recovery.tcl \
