@@ -142,7 +142,8 @@ proc figures {} {
 }
 
 # Worse figures than the first ones, as a list of complaints. WNS and TNS
-# may not drop in any scene, nor hold WNS in the late stage. Before the tree,
+# may not drop in any scene, nor hold WNS in the late stage; before the tree,
+# a WNS that stays at or above the floor may. Before the tree,
 # hold is read on ideal clocks and the tree stage repairs it: judged there,
 # a -6 ps hold path in shift mode rejected batch after batch of top r10's
 # first thousand swaps for 0.2 ps each.
@@ -152,6 +153,13 @@ proc worse_than_before {now} {
     foreach name $::scenes {
         foreach figure {setup_wns setup_tns hold_wns} old [dict get $::before $name] new [dict get $now $name] {
             if {$figure ni $::judged} {
+                continue
+            }
+            # Before the tree, a scene's WNS that stays at or above the floor
+            # is not held to its first value: with the SPEF's wires kept, a
+            # swap moved shift mode's 3,563.750 ps to 3,563.748 ps, and the
+            # bisection of such batches took 900 s a batch (top r16).
+            if {$::stage eq "early" && $figure eq "setup_wns" && $new >= $::floor} {
                 continue
             }
             if {$new < $old - 1e-3} {
