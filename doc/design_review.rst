@@ -515,8 +515,13 @@ the change for C14 after its RTL and bench were committed.
        and 17 of 20 with the same survivors (``signoff run --only
        lock,design,bench,coverage,mutants`` at four threads). With the
        south chain left out of the OR on purpose, every one of the 12 bench
-       runs fails (first at output word 8, tile 4's decisions). Top r14
-       places and routes it globally (run record).
+       runs fails (first at output word 8, tile 4's decisions). In top
+       r14's global route (also at the new target density of 0.68) the
+       overflow beside tile 2's decision store (x = 440 to 520 um, from
+       y = 240 um) was 20 and 4 after 10 and 20 extra iterations, against
+       138 and 77 in r12, while the middle of column 2 (x = 400 to 480 um,
+       y = 160 to 240 um) rose from 12 and 0 to 297 and 53, which the denser
+       placement may explain and no run has separated.
    * - CR1
      - "The pulse has left the last band register" can be read as a test of
        the registers beside the tiles, which would bring the die-wide path

@@ -356,3 +356,33 @@ Runs
      - not routed
      - not recorded
      - Top r13
+   * - top r14
+     - top
+     - tree stage; global route (merge chains, density 0.68; placement from 25% overflow, recovery without wires)
+     - -20.6 (SS, tree stage; placed -247.2)
+     - -323.9 (placed -98,122.8)
+     - +6.8 (FF)
+     - RESULT_R14_OVERFLOW
+     - not routed
+     - 216,663 after the tree (taps in, fill and decap out)
+     - Top r14
+   * - top r15
+     - top
+     - global placement converged at 0.16 in every region; stopped in the placement's Vt recovery (commit d9e8471)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - Top r15 and r16
+   * - top r16
+     - top
+     - detailed placement, Vt recovery on a SPEF of the estimate (commit 9917751)
+     - -182.4 (before the recovery)
+     - -8,840.8 (before the recovery)
+     - not timed
+     - not routed
+     - not routed
+     - 35,523 placed (taps included)
+     - Top r15 and r16

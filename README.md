@@ -107,6 +107,27 @@ structure and flow towards closure without a new routed top:
   in pass 5, so no top has a complete detailed route yet.
 - Top r7's layout now has a power figure (138.2 mW without the tiles, which
   add 54.7 mW each) and a static drop of 0.96% (VDD) and 1.06% (VSS).
+- Two flow faults explain much of the placed figures since r6. Global
+  placement ended on its divergence guard with 25% overflow from r6 on, when
+  the taller band lowered the target density from 0.68 to about 0.54 (r13
+  diverged without the guard). And the placement's Vt recovery read its nets
+  without wires after each swap, so it swapped cells on failing paths: on
+  top r14 it reported -179.5 ps where the database it wrote reads -247.2 ps.
+  The placement now targets 0.68 and stops every region at an overflow of
+  0.16, and the recovery times a SPEF of the estimate (commits d9e8471,
+  919c182 and 9917751). Top r16 converged in every region and places at
+  -182.4 ps (TNS -8,840.8 ps) before its recovery, with the column schedulers
+  within 58.4 ps; the canceller's history taps now bind (see
+  `runs/top_r16.rst`). The recovery on correct wires is slow (bisection of
+  batches whose TNS moves by hundredths of a ps).
+- The merge bus now runs in two chains, north and south stores (commit
+  b7a87d8), after r12's worst global-route crowding held a third of a south
+  store pulled to the north edge; the history taps' shifter takes a copy of
+  its select per 40-bit slice (commit bac7ee6), after the taps' select
+  registers bound r16's placement. Top r14 (the merge chains, density 0.68)
+  reaches -20.6 ps of setup at SS after its tree stage (TNS -323.9 ps, hold
+  met), but its global route crowds the middle of column 2 instead (see
+  `runs/top_r14.rst`).
 
 Closed: the specification and review table, the bit-exact and schedule
 models, the RTL of both levels with both benches (all runs pass, both
@@ -120,7 +141,13 @@ Open: everything in `signoff/pending`. The largest items are the top's
 timing (no routed top has the repairs after the tree), its routing (no
 complete detailed route yet), the SRAM clock leads at FF, the registers' spread after the tree, the ring
 clock's slew at the tiles on a routed top, leakage recovery on a closed top,
-and a whole sign-off run of a closed top.
+and a whole sign-off run of a closed top. Known weaknesses: the placement's
+Vt recovery on correct wires bisects batches whose TNS moves by hundredths
+of a ps and took over half an hour a pass on r16; the denser placement
+that lets global placement converge crowds the middle of column 2 in the
+global route (r14); the history taps' `window_newest` still selects 200
+bits from one register; a slice copy of the taps' select loaded a cycle
+late is caught by its RTL assertion but not by the bench.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -137,17 +164,17 @@ and a whole sign-off run of a closed top.
 | top's own cells at synthesis | <= 255,000 (1.5 x 170,000) | 202,545 (packer change alone) | C2 synthesis, 04df0d5 |
 | top die area (goal) | <= 291,100 um2 | 291,014 um2 | top r8, fa17db5 |
 | top floorplan rules | pass | pass (utilization 34.1% of the rows) | top r8, fa17db5 |
-| top placed WNS at SS | >= -47 ps | -201.1 ps (TNS -98,241 ps) in a placement probe with the reset copies; r12 -272.8 ps (column schedulers), r11 -227.9 ps, r10 -286.8 ps, r9 -255.5 ps | probe, 5b0093d; top r12, 1a9bd09; open after five attempts |
-| top clock tree, register arrivals at SS | within 47 ps of the mean | 747.1 / 781.0 / 836.2 ps (55.2 ps off the mean, column 0's gated branch); port registers within 23.8 ps (SS) / 21.1 ps (FF); placement estimate (r11: 42.5 ps) | top r12 tree stage, 1a9bd09, open |
-| top setup / hold after the tree and repair (SS) | >= 0 | -27.1 ps / +22.9 ps (FF hold +7.8 ps), placement estimate | top r12 tree stage, 1a9bd09, open |
-| SRAM clock lead at SS / FF | 50 +/- 15 ps / >= 30 ps | +42.0 to +63.6 ps (median 53.5) / +26.6 to +42.7 ps (three pins under 30 ps) | top r12 tree stage, 1a9bd09, open at FF |
+| top placed WNS at SS | >= -47 ps | -182.4 ps (TNS -8,840.8 ps) before the placement's Vt recovery, global placement converged; r14 -247.2 ps after a recovery that read no wires; earlier runs: probe -201.1 ps, r12 -272.8 ps, r11 -227.9 ps, r10 -286.8 ps, r9 -255.5 ps, all after that recovery | top r16, 9917751; top r14, c3b1074; open after eight attempts |
+| top clock tree, register arrivals at SS | within 47 ps of the mean | 694.2 / 744.5 / 786.2 ps (50.3 ps off the mean); port registers within 33.5 ps (SS) / 23.8 ps (FF); placement estimate (r12: 55.2 ps) | top r14 tree stage, c3b1074, open |
+| top setup / hold after the tree and repair (SS) | >= 0 | -20.6 ps (TNS -323.9 ps) / +20.9 ps (FF hold +6.8 ps), placement estimate (r12: -27.1 ps, TNS -2,710.4 ps) | top r14 tree stage, c3b1074, open |
+| SRAM clock lead at SS / FF | 50 +/- 15 ps / >= 30 ps | +8.6 to +62.6 ps (median 53.3) / +7.1 to +44.7 ps; r12: +42.0 to +63.6 / +26.6 to +42.7 ps | top r14 tree stage, c3b1074; top r12, 1a9bd09; open |
 | top global route overflow | 0 before detailed routing | r12: 244 after 50 iterations (tile 2's decision store); r9: 0, setup -49.9 ps at SS before repair | top r12, 1a9bd09; top r9 global route again, dbb70d6; open |
 | top routed layout and GDS | exists, clean | GDS with 101,657 violations after pass 0 (r7); r9: 3,916 violations after pass 4, stopped in pass 5 | top r7 route, 4f0fcf9; top r9 route, dbb70d6; open |
 | top whole sign-off run | PASS | SIGNOFF FAIL: 14 checks pass, 14 fail | top r6 route, 5bef1ff, open |
 | top flat timing, both levels (func SS) | >= 0 | setup -1,087.5 ps, hold -206.5 ps | top r7 route, 4f0fcf9, open |
 | top power at the workload (sign-off) | reported | 138.2 mW without the tiles | top r7 route, 4f0fcf9 |
 | top static drop (sign-off) | <= 2.5% | 0.96% / 1.06% (tiles' current left out) | top r7 route, 4f0fcf9 |
-| Vt mix, top (R / L / SL) | RVT >= 35%, SLVT <= 25% | 89.9 / 2.4 / 7.6 % placed after the placement recovery; 86.0 / 5.6 / 8.4 % after the tree | top r12, 1a9bd09 |
+| Vt mix, top (R / L / SL) | RVT >= 35%, SLVT <= 25% | 91.4 / 5.0 / 3.6 % after the tree; 95.6 / 1.9 / 2.5 % placed after the placement recovery (which read no wires) | top r14, c3b1074 |
 
 The figures come from the runs named in the run table (`runs/runs.rst`).
 
