@@ -118,9 +118,15 @@ module history_tap (
     end
 
     always @(posedge clk) begin
-        window_shift      <= delay_lanes;
         window_high_valid <= high_present;
         window_low_valid  <= low_present & same_words;
+    end
+
+    // window_shift feeds only the lane stage's digit codes. keep stops
+    // synthesis from merging it with one of the shifter's copies below.
+    (* keep *)
+    always @(posedge clk) begin
+        window_shift <= delay_lanes;
     end
 
     // The kept word is the upper window word of the word before. It needs no
@@ -138,17 +144,60 @@ module history_tap (
     // and 100 to 199 are word t-q. The steps run from the largest down, so the
     // part of each level that can still reach a lane narrows towards the 100
     // lanes, and synthesis removes the rest.
+    //
+    // Each 40-bit slice of every step takes its select from a copy of the lane
+    // offset of its own, loaded from delay_lanes on the same edge as
+    // window_shift. A single select register would drive more than 200
+    // multiplexers spread over the canceller. keep stops synthesis from
+    // merging the copies, and the copies of slices that reach no lane are
+    // removed.
+    reg [9:0] slice_shift_64;   // bit s: r[6] for slice s
+    reg [9:0] slice_shift_32;
+    reg [9:0] slice_shift_16;
+    reg [9:0] slice_shift_8;
+    reg [9:0] slice_shift_4;
+    reg [9:0] slice_shift_2;
+    reg [9:0] slice_shift_1;
+
+    genvar slice;
+
+    generate
+        for (slice = 0; slice < 10; slice = slice + 1) begin : g_slice
+            (* keep *)
+            always @(posedge clk) begin
+                slice_shift_64[slice] <= delay_lanes[6];
+                slice_shift_32[slice] <= delay_lanes[5];
+                slice_shift_16[slice] <= delay_lanes[4];
+                slice_shift_8[slice]  <= delay_lanes[3];
+                slice_shift_4[slice]  <= delay_lanes[2];
+                slice_shift_2[slice]  <= delay_lanes[1];
+                slice_shift_1[slice]  <= delay_lanes[0];
+            end
+        end
+    endgenerate
+
+    function automatic [399:0] shift_step(input [399:0] value, input [9:0] select, input integer distance);
+        integer position;
+        reg [399:0] moved;
+        begin
+            moved = value << distance;
+            for (position = 0; position < 400; position = position + 1) begin
+                shift_step[position] = select[position / 40] ? moved[position] : value[position];
+            end
+        end
+    endfunction
+
     wire [399:0] window     = {window_high, window_low};   // 2 bits per symbol
-    wire [399:0] shifted_64 = window_shift[6] ? window << 128 : window;
-    wire [399:0] shifted_32 = window_shift[5] ? shifted_64 << 64 : shifted_64;
-    wire [399:0] shifted_16 = window_shift[4] ? shifted_32 << 32 : shifted_32;
-    wire [399:0] shifted_8  = window_shift[3] ? shifted_16 << 16 : shifted_16;
-    wire [399:0] shifted_4  = window_shift[2] ? shifted_8 << 8 : shifted_8;
-    wire [399:0] shifted_2  = window_shift[1] ? shifted_4 << 4 : shifted_4;
+    wire [399:0] shifted_64 = shift_step(window, slice_shift_64, 128);
+    wire [399:0] shifted_32 = shift_step(shifted_64, slice_shift_32, 64);
+    wire [399:0] shifted_16 = shift_step(shifted_32, slice_shift_16, 32);
+    wire [399:0] shifted_8  = shift_step(shifted_16, slice_shift_8, 16);
+    wire [399:0] shifted_4  = shift_step(shifted_8, slice_shift_4, 8);
+    wire [399:0] shifted_2  = shift_step(shifted_4, slice_shift_2, 4);
 
     // only symbols 100 to 199 reach the lanes
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [399:0] shifted_1  = window_shift[0] ? shifted_2 << 2 : shifted_2;
+    wire [399:0] shifted_1  = shift_step(shifted_2, slice_shift_1, 2);
     /* verilator lint_on UNUSEDSIGNAL */
 
     // LANE STAGE
@@ -195,9 +244,9 @@ module history_tap (
         end
     endgenerate
 
-    // VALID COPY CHECKS
-    // The tap has no reset, so the check waits for the first edge. Icarus has
-    // no $past, so the reset X-check runs without it.
+    // COPY CHECKS
+    // The tap has no reset, so the checks wait for the first edge. Icarus has
+    // no $past, so the reset X-check runs without them.
     reg loaded = 1'b0;
 
     always @(posedge clk) begin
@@ -211,6 +260,18 @@ module history_tap (
                 else $error("a lane group's valid copy is not the window stage's valid one cycle late");
         end
     end
+
+    generate
+        for (slice = 0; slice < 10; slice = slice + 1) begin : g_slice_check
+            always @(posedge clk) begin
+                if (loaded) begin
+                    assert ({slice_shift_64[slice], slice_shift_32[slice], slice_shift_16[slice], slice_shift_8[slice],
+                             slice_shift_4[slice], slice_shift_2[slice], slice_shift_1[slice]} == $past(delay_lanes))
+                        else $error("slice %0d's copy of the lane offset is not delay_lanes one cycle late", slice);
+                end
+            end
+        end
+    endgenerate
 `endif
 
     genvar lane;
