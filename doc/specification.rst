@@ -454,6 +454,16 @@ hold equal values and are kept apart in synthesis. An RTL assertion holds
 each equal to its source one cycle earlier. The canceller's latency and its
 corrected word are unchanged.
 
+Each tap aligns its history window to the lanes with a shifter of seven
+steps, one for each bit of r. Every step is cut into ten slices of 40 bits
+(20 symbols), and each slice takes its select from a copy of r of its own,
+so that one register drives about 40 multiplexers instead of a whole step.
+The copies are loaded on the same edge as the tap's r register, which now
+feeds only the codes of the lane valid bits, and all of them are kept apart
+in synthesis. Copies whose slice reaches no lane are removed, which leaves
+45 in each tap. An RTL assertion holds each slice's copies equal to r one
+cycle earlier.
+
 Block packer
 ------------
 
