@@ -517,6 +517,38 @@ the change for C14 after its RTL and bench were committed.
        south chain left out of the OR on purpose, every one of the 12 bench
        runs fails (first at output word 8, tile 4's decisions). Top r14
        places and routes it globally (run record).
+   * - C20
+     - Placement of the top before its Vt recovery (the RTL of commit
+       f2cd027 with the merge bus's two chains) read -182.4 ps at SS from a
+       history tap's lane offset register
+       (``u_canceller/u_tap1/window_shift[6]``) through five repeaters and a
+       BUFx12f fanout tree, about 200 ps, to the tap's level register
+       (``lane_level[5]``). ``u_tap2`` failed the same way at -129.6 ps. Each
+       bit of ``window_shift`` selected one step of the 400-bit window
+       shifter, and in a synthesis of the tap alone had 205 to 256 loads.
+     - Every step of the shifter is cut into ten slices of 40 bits, and each
+       slice takes its select from a copy of the lane offset of its own,
+       loaded from the same stage on the same edge as ``window_shift`` and
+       kept in synthesis. Copies whose slice reaches no lane are removed,
+       which leaves 45 in each tap with 40 loads each (50 at most) in a
+       synthesis of the tap alone. ``window_shift`` is kept as well and
+       feeds only the lane valid codes (3 to 5 loads), since synthesis had
+       otherwise merged it into a copy. One RTL assertion per slice holds
+       its copies equal to the lane offset one cycle earlier. Icarus has no
+       ``$past``, so the reset X-check runs without it.
+     - A SAT miter in Yosys proves the new shifter, with every copy equal to
+       ``window_shift``, equal to the old one. Top bench 16 of 16 items,
+       coverage 3 of 3 items, mutants 25 of 30 and 17 of 20 with the same
+       survivors as before and none drawn in the copies (``signoff run
+       --only lock,design,bench,coverage,mutants`` at four threads).
+       ``test=workload``, ``resets``, ``delays`` and ``commit`` pass from a
+       random start at seeds 1 to 3. With one copy bit of each slice taken a
+       cycle late, every slice's assertion in both taps fails in
+       ``test=delays``. A slice's r[0] copy stuck at 0 fails 7 of the 12
+       bench runs without the assertions, but slice 7's r[6] copy taken a
+       cycle late passes all 12, so only the assertion catches a late copy.
+       The reset X-check passes and its break fails, and pytest passes (22
+       tests). No placement has run on it.
    * - CR1
      - "The pulse has left the last band register" can be read as a test of
        the registers beside the tiles, which would bring the die-wide path
