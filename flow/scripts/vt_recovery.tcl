@@ -2,8 +2,8 @@
 # (early or late), VT_ODB, VT_SDC, VT_REPORT and optionally VT_SPEF (one file,
 # or pairs of corner and file), VT_MACRO_LIBS (pairs of corner and file),
 # VT_OUT_ODB, VT_SETUP_MARGIN, VT_GUARD and VT_PATH_GUARD (ps), VT_DELAY_RATIO,
-# VT_BATCH, VT_POWER_SCENE, VT_CLOCK_TREE and VT_BREAK=keep_bad (keeps the
-# first swap that the checks reject).
+# VT_BATCH, VT_POWER_SCENE, VT_CLOCK_TREE, VT_TNS_TOLERANCE (ps) and
+# VT_BREAK=keep_bad (keeps the first swap that the checks reject).
 
 set stage $::env(VT_STAGE)
 set label "vt_recovery $stage"
@@ -24,6 +24,7 @@ set delay_ratio [setting VT_DELAY_RATIO 1.25]
 set batch_size  [setting VT_BATCH 1000]
 set tree_built  [setting VT_CLOCK_TREE [dict get {early 0 late 1} $stage]]
 set break_rule  [setting VT_BREAK ""]
+set tns_tolerance [setting VT_TNS_TOLERANCE [dict get {early 1.0 late 1e-3} $stage]]
 set spef        [setting VT_SPEF ""]
 if {$break_rule ni {"" keep_bad}} {
     puts "FAIL: $label: unknown rule to break '$break_rule'"
@@ -162,7 +163,11 @@ proc worse_than_before {now} {
             if {$::stage eq "early" && $figure eq "setup_wns" && $new >= $::floor} {
                 continue
             }
-            if {$new < $old - 1e-3} {
+            # Before the tree, TNS may fall by VT_TNS_TOLERANCE from its first
+            # value in all. Batches whose side loads moved it by 0.01 to 0.07
+            # ps were bisected for 100 to 180 s each (top r16).
+            set tolerance [expr {$figure eq "setup_tns" ? $::tns_tolerance : 1e-3}]
+            if {$new < $old - $tolerance} {
                 lappend complaints [format "%s %s %.3f -> %.3f ps" $name $figure $old $new]
             }
         }
