@@ -362,7 +362,7 @@ Runs
      - -20.6 (SS, tree stage; placed -247.2)
      - -323.9 (placed -98,122.8)
      - +6.8 (FF)
-     - RESULT_R14_OVERFLOW
+     - 93 after 30 of 50 iterations (stopped)
      - not routed
      - 216,663 after the tree (taps in, fill and decap out)
      - Top r14

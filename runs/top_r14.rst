@@ -113,7 +113,47 @@ misses its 47 ps target (50.3 ps, the free branch), and 28 SRAM pins moved
 after the chains' first round, some leading by under 35 ps at SS, so the
 leads regressed from r12.
 
+The tree stage's layout (the cells are too small to show at this scale):
+
+.. image:: img/top_cts_r14.png
+
 Global route
 ------------
 
-RESULT_GRT
+The global route ran with 50 extra iterations, as r12's. Read from its
+congestion reports after 10, 20 and 30 of them, the crowding beside tile 2's
+decision store at the band's north edge that bound r11 and r12 has nearly
+gone, and the middle of column 2 crowds instead, where the denser placement
+packs column store 2 and both its decision stores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - overflow after extra iterations 10 / 20 / 30
+     - top r12
+     - top r14
+   * - whole band
+     - 181 / 92 / 98
+     - 427 / 111 / 93
+   * - beside tile 2's decision store (x = 440 to 520 um, y from 240 um)
+     - 138 / 77 / 74
+     - 20 / 4 / 8
+   * - middle of column 2 (x = 400 to 480 um, y = 160 to 240 um)
+     - 12 / 0 / 1
+     - 297 / 53 / 32
+
+After 10 iterations, most nets named in column 2's middle belong to the decision stores (868
+mentions), column store 2 (708) and repair buffers, and 277 of the 297 are
+horizontal. Whether the denser placement or the merge chains moved the
+crowding there was not separated by a run.
+
+The route was still in its extra iterations (38 of 50, about 3.5 minutes
+each) when the session ended, and was stopped with it, so r14 has no
+global-route database, and its hook's repair_design on the placement
+estimate (commit f2cd027) has not yet been seen to finish on a top.
+
+Not run
+-------
+
+No detailed route, ECO or sign-off check ran on r14. Its placed figures
+are after the faulty recovery; its tree stage repaired from there.

@@ -12,7 +12,12 @@ recovery timed on the placement estimate written as a SPEF (commit 919c182)
 and allowed to move a WNS that stays above its floor before the tree
 (commit 9917751). Its first start was stopped in the recovery's second pass,
 where batches of swaps that moved shift mode's WNS of 3,563.750 ps by 0.002
-ps were bisected for 900 s each.
+ps were bisected for 900 s each. Its second start was stopped in the same
+pass at batch 13 of 72 after 2,551 s, where batches whose SS TNS moved by
+0.01 to 0.07 ps were bisected for 100 to 180 s each. The early stage now
+lets TNS fall by 1 ps from its first value in all (commit f12b46d), and the
+recovery was then run by hand on r16's detailed placement in a scratch
+folder, with the flow's settings and SPEF (below).
 
 Changing the recovery script changes the tile's finish stage too, which
 runs it on the routed tile. The tile's finish ran again twice, and its
@@ -59,12 +64,29 @@ slice's select from a copy of its own (Design review, C20, commit
 bac7ee6), which no placement has run on. The output buffer's worst path
 runs from ``select[6]`` to ``dec_data[11]``.
 
-Placement after the Vt recovery
--------------------------------
+Placement's Vt recovery
+-----------------------
 
-RESULT_PLACE
+With the SPEF, the recovery's first pass (SLVT to LVT) kept 56,108 swaps and
+undid 1,067 in about 22 minutes, against 126,919 kept in both passes on
+r14's wire-less timing. In the scratch run with the 1 ps TNS allowance, the
+second pass went through batches in about 10 s until the swaps' side effects
+had spent the allowance at batch 10 (SS TNS -8,840.807 to -8,841.809 ps), and
+bisection then took about 180 s a batch again::
+
+  Pass 2: 71366 LVT cells with slack above 30 ps, 7584 nets kept
+    batch 9: 64502 swapped, 1061 undone so far, 1244 s
+    batch 10: 65496 swapped, 1062 undone so far, 1417 s
+    batch 11: 66493 swapped, 1063 undone so far, 1616 s
+
+A budget on the sum only moves the point where bisection starts. The run was
+stopped there, so r16 has no recovered placement. The judge needs a
+different rule (for example, leaving out cells whose loads' drivers lie on
+failing paths) before the stage can run in the flow's time.
 
 Not run
 -------
 
-RESULT_NOTRUN
+r16 has no placed database after the recovery, no placement report on one,
+no tree stage and no global route. The history taps' slice copies (C20) and
+the recovery's TNS allowance have not run in a flow from synthesis.

@@ -115,11 +115,12 @@ structure and flow towards closure without a new routed top:
   top r14 it reported -179.5 ps where the database it wrote reads -247.2 ps.
   The placement now targets 0.68 and stops every region at an overflow of
   0.16, and the recovery times a SPEF of the estimate (commits d9e8471,
-  919c182 and 9917751). Top r16 converged in every region and places at
-  -182.4 ps (TNS -8,840.8 ps) before its recovery, with the column schedulers
-  within 58.4 ps; the canceller's history taps now bind (see
-  `runs/top_r16.rst`). The recovery on correct wires is slow (bisection of
-  batches whose TNS moves by hundredths of a ps).
+  919c182, 9917751 and f12b46d). Top r16 converged in every region and
+  places at -182.4 ps (TNS -8,840.8 ps) before its recovery, with the column
+  schedulers within 58.4 ps; the canceller's history taps now bind (see
+  `runs/top_r16.rst`). The recovery on correct wires is still too slow for
+  the flow: its second pass bisects batches whose TNS moves by hundredths
+  of a ps, and a 1 ps allowance only delays that.
 - The merge bus now runs in two chains, north and south stores (commit
   b7a87d8), after r12's worst global-route crowding held a third of a south
   store pulled to the north edge; the history taps' shifter takes a copy of
@@ -134,8 +135,8 @@ models, the RTL of both levels with both benches (all runs pass, both
 throughput goals met, 100% line and branch coverage), the tile's mutants draw,
 the tile (SIGNOFF PASS), scan at both levels with a shift simulation of all
 40 chains, the reset, Vt mix and clock-summary checks, flat timing of the
-routed tile, the floorplan rules at both levels, and CI (9 steps, 22
-minutes under load).
+routed tile, the floorplan rules at both levels, and CI (9 steps, 21
+minutes on commit 98d74b3).
 
 Open: everything in `signoff/pending`. The largest items are the top's
 timing (no routed top has the repairs after the tree), its routing (no
@@ -143,7 +144,7 @@ complete detailed route yet), the SRAM clock leads at FF, the registers' spread 
 clock's slew at the tiles on a routed top, leakage recovery on a closed top,
 and a whole sign-off run of a closed top. Known weaknesses: the placement's
 Vt recovery on correct wires bisects batches whose TNS moves by hundredths
-of a ps and took over half an hour a pass on r16; the denser placement
+of a ps, so its second pass would take hours on r16; the denser placement
 that lets global placement converge crowds the middle of column 2 in the
 global route (r14); the history taps' `window_newest` still selects 200
 bits from one register; a slice copy of the taps' select loaded a cycle
@@ -154,7 +155,7 @@ late is caught by its RTL assertion but not by the bench.
 | decided symbols per cycle, top | >= 100 | 100.0 | top bench `test=workload`, a6e71e9 |
 | decided symbols per cycle, tile | >= 12.5 | 12.645 | tile route r3 sign-off, 9008812 |
 | line and branch coverage | >= 90% | 100% / 100% at both levels | `signoff run --only coverage`, a6e71e9 |
-| mutants, top (all / control) | >= 85% / >= 70% | 83.3% / 85% (25 of 30, survivor 24 unreached, listed); 86.7% / 85% before the scheduler change | `signoff run --only mutants`, 47ac4c7; a6e71e9 |
+| mutants, top (all / control) | >= 85% / >= 70% | 83.3% / 85% (25 of 30, survivor 24 unreached, listed); 86.7% / 85% before the scheduler change | `signoff run --only mutants`, 47ac4c7, b7a87d8, bac7ee6 (same survivors); a6e71e9 |
 | tile whole sign-off run | PASS | SIGNOFF PASS, 27 checks, before and after recovery | tile route r3, 9008812; tile recovery r3, 45d39d9 |
 | tile routed setup / hold (SS / FF) | >= 0 | +27.7 ps / +13.6 ps | tile route r3, 9008812 |
 | tile static drop (sign-off) | <= 0.5% | 0.21% (VDD) | tile route r3, 9008812 |
@@ -168,7 +169,7 @@ late is caught by its RTL assertion but not by the bench.
 | top clock tree, register arrivals at SS | within 47 ps of the mean | 694.2 / 744.5 / 786.2 ps (50.3 ps off the mean); port registers within 33.5 ps (SS) / 23.8 ps (FF); placement estimate (r12: 55.2 ps) | top r14 tree stage, c3b1074, open |
 | top setup / hold after the tree and repair (SS) | >= 0 | -20.6 ps (TNS -323.9 ps) / +20.9 ps (FF hold +6.8 ps), placement estimate (r12: -27.1 ps, TNS -2,710.4 ps) | top r14 tree stage, c3b1074, open |
 | SRAM clock lead at SS / FF | 50 +/- 15 ps / >= 30 ps | +8.6 to +62.6 ps (median 53.3) / +7.1 to +44.7 ps; r12: +42.0 to +63.6 / +26.6 to +42.7 ps | top r14 tree stage, c3b1074; top r12, 1a9bd09; open |
-| top global route overflow | 0 before detailed routing | r12: 244 after 50 iterations (tile 2's decision store); r9: 0, setup -49.9 ps at SS before repair | top r12, 1a9bd09; top r9 global route again, dbb70d6; open |
+| top global route overflow | 0 before detailed routing | r14: 93 after 30 of 50 iterations (middle of column 2; stopped with the session); r12: 244 after 50 iterations (tile 2's decision store); r9: 0, setup -49.9 ps at SS before repair | top r14, c3b1074; top r12, 1a9bd09; top r9 global route again, dbb70d6; open |
 | top routed layout and GDS | exists, clean | GDS with 101,657 violations after pass 0 (r7); r9: 3,916 violations after pass 4, stopped in pass 5 | top r7 route, 4f0fcf9; top r9 route, dbb70d6; open |
 | top whole sign-off run | PASS | SIGNOFF FAIL: 14 checks pass, 14 fail | top r6 route, 5bef1ff, open |
 | top flat timing, both levels (func SS) | >= 0 | setup -1,087.5 ps, hold -206.5 ps | top r7 route, 4f0fcf9, open |
