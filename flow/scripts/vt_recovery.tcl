@@ -1,9 +1,9 @@
 # Usage: openroad -threads 4 -exit vt_recovery.tcl with env FLOW_HOME, VT_STAGE
-# (early or late), VT_ODB, VT_SDC, VT_REPORT and optionally VT_SPEF (one file,
-# or pairs of corner and file), VT_MACRO_LIBS (pairs of corner and file),
+# (early or late), VT_ODB, VT_SDC, VT_REPORT, VT_SPEF (one file, or pairs of
+# corner and file) and optionally VT_MACRO_LIBS (pairs of corner and file),
 # VT_OUT_ODB, VT_SETUP_MARGIN, VT_GUARD and VT_PATH_GUARD (ps), VT_DELAY_RATIO,
-# VT_BATCH, VT_POWER_SCENE, VT_CLOCK_TREE, VT_TNS_TOLERANCE (ps) and
-# VT_BREAK=keep_bad (keeps the first swap that the checks reject).
+# VT_BATCH, VT_POWER_SCENE, VT_CLOCK_TREE and VT_BREAK=keep_bad (keeps the
+# first swap that the checks reject).
 
 set stage $::env(VT_STAGE)
 set label "vt_recovery $stage"
@@ -24,14 +24,13 @@ set delay_ratio [setting VT_DELAY_RATIO 1.25]
 set batch_size  [setting VT_BATCH 1000]
 set tree_built  [setting VT_CLOCK_TREE [dict get {early 0 late 1} $stage]]
 set break_rule  [setting VT_BREAK ""]
-set tns_tolerance [setting VT_TNS_TOLERANCE [dict get {early 1.0 late 1e-3} $stage]]
 set spef        [setting VT_SPEF ""]
 if {$break_rule ni {"" keep_bad}} {
     puts "FAIL: $label: unknown rule to break '$break_rule'"
     exit 1
 }
-if {$stage eq "late" && $spef eq ""} {
-    puts "FAIL: $label: the late stage needs VT_SPEF"
+if {$spef eq ""} {
+    puts "FAIL: $label: VT_SPEF is needed"
     exit 1
 }
 set started [clock seconds]
@@ -64,24 +63,18 @@ foreach {corner library} [setting VT_MACRO_LIBS ""] {
 # DESIGN AND PARASITICS
 read_db $::env(VT_ODB)
 
-# PARASITICS AS SPEF
-# replace_cell, like swapMaster, takes the estimated parasitics off the nets of
-# the cell that it swaps, and nothing estimates them again within the session,
-# so the checks then read those nets without wires. On top r14's placement the
-# early stage's own figures after 126,919 swaps read -179.5 ps (TNS -6,390
-# ps) at SS, and a session of its own on the database written read -247.2 ps
-# (TNS -98,123 ps). Parasitics read from a SPEF stay on the nets: with the
-# placement estimate written as a SPEF and read here, 5,013 swaps in one
-# scheduler gave the same TNS to 0.01 ps as a fresh estimate. The early stage
-# therefore takes VT_SPEF too (the flow writes the estimate first), and
-# estimates for itself only without one, as the sessions before did.
-if {$spef ne ""} {
-    if {[llength $spef] == 1} {
-        set spef [list SS $spef FF $spef]
-    }
-    foreach {corner file} $spef {
-        read_spef -name $corner $file
-    }
+# Both stages read their parasitics from a SPEF, before the tree the
+# placement estimate written in a session of its own. replace_cell, like
+# swapMaster, takes estimated parasitics off the swapped cell's nets, and
+# nothing estimates them again here: on top r14's placement the stage's own
+# figures read -179.5 ps (TNS -6,390 ps) at SS after its swaps, where the
+# database that it wrote reads -247.2 ps (TNS -98,123 ps). Read from a SPEF,
+# 5,013 swaps gave a fresh estimate's TNS to 0.01 ps.
+if {[llength $spef] == 1} {
+    set spef [list SS $spef FF $spef]
+}
+foreach {corner file} $spef {
+    read_spef -name $corner $file
 }
 
 # SCENES
@@ -94,11 +87,7 @@ foreach mode $modes {
     sta::set_mode $mode
     foreach corner $corners {
         set scene ${corner}_$mode
-        if {$spef ne ""} {
-            define_scene $scene -mode $mode -liberty $corner_libs($corner) -spef $corner
-        } else {
-            define_scene $scene -mode $mode -liberty $corner_libs($corner)
-        }
+        define_scene $scene -mode $mode -liberty $corner_libs($corner) -spef $corner
         lappend scenes $scene
     }
 }
@@ -106,9 +95,6 @@ foreach mode $modes {
 # The wire values are kept per scene, so they follow the scenes.
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
-if {$spef eq ""} {
-    estimate_parasitics -placement
-}
 
 # read_sdc -mode does not switch to a mode that exists already, so the
 # command scene is set by hand. The helper that the SDC sources remembers its
@@ -123,10 +109,6 @@ foreach mode $modes {
     read_sdc $::env(VT_SDC)
 }
 sta::set_cmd_scene [sta::find_scene [lindex $corners 0]_func]
-
-if {$spef eq ""} {
-    estimate_parasitics -placement
-}
 set loaded [clock seconds]
 
 # FIGURES
@@ -143,11 +125,11 @@ proc figures {} {
 }
 
 # Worse figures than the first ones, as a list of complaints. WNS and TNS
-# may not drop in any scene, nor hold WNS in the late stage; before the tree,
-# a WNS that stays at or above the floor may. Before the tree,
-# hold is read on ideal clocks and the tree stage repairs it: judged there,
-# a -6 ps hold path in shift mode rejected batch after batch of top r10's
-# first thousand swaps for 0.2 ps each.
+# may not drop in any scene, nor hold WNS in the late stage. Before the tree,
+# a WNS may drop while it stays at or above the floor, and hold is read on
+# ideal clocks and the tree stage repairs it: judged there, a -6 ps hold
+# path in shift mode rejected batch after batch of top r10's first thousand
+# swaps for 0.2 ps each.
 set judged [dict get {early {setup_wns setup_tns} late {setup_wns setup_tns hold_wns}} $stage]
 proc worse_than_before {now} {
     set complaints {}
@@ -163,11 +145,7 @@ proc worse_than_before {now} {
             if {$::stage eq "early" && $figure eq "setup_wns" && $new >= $::floor} {
                 continue
             }
-            # Before the tree, TNS may fall by VT_TNS_TOLERANCE from its first
-            # value in all. Batches whose side loads moved it by 0.01 to 0.07
-            # ps were bisected for 100 to 180 s each (top r16).
-            set tolerance [expr {$figure eq "setup_tns" ? $::tns_tolerance : 1e-3}]
-            if {$new < $old - $tolerance} {
+            if {$new < $old - 1e-3} {
                 lappend complaints [format "%s %s %.3f -> %.3f ps" $name $figure $old $new]
             }
         }

@@ -131,7 +131,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_STAMPS)/resize
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp
 	@mkdir -p $(TOP_FLOW)/place
 	EST_ODB=$(TOP_RESULTS)/3_5_place_dp.odb EST_SPEF=$(CURDIR)/$(TOP_FLOW)/place/3_5_estimate.spef \
-		EST_LIBS="$(filter-out SS FF,$(filter-out %_FF.lib,$(wordlist 1,6,$(TOP_STAGE_LIBS))))" FLOW_HOME=$(FLOW_HOME) \
+		EST_LIBS="$(TOP_REPORT_LIBS)" FLOW_HOME=$(FLOW_HOME) \
 		openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/flow/scripts/estimate_spef.tcl \
 		> $(TOP_FLOW)/place/estimate_spef.log 2>&1 || { tail -n 20 $(TOP_FLOW)/place/estimate_spef.log; rm -f $@; exit 1; }
 	VT_STAGE=early VT_ODB=$(TOP_RESULTS)/3_5_place_dp.odb VT_OUT_ODB=$(TOP_RESULTS)/3_place.odb \
