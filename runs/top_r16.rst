@@ -14,10 +14,11 @@ and allowed to move a WNS that stays above its floor before the tree
 where batches of swaps that moved shift mode's WNS of 3,563.750 ps by 0.002
 ps were bisected for 900 s each. Its second start was stopped in the same
 pass at batch 13 of 72 after 2,551 s, where batches whose SS TNS moved by
-0.01 to 0.07 ps were bisected for 100 to 180 s each. The early stage now
-lets TNS fall by 1 ps from its first value in all (commit f12b46d), and the
-recovery was then run by hand on r16's detailed placement in a scratch
-folder, with the flow's settings and SPEF (below).
+0.01 to 0.07 ps were bisected for 100 to 180 s each. A 1 ps allowance on
+TNS from its first value (commit f12b46d) was tried by hand on r16's
+detailed placement in a scratch folder, with the flow's settings and SPEF
+(below), and was taken out again (commit 0cd8397), since it only delayed the
+bisection.
 
 Changing the recovery script changes the tile's finish stage too, which
 runs it on the routed tile. The tile's finish ran again twice, and its
@@ -80,13 +81,16 @@ bisection then took about 180 s a batch again::
     batch 11: 66493 swapped, 1063 undone so far, 1616 s
 
 A budget on the sum only moves the point where bisection starts. The run was
-stopped there, so r16 has no recovered placement. The judge needs a
-different rule (for example, leaving out cells whose loads' drivers lie on
-failing paths) before the stage can run in the flow's time.
+stopped there and the allowance taken out, so r16 has no recovered
+placement. The judge needs a different rule (for example, leaving out cells
+whose loads' drivers lie on failing paths) before the stage can run in the
+flow's time. The stage as it now stands (commit 0cd8397) was run again on
+r16's placement up to its second batch, which it reached as before (one
+swap undone in the first).
 
 Not run
 -------
 
 r16 has no placed database after the recovery, no placement report on one,
 no tree stage and no global route. The history taps' slice copies (C20) and
-the recovery's TNS allowance have not run in a flow from synthesis.
+the recovery on SPEF has not run in a flow from synthesis to the end of its stage.

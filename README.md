@@ -115,12 +115,12 @@ structure and flow towards closure without a new routed top:
   top r14 it reported -179.5 ps where the database it wrote reads -247.2 ps.
   The placement now targets 0.68 and stops every region at an overflow of
   0.16, and the recovery times a SPEF of the estimate (commits d9e8471,
-  919c182, 9917751 and f12b46d). Top r16 converged in every region and
+  919c182, 9917751 and 0cd8397). Top r16 converged in every region and
   places at -182.4 ps (TNS -8,840.8 ps) before its recovery, with the column
   schedulers within 58.4 ps; the canceller's history taps now bind (see
   `runs/top_r16.rst`). The recovery on correct wires is still too slow for
   the flow: its second pass bisects batches whose TNS moves by hundredths
-  of a ps, and a 1 ps allowance only delays that.
+  of a ps; a 1 ps TNS allowance only delayed that and was taken out again.
 - The merge bus now runs in two chains, north and south stores (commit
   b7a87d8), after r12's worst global-route crowding held a third of a south
   store pulled to the north edge; the history taps' shifter takes a copy of
