@@ -92,5 +92,6 @@ Not run
 -------
 
 r16 has no placed database after the recovery, no placement report on one,
-no tree stage and no global route. The history taps' slice copies (C20) and
-the recovery on SPEF has not run in a flow from synthesis to the end of its stage.
+no tree stage and no global route. The history taps' slice copies (C20)
+have not been placed, and the recovery on SPEF has not run to the end of
+its stage.
