@@ -2,8 +2,8 @@
 # (early or late), VT_ODB, VT_SDC, VT_REPORT, VT_SPEF (one file, or pairs of
 # corner and file) and optionally VT_MACRO_LIBS (pairs of corner and file),
 # VT_OUT_ODB, VT_SETUP_MARGIN, VT_GUARD and VT_PATH_GUARD (ps), VT_DELAY_RATIO,
-# VT_BATCH, VT_POWER_SCENE, VT_CLOCK_TREE and VT_BREAK=keep_bad (keeps the
-# first swap that the checks reject).
+# VT_BATCH, VT_PASSES, VT_POWER_SCENE, VT_CLOCK_TREE and VT_BREAK=keep_bad
+# (keeps the first swap that the checks reject).
 
 set stage $::env(VT_STAGE)
 set label "vt_recovery $stage"
@@ -25,12 +25,25 @@ set batch_size  [setting VT_BATCH 1000]
 set tree_built  [setting VT_CLOCK_TREE [dict get {early 0 late 1} $stage]]
 set break_rule  [setting VT_BREAK ""]
 set spef        [setting VT_SPEF ""]
+# Before the tree only SLVT moves up to LVT, which is the headroom that the
+# tree and the repairs after it need under the SLVT cap. LVT to RVT waits for
+# the routed database, where the wires are real: on top r16's placement
+# estimate, that pass's batches of a thousand swaps moved SS TNS by 0.01 to
+# 0.07 ps through cells off every failing path (slews that merge at a shared
+# load, loads on a shared driver), and bisecting each such batch to single
+# swaps took 100 to 180 s, which would have put hours into a placement whose
+# timing the tree stage rebuilds anyway.
+set passes      [setting VT_PASSES [dict get {early {1} late {1 2}} $stage]]
 if {$break_rule ni {"" keep_bad}} {
     puts "FAIL: $label: unknown rule to break '$break_rule'"
     exit 1
 }
 if {$spef eq ""} {
     puts "FAIL: $label: VT_SPEF is needed"
+    exit 1
+}
+if {![llength $passes] || [llength [lsearch -all -not -regexp $passes {^[12]$}]]} {
+    puts "FAIL: $label: VT_PASSES must list passes 1 (SLVT to LVT) and 2 (LVT to RVT), got '$passes'"
     exit 1
 }
 set started [clock seconds]
@@ -427,6 +440,10 @@ set path_guard [setting VT_PATH_GUARD 50]
 # undone at once, and the figures then decide on the rest. A swap kept against
 # the checks would fail every later batch, so the break ends the passes there.
 foreach {pass from} {1 SL 2 L} {
+    if {$pass ni $passes} {
+        puts "Pass $pass: not run at the $stage stage (VT_PASSES $passes)"
+        continue
+    }
     protect_near_paths
     set list {}
     foreach entry [candidates] {
@@ -498,8 +515,8 @@ foreach channel [list stdout $report] {
         }
     }
     puts $channel ""
-    puts $channel [format "Design     %s (%s stage, setup margin %s ps, delay ratio %s)" \
-        [$block getName] $stage $margin $delay_ratio]
+    puts $channel [format "Design     %s (%s stage, passes %s, setup margin %s ps, delay ratio %s)" \
+        [$block getName] $stage [join $passes {, }] $margin $delay_ratio]
     puts $channel [format "Swaps      %d kept, %d undone, %d checks of the figures" $swaps $undos $checks]
     puts $channel [format "Masters    %d with a higher twin of the same footprint, %d without: %s" \
         [llength [lsearch -all -not -exact [dict values $twins] ""]] [llength $unmatched] \
