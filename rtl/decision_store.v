@@ -13,7 +13,7 @@ module decision_store #(
     input  wire         fetch_valid,
     input  wire [4:0]   fetch_slot,
     input  wire [3:0]   fetch_engine,
-    input  wire [6:0]   select,          // prefetch words driven onto the merge bus
+    input  wire [6:0]   select_next,     // prefetch words for the merge bus, one cycle ahead
     input  wire [447:0] merge_in,
     output wire [447:0] merge_out,
     output reg          overflow,
@@ -55,7 +55,7 @@ module decision_store #(
         end
     end
 
-    // The benches start every register at a random value, so the check waits
+    // The benches start every register at a random value, so the checks wait
     // for a reset.
     reg reset_seen = 1'b0;
 
@@ -201,6 +201,26 @@ module decision_store #(
     always @(posedge clk) begin
         return_row <= row;
     end
+
+    // SELECT COPY
+    // The output buffer at the east end of the band drives the next select,
+    // and the store registers its own bits in step with the buffer's cut
+    // controls. Icarus has no $past, so the reset X-check runs without the
+    // copy's check.
+    reg [6:0] select;
+
+    always @(posedge clk) begin
+        select <= select_next;
+    end
+
+`ifndef __ICARUS__
+    always @(posedge clk) begin
+        if (reset_seen) begin
+            assert (select == $past(select_next))
+                else $error("the decision store's select copy is not the output buffer's next select one cycle late");
+        end
+    end
+`endif
 
     generate
         for (i = 0; i < 7; i = i + 1) begin : g_prefetch

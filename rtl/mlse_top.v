@@ -304,7 +304,7 @@ module mlse_top (
     wire [7:0]   fetch_valid;
     wire [4:0]   fetch_slot;
     wire [3:0]   fetch_engine;
-    wire [55:0]  select;
+    wire [55:0]  select_next;
     wire [447:0] merge [0:9];
     wire [447:0] merge_words;
     wire [7:0]   store_overflow;
@@ -401,7 +401,7 @@ module mlse_top (
                 .fetch_valid  (fetch_valid[x]),
                 .fetch_slot   (fetch_slot),
                 .fetch_engine (fetch_engine),
-                .select       (select[7*x +: 7]),
+                .select_next  (select_next[7*x +: 7]),
                 .merge_in     (merge[CHAIN]),
                 .merge_out    (merge[CHAIN+1]),
                 .overflow     (store_overflow[x]),
@@ -427,7 +427,7 @@ module mlse_top (
         .fetch_valid  (fetch_valid),
         .fetch_slot   (fetch_slot),
         .fetch_engine (fetch_engine),
-        .select       (select),
+        .select_next  (select_next),
         .merge        (merge_words),
         .dec_valid    (dec_valid),
         .dec_data     (dec_data)

@@ -8,7 +8,7 @@ module output_buffer #(
     output reg  [7:0]   fetch_valid,     // one per tile
     output reg  [4:0]   fetch_slot,
     output reg  [3:0]   fetch_engine,
-    output reg  [55:0]  select,          // seven prefetch words per tile
+    output wire [55:0]  select_next,     // seven prefetch words per tile, for the stores' next edge
     input  wire [447:0] merge,
     output reg          dec_valid,
     output reg  [199:0] dec_data
@@ -170,7 +170,6 @@ module output_buffer #(
 
     reg  [6:0] cut_word;             // one-hot g mod 7
     reg  [7:0] cut_byte;             // one-hot t mod 8, 0 without a cut
-    wire [2:0] second_tile = first_tile + 3'd1;
     integer    j;
 
     always @(posedge clk) begin
@@ -180,12 +179,24 @@ module output_buffer #(
         for (j = 0; j < 8; j = j + 1) begin
             cut_byte[j] <= cut_tap & (phase == j[2:0]);
         end
-        for (x = 0; x < 8; x = x + 1) begin
-            for (j = 0; j < 7; j = j + 1) begin
-                select[7*x + j] <= (j >= first_word) ? (first_tile == x[2:0]) : (second_tile == x[2:0]);
+    end
+
+    // NEXT SELECT
+    // Each decision store registers its seven select bits beside itself, on
+    // the same edge as cut_word. The buffer drives their next value, which
+    // has a whole cycle to cross the band to stores up to 600 um west.
+    wire [2:0] second_tile = first_tile + 3'd1;
+
+    genvar store;
+    genvar entry;
+
+    generate
+        for (store = 0; store < 8; store = store + 1) begin : g_select
+            for (entry = 0; entry < 7; entry = entry + 1) begin : g_entry
+                assign select_next[7*store + entry] = (entry >= first_word) ? (first_tile == store) : (second_tile == store);
             end
         end
-    end
+    endgenerate
 
     // WORD ROTATION
     // The selections are one-hot AND-OR trees, which map onto fewer cells
