@@ -735,6 +735,14 @@ pulse of the new stream reaches the fetch tap 5 cycles after it opens. An
 RTL assertion holds the buffer's copy of the valid bit and its skip
 counter's reset each equal to its source one cycle earlier.
 
+The decision stores lie under their tiles, up to about 600 um west of the
+buffer. Each store registers its own seven select bits beside itself, and
+the buffer drives their value for the next edge, which crosses the band in a
+cycle of its own. The copies load on the same edge as the buffer's cut
+controls, so the merge bus and ``dec_data`` keep their cycles. An RTL
+assertion holds each store's copy equal to the buffer's next select one
+cycle earlier.
+
 Floorplan
 =========
 
