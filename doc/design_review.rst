@@ -645,10 +645,10 @@ the change for C14 after its RTL and bench were committed.
      - The reset X-check was built without the RTL's assertions and no
        longer failed on one that fired, which turned off every assertion in
        four-state simulation and not only those that Icarus cannot build.
-     - Only the assertions that use ``$past`` are left out under Icarus, 14
-       of the RTL's 31 (in the configuration segment, the canceller and its
-       history taps, the packer, the output buffer and the top), and any
-       assertion error fails the check again.
+     - Only the assertions that use ``$past`` are left out under Icarus, 15
+       of the RTL's 32 (in the configuration segment, the canceller and its
+       history taps, the packer, the decision stores, the output buffer and
+       the top), and any assertion error fails the check again.
      - ``make reset-xcheck`` passes and fails on a broken copy, and
        ``make reset-xcheck-break`` fails.
    * - CR14
