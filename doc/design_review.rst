@@ -554,6 +554,41 @@ the change for C14 after its RTL and bench were committed.
        cycle late passes all 12, so only the assertion catches a late copy.
        The reset X-check passes and its break fails, and pytest passes (22
        tests). No placement has run on it.
+   * - C21
+     - The placement of top r16 before its Vt recovery (SS, ideal clocks,
+       placement estimate) read -104.1 ps in the output buffer, with 157
+       failing endpoints (TNS -3,556.7 ps). The worst path ran from the
+       buffer's select register (``u_output/select[6]``) through an inverter
+       and a BUFx12f with 24 loads, about 230 ps, to tile 0's decision store,
+       then along the north merge chain through stores 0 to 3 and the OR of
+       both chains, and through six cells of the rotation and alignment to
+       ``dec_data[11]``. The stores lie under their tiles, up to about 600 um
+       west of the buffer at the band's east end, so the select crossed the
+       band westward and the merge bus crossed it back in the same cycle.
+     - Each decision store registers its own seven select bits beside
+       itself, on the edge that loaded the buffer's select register, and the
+       buffer drives their next value (from ``first_word`` and
+       ``first_tile``), which has a whole cycle to cross the band. Nothing
+       else read the buffer's select register, and it is removed. No port,
+       store or output cycle changes. The copies take different inputs, and
+       in a synthesis of the buffer with the eight stores (generic cells,
+       flattened) all 56 stay apart without keep and drive 64 gates each, as
+       the buffer's bits did, so they are not marked keep. One RTL assertion
+       in each store holds its copy equal to the buffer's next select one
+       cycle earlier, once a reset has been seen. Icarus has no ``$past``,
+       so the reset X-check runs without it.
+     - Top bench 16 of 16 items, coverage 3 of 3 items, mutants 25 of 30
+       and 17 of 20 with the same survivors as before and none drawn in the
+       copies or the next select (``signoff run --only
+       lock,design,bench,coverage,mutants`` at four threads).
+       ``test=workload``, ``resets``, ``delays`` and ``commit`` pass from a
+       random start at seeds 1 to 3. With store 2's copy taken a cycle late,
+       its assertion fails in all 12 bench runs. Without that assertion the
+       bench alone fails 10 of the 12 runs, 9 of them first at output word
+       24, and only the two handshake runs pass. Store 0's copy late fails
+       the same 10 runs, and store 7's all 12. The reset X-check passes and
+       its break fails, and pytest passes (22 tests). No placement has run
+       on it.
    * - CR1
      - "The pulse has left the last band register" can be read as a test of
        the registers beside the tiles, which would bring the die-wide path
