@@ -88,3 +88,54 @@ for signals and M4 to M7 for clocks, 4 threads. After 10 extra iterations
 
 So r14's crowding came from its unconverged placement, and the density of
 0.68 stays.
+
+Clock tree and repair
+---------------------
+
+The tree stage took 33 minutes (r14: 74). Setup repair after the tree
+ended at +0.02 ps in the repair's own view (597 cells resized, 64 buffers),
+and one round of hold repair inserted 13,467 hold buffers for 14,271
+failing endpoints. The stage report, after the final detailed placement,
+reads (SS and FF, func mode, propagated clocks, placement estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top r14
+     - top r17
+   * - setup WNS / TNS at SS
+     - -20.6 / -323.9 ps
+     - -27.9 / -65.7 ps
+   * - hold WNS at SS / FF
+     - +20.9 / +6.8 ps
+     - +23.0 / +4.9 ps
+   * - registers at SS (min / mean / max, largest distance from the mean)
+     - 694.2 / 744.5 / 786.2 ps, 50.3 ps
+     - 701.7 / 737.8 / 789.4 ps, 51.5 ps
+   * - port registers off their mean at SS / FF
+     - 33.5 / 23.8 ps
+     - 50.3 / 30.6 ps
+   * - largest clock-pin slew at SS, clk / ring_clk
+     - 53.5 ps / not read
+     - 66.6 / 63.6 ps
+   * - SRAM clock leads at SS (median, range)
+     - +53.3 ps (+8.6 to +62.6)
+     - +51.7 ps (+32.3 to +63.7)
+   * - SRAM clock leads at FF (median, range)
+     - +34.6 ps (+7.1 to +44.7)
+     - +35.3 ps (+21.7 to +41.5)
+   * - cells (taps in, fill and decap out), hold buffers, SLVT share
+     - 263,806, 12,260, 3.6%
+     - 263,659, 12,762, 2.4%
+
+The worst setup path is column 0's write path of the placement, now at
+-27.9 ps: the repair sized up the inverter and the NOR2 to SLVT but left the
+SDFHx1 stage register with its 15 loads and the INVx2 with 14 (234 ps of
+slew). The next ones are column 3's ``write_slot`` into macro 4's write
+data (-8.4 ps) and the output buffer's ``select`` to ``dec_data`` (-5.9 ps,
+which C21 removes). Column by column the registers lie within 22.8 to 34.7
+ps of their means at SS; the spread over 47 ps comes from tile 4's decision
+store alone (its skid registers up to 789.4 ps), which also sets the port
+registers' figure. Five of the 48 SRAM pins stay outside the lead window
+after the chains' four rounds.
