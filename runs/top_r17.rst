@@ -136,6 +136,6 @@ slew). The next ones are column 3's ``write_slot`` into macro 4's write
 data (-8.4 ps) and the output buffer's ``select`` to ``dec_data`` (-5.9 ps,
 which C21 removes). Column by column the registers lie within 22.8 to 34.7
 ps of their means at SS; the spread over 47 ps comes from tile 4's decision
-store alone (its skid registers up to 789.4 ps), which also sets the port
-registers' figure. Five of the 48 SRAM pins stay outside the lead window
+store alone (its skid registers up to 789.4 ps). The port registers reach
+50.3 ps from their mean (latest 788.2 ps), which was not traced further. Five of the 48 SRAM pins stay outside the lead window
 after the chains' four rounds.
