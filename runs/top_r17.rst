@@ -137,5 +137,21 @@ data (-8.4 ps) and the output buffer's ``select`` to ``dec_data`` (-5.9 ps,
 which C21 removes). Column by column the registers lie within 22.8 to 34.7
 ps of their means at SS; the spread over 47 ps comes from tile 4's decision
 store alone (its skid registers up to 789.4 ps). The port registers reach
-50.3 ps from their mean (latest 788.2 ps), which was not traced further. Five of the 48 SRAM pins stay outside the lead window
-after the chains' four rounds.
+50.3 ps from their mean (latest 788.2 ps), which was not traced further.
+
+Five of the 48 SRAM pins stay outside the lead window after the chains'
+four rounds, all at FF and one at SS too. Three hang on the tiles' trunk
+with chains of 9 to 12 buffers, whose fast lead comes out at about half the
+slow one where the chain model takes 0.6::
+
+  sram                                 lead SS  lead FF  wire  buffers slow
+  g_column[1].u_column/g_macro[0]         48.0     24.3   122       10    3
+  g_column[2].u_column/g_macro[5]         32.3     23.6    32        2    0
+  g_column[3].u_column/g_macro[0]         50.5     21.7   121        9    2
+  g_tile[3].u_store                       53.6     27.4   178       12    1
+  g_tile[4].u_store                       44.8     23.8    54        2    1
+
+The tree stage also shows a difference that was not traced: the setup
+repair ended at +0.02 ps in its own view, and the stage report after the
+hold repair and the final detailed placement reads -27.9 ps on the same
+column 0 path, with the INVx2 of 14 loads at 234 ps of slew.

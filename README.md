@@ -129,6 +129,23 @@ structure and flow towards closure without a new routed top:
   reaches -20.6 ps of setup at SS after its tree stage (TNS -323.9 ps, hold
   met), but its global route crowds the middle of column 2 instead (see
   `runs/top_r14.rst`).
+- The placement's Vt recovery now runs only its first pass (SLVT to LVT)
+  before the tree, in 22 to 24 minutes with no figure worse; LVT to RVT is
+  left to the routed database (commit 26467bb). Top r17 (commit 26467bb,
+  with the history taps' slice copies) converged in global placement and
+  places at -84.9 ps (TNS -1,789.4 ps, r16 -182.4 / -8,840.8 ps); its tree
+  stage ends at -27.9 ps of setup at SS (TNS -65.7 ps) with hold met
+  (+23.0 / +4.9 ps) and SLVT at 2.4% (see `runs/top_r17.rst`). A global
+  route of r16's converged placement at the same density left no overflow
+  after 14 extra iterations, so r14's crowding came from its unconverged
+  placement.
+- Each decision store now registers its own select bits beside itself
+  (commit 4ea3ce3, Design review C21), after r16's and r17's output buffer
+  paths ran from the select register across the band and back through the
+  merge chain. Top r18 places it at -83.4 ps (TNS -594.8 ps) with no failing
+  endpoint left in the output buffer; column 0's write path from the
+  scheduler's `stage_write_bank` now binds both r17 and r18 (see
+  `runs/top_r18.rst`).
 
 Closed: the specification and review table, the bit-exact and schedule
 models, the RTL of both levels with both benches (all runs pass, both
@@ -143,10 +160,12 @@ timing (no routed top has the repairs after the tree), its routing (no
 complete detailed route yet), the SRAM clock leads at FF, the registers' spread after the tree, the ring
 clock's slew at the tiles on a routed top, leakage recovery on a closed top,
 and a whole sign-off run of a closed top. Known weaknesses: the placement's
-Vt recovery on correct wires bisects batches whose TNS moves by hundredths
-of a ps, so its second pass would take hours on r16; the denser placement
-that lets global placement converge crowds the middle of column 2 in the
-global route (r14); the history taps' `window_newest` still selects 200
+Vt recovery leaves LVT to RVT to the routed database, where on r16's
+placement estimate that pass bisected batches whose TNS moved by hundredths
+of a ps, and the late stage has not yet run on a top; scan flops cannot be
+sized by the repairs (column 0's SDFHx1 `stage_write_bank[2]` drives 15
+loads on the worst path of r17 and r18); tile 4's decision store sets the
+registers' spread after the tree (51.5 ps, every column within 34.7 ps); the history taps' `window_newest` still selects 200
 bits from one register; a slice copy of the taps' select loaded a cycle
 late is caught by its RTL assertion but not by the bench.
 
@@ -165,17 +184,17 @@ late is caught by its RTL assertion but not by the bench.
 | top's own cells at synthesis | <= 255,000 (1.5 x 170,000) | 202,545 (packer change alone) | C2 synthesis, 04df0d5 |
 | top die area (goal) | <= 291,100 um2 | 291,014 um2 | top r8, fa17db5 |
 | top floorplan rules | pass | pass (utilization 34.1% of the rows) | top r8, fa17db5 |
-| top placed WNS at SS | >= -47 ps | -182.4 ps (TNS -8,840.8 ps) before the placement's Vt recovery, global placement converged; r14 -247.2 ps after a recovery that read no wires; earlier runs: probe -201.1 ps, r12 -272.8 ps, r11 -227.9 ps, r10 -286.8 ps, r9 -255.5 ps, all after that recovery | top r16, 9917751; top r14, c3b1074; open after eight attempts |
-| top clock tree, register arrivals at SS | within 47 ps of the mean | 694.2 / 744.5 / 786.2 ps (50.3 ps off the mean); port registers within 33.5 ps (SS) / 23.8 ps (FF); placement estimate (r12: 55.2 ps) | top r14 tree stage, c3b1074, open |
-| top setup / hold after the tree and repair (SS) | >= 0 | -20.6 ps (TNS -323.9 ps) / +20.9 ps (FF hold +6.8 ps), placement estimate (r12: -27.1 ps, TNS -2,710.4 ps) | top r14 tree stage, c3b1074, open |
-| SRAM clock lead at SS / FF | 50 +/- 15 ps / >= 30 ps | +8.6 to +62.6 ps (median 53.3) / +7.1 to +44.7 ps; r12: +42.0 to +63.6 / +26.6 to +42.7 ps | top r14 tree stage, c3b1074; top r12, 1a9bd09; open |
+| top placed WNS at SS | >= -47 ps | -83.4 ps (TNS -594.8 ps) after the placement's Vt recovery, bound by column 0's write path (synthesis sizes); r17 -84.9 ps; r16 -182.4 ps before its recovery; r14 -247.2 ps after a recovery that read no wires | top r18, 4ea3ce3 (4 threads); top r17, 26467bb; top r16, 9917751; open after ten attempts |
+| top clock tree, register arrivals at SS | within 47 ps of the mean | 701.7 / 737.8 / 789.4 ps (51.5 ps off the mean, tile 4's decision store; every column within 34.7 ps); port registers within 50.3 ps (SS) / 30.6 ps (FF); placement estimate (r14: 50.3 ps) | top r17 tree stage, 26467bb, open |
+| top setup / hold after the tree and repair (SS) | >= 0 | -27.9 ps (TNS -65.7 ps) / +23.0 ps (FF hold +4.9 ps), placement estimate (r14: -20.6 ps, TNS -323.9 ps) | top r17 tree stage, 26467bb, open |
+| SRAM clock lead at SS / FF | 50 +/- 15 ps / >= 30 ps | +32.3 to +63.7 ps (median 51.7) / +21.7 to +41.5 ps (five pins miss at FF, one of them at SS too); r12: +42.0 to +63.6 / +26.6 to +42.7 ps | top r17 tree stage, 26467bb; top r12, 1a9bd09; open |
 | top global route overflow | 0 before detailed routing | r14: 93 after 30 of 50 iterations (middle of column 2; stopped with the session); r12: 244 after 50 iterations (tile 2's decision store); r9: 0, setup -49.9 ps at SS before repair | top r14, c3b1074; top r12, 1a9bd09; top r9 global route again, dbb70d6; open |
 | top routed layout and GDS | exists, clean | GDS with 101,657 violations after pass 0 (r7); r9: 3,916 violations after pass 4, stopped in pass 5 | top r7 route, 4f0fcf9; top r9 route, dbb70d6; open |
 | top whole sign-off run | PASS | SIGNOFF FAIL: 14 checks pass, 14 fail | top r6 route, 5bef1ff, open |
 | top flat timing, both levels (func SS) | >= 0 | setup -1,087.5 ps, hold -206.5 ps | top r7 route, 4f0fcf9, open |
 | top power at the workload (sign-off) | reported | 138.2 mW without the tiles | top r7 route, 4f0fcf9 |
 | top static drop (sign-off) | <= 2.5% | 0.96% / 1.06% (tiles' current left out) | top r7 route, 4f0fcf9 |
-| Vt mix, top (R / L / SL) | RVT >= 35%, SLVT <= 25% | 91.4 / 5.0 / 3.6 % after the tree; 95.6 / 1.9 / 2.5 % placed after the placement recovery (which read no wires) | top r14, c3b1074 |
+| Vt mix, top (R / L / SL) | RVT >= 35%, SLVT <= 25% | 65.5 / 32.0 / 2.4 % after the tree; 66.0 / 31.7 / 2.2 % placed after the placement recovery's first pass (27.1% SLVT before it) | top r17, 26467bb |
 
 The figures come from the runs named in the run table (`runs/runs.rst`).
 
