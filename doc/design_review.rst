@@ -553,7 +553,9 @@ the change for C14 after its RTL and bench were committed.
        bench runs without the assertions, but slice 7's r[6] copy taken a
        cycle late passes all 12, so only the assertion catches a late copy.
        The reset X-check passes and its break fails, and pytest passes (22
-       tests). No placement has run on it.
+       tests). Top r17 places it with the taps at -13.5 ps at worst (r16
+       -182.4 ps). After its tree stage no shifter path is among the ten worst
+       at SS, where a tap's register-file address reads -1.3 ps.
    * - C21
      - The placement of top r16 before its Vt recovery (SS, ideal clocks,
        placement estimate) read -104.1 ps in the output buffer, with 157
@@ -587,8 +589,14 @@ the change for C14 after its RTL and bench were committed.
        bench alone fails 10 of the 12 runs, 9 of them first at output word
        24, and only the two handshake runs pass. Store 0's copy late fails
        the same 10 runs, and store 7's all 12. The reset X-check passes and
-       its break fails, and pytest passes (22 tests). No placement has run
-       on it.
+       its break fails, and pytest passes (22 tests). Top r18 (4 threads)
+       places it at -83.4 ps with no failing endpoint in the output buffer
+       (r17 without it: 101 endpoints, -65.3 ps), and its tree stage ends at
+       -2.6 ps of setup at SS, where the output buffer's worst path from a
+       store's select copy reads -0.6 ps. The scan chains now run through
+       the copies, and two shift paths from a north store's copy into a
+       south store's prefetch registers miss hold at FF by up to 6.2 ps
+       after the tree stage's three hold rounds.
    * - CR1
      - "The pulse has left the last band register" can be read as a test of
        the registers beside the tiles, which would bring the die-wide path
