@@ -52,3 +52,55 @@ with no figure worse::
 The placed design holds 240,020 cells of its own on 36.3% of the rows.
 
 .. image:: img/top_place_r18_density.png
+
+Clock tree and repair
+---------------------
+
+The tree stage took 32 minutes at 4 threads. Setup repair resized 562 cells
+and added 55 buffers; hold repair found 15,059 failing endpoints and ran
+three rounds, the last two with 25 and 7 endpoints left at -6.9 ps (RSZ-0064
+in each). The stage report (func mode, propagated clocks, placement
+estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top r17
+     - top r18
+   * - setup WNS / TNS at SS
+     - -27.9 / -65.7 ps
+     - -2.6 / -3.2 ps
+   * - hold WNS at SS / FF
+     - +23.0 / +4.9 ps
+     - +7.0 / -6.2 ps (FF TNS -6.8 ps)
+   * - registers at SS (min / mean / max, largest distance from the mean)
+     - 701.7 / 737.8 / 789.4 ps, 51.5 ps
+     - 694.1 / 732.6 / 771.9 ps, 39.3 ps
+   * - port registers off their mean at SS / FF
+     - 50.3 / 30.6 ps
+     - 24.8 / 16.4 ps
+   * - largest clock-pin slew at SS, clk / ring_clk
+     - 66.6 / 63.6 ps
+     - 54.7 / 65.5 ps
+   * - SRAM clock leads at SS (median, range)
+     - +51.7 ps (+32.3 to +63.7)
+     - +51.6 ps (+9.9 to +63.7)
+   * - SRAM clock leads at FF (median, range)
+     - +35.3 ps (+21.7 to +41.5)
+     - +34.9 ps (+9.9 to +44.4)
+   * - cells (taps in, fill and decap out), hold buffers, SLVT share
+     - 263,659, 12,762, 2.4%
+     - 263,354, 12,382, 1.8%
+
+Setup is within 2.6 ps at SS, on column 0's write path again (-2.6 ps) and
+the output buffer's path from tile 4's select copy to ``dec_data[15]``
+(-0.6 ps). The registers' spread and the port registers now lie inside
+their targets (47 ps), for the first time on a tree stage.
+
+The two hold misses at FF are shift paths through the new select copies:
+scan stitching by location runs a chain from ``g_tile[1].u_store/select[6]``
+across the band into tile 5's prefetch register ``word[20]`` (-6.2 ps), and
+from tile 0's copy into tile 4's (-0.6 ps). The repair gave up on them in
+each round. Five SRAM pins miss their lead, tile 3's store by most (9.9 ps
+at both corners on a tap that the last round chose again, three buffers).
