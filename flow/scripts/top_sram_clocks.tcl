@@ -162,12 +162,33 @@ proc chain_delay {corner buffers distance {slowed 0}} {
     return [expr {$fixed + $per_buffer * $buffers + $per_micron * $distance + $per_slow * $slowed}]
 }
 
-# Buffers and slow buffers that make up a given delay at the slow corner.
+# Buffers and slow buffers that make up a given delay at the slow corner. A
+# slow buffer adds its delay mostly there, so of the sizes within 3 ps of the
+# nearest the one with the least delay at the fast corner is taken: in top
+# r17 three chains of 9 to 12 buffers from the tiles' trunk led by half as
+# much at FF as at SS, under the fast floor.
 proc chain_size {delay least} {
-    lassign [dict get $::delay_model [lindex $::corners 0]] fixed per_buffer per_micron per_slow
-    set buffers [expr {max($least, int(floor($delay / $per_buffer)))}]
-    set slowed [expr {min($buffers, max(0, round(($delay - $buffers * $per_buffer) / $per_slow)))}]
-    return [list $buffers $slowed]
+    lassign $::corners slow fast
+    set per_buffer [lindex [dict get $::delay_model $slow] 1]
+    set per_slow [lindex [dict get $::delay_model $slow] 3]
+    set per_buffer_fast [lindex [dict get $::delay_model $fast] 1]
+    set per_slow_fast [lindex [dict get $::delay_model $fast] 3]
+    set most [expr {max($least, int(ceil($delay / $per_buffer)))}]
+    set sizes {}
+    for {set buffers $least} {$buffers <= $most} {incr buffers} {
+        for {set slowed 0} {$slowed <= $buffers} {incr slowed} {
+            lappend sizes [list [expr {abs($buffers * $per_buffer + $slowed * $per_slow - $delay)}] \
+                [expr {$buffers * $per_buffer_fast + $slowed * $per_slow_fast}] $buffers $slowed]
+        }
+    }
+    set nearest [lindex [lsort -real -index 0 $sizes] 0 0]
+    set close {}
+    foreach size $sizes {
+        if {[lindex $size 0] <= $nearest + 3.0} {
+            lappend close $size
+        }
+    }
+    return [lrange [lindex [lsort -real -index 1 $close] 0] 2 3]
 }
 
 proc tap_distance {sram tap} {
