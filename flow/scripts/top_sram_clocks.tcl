@@ -1,6 +1,6 @@
 # ORFS sources this inside a procedure, so what the procedures below share
 # is global.
-global corners tap_points delay_model sram_cell slow_cell
+global corners tap_points delay_model sram_cell slow_cell lead_target fast_lead best_chains
 set block [ord::get_db_block]
 set corners [list [lindex $::env(CORNERS) 0] [lindex $::env(CORNERS) end]]
 set sram_cell [[ord::get_db] findMaster $::env(TOP_SRAM_CLOCK_CELL)]
@@ -384,10 +384,30 @@ proc fit_delay {srams corner} {
     return [list {*}$solution $per_slow]
 }
 
+# How far a pin's measured leads miss, the slow one from its target and the
+# fast one below its floor. Each pin's best chain so far is kept.
+proc lead_miss {sram} {
+    lassign $::corners slow fast
+    return [expr {abs([dict get $sram lead $slow] - $::lead_target) + max(0.0, $::fast_lead - [dict get $sram lead $fast])}]
+}
+
+set best_chains [dict create]
+proc keep_best {srams} {
+    foreach sram $srams {
+        set name [dict get $sram name]
+        set miss [lead_miss $sram]
+        if {![dict exists $::best_chains $name] || $miss < [dict get $::best_chains $name miss]} {
+            dict set ::best_chains $name [dict create miss $miss tap [dict get $sram tap] \
+                buffers [llength [dict get $sram chain]] slowed [dict get $sram slowed]]
+        }
+    }
+}
+
 set tolerance $::env(TOP_SRAM_LEAD_TOLERANCE)
 set moved 0
 for {set round 1} {$round <= 4} {incr round} {
     set srams [measure_srams $srams]
+    keep_best $srams
     set fitted [dict create]
     foreach corner $corners {
         dict set fitted $corner [fit_delay $srams $corner]
@@ -448,6 +468,32 @@ for {set round 1} {$round <= 4} {incr round} {
     set srams $kept
 }
 set srams [measure_srams $srams]
+keep_best $srams
+
+# BEST CHAINS
+# A miss that takes another tap can come out worse than before: on top r17's
+# placement, column 3's macro 1 ended on a late tap at 22.4 ps at SS and 14.9
+# ps at FF. A pin whose chain measured better in an earlier round goes back to
+# it, where that chain's tap net carries no other SRAM chain.
+set restored 0
+set held [lmap sram $srams {[dict get $sram tap net] getName}]
+set srams [lmap sram $srams {
+    set best [dict get $best_chains [dict get $sram name]]
+    set best_net [[dict get $best tap net] getName]
+    if {[lead_miss $sram] > [dict get $best miss] + 1.0
+            && ($best_net eq [[dict get $sram tap net] getName] || $best_net ni $held)} {
+        lappend held $best_net
+        incr restored
+        hang_chain [dict replace $sram tap [dict get $best tap] buffers [dict get $best buffers] \
+            slowed [dict get $best slowed]]
+    } else {
+        set sram
+    }
+}]
+if {$restored} {
+    set srams [measure_srams $srams]
+    utl::info FLW 942 "$restored SRAM clock pins went back to the chain that measured best."
+}
 
 # REPORT
 set report [open $::env(REPORTS_DIR)/sram_clocks.rpt w]
