@@ -155,3 +155,38 @@ The tree stage also shows a difference that was not traced: the setup
 repair ended at +0.02 ps in its own view, and the stage report after the
 hold repair and the final detailed placement reads -27.9 ps on the same
 column 0 path, with the INVx2 of 14 loads at 234 ps of slew.
+
+SRAM clock chains tried on r17's placement
+------------------------------------------
+
+Two changes to the chains (commits cc8c09e and 3d1d5ec) ran the tree
+stage again on r17's placement in a build of their own (commit 26467bb with
+both on top, 8 threads): of the chain sizes within 3 ps of the slow delay
+wanted, the one with the least fast delay is taken (more RVT buffers, fewer
+LVT ones), and after the last round a pin goes back to the chain that
+measured best in an earlier round where its tap is still free. The leads
+as the SRAM step reports them (SS / FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top r17
+     - with both changes
+   * - pins outside 50 +/- 15 ps at SS or under 30 ps at FF
+     - 5
+     - 2
+   * - range at SS, median
+     - +32.3 to +63.7 ps, 51.7 ps
+     - +22.4 to +62.5 ps, 51.5 ps
+   * - range at FF, median
+     - +21.7 to +41.5 ps, 35.3 ps
+     - +14.9 to +54.6 ps, 37.2 ps
+
+The three long chains from the tiles' trunk now meet both leads. Column 3's
+macro 1, which r17 had on a trunk tap with ten buffers at +55.6 / +41.5 ps,
+took a late tree net in the first round with three buffers and stayed there
+(+22.4 / +14.9 ps); going back did not apply, since it never measured better.
+Tile 4's decision store leads by 28.3 ps at FF. The first change alters the
+tap costs (fewer buffers), so the assignment differs from the first round
+on, which is the likely cause; it was not traced further.
