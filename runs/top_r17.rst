@@ -159,9 +159,9 @@ column 0 path, with the INVx2 of 14 loads at 234 ps of slew.
 SRAM clock chains tried on r17's placement
 ------------------------------------------
 
-Two changes to the chains (commits cc8c09e and 3d1d5ec) ran the tree
-stage again on r17's placement in a build of their own (commit 26467bb with
-both on top, 8 threads): of the chain sizes within 3 ps of the slow delay
+Two changes to the chains (commits cc8c09e and 190fce3) ran the tree
+stage again on r17's placement in a build of its own (both applied to
+commit 26467bb, 8 threads): of the chain sizes within 3 ps of the slow delay
 wanted, the one with the least fast delay is taken (more RVT buffers, fewer
 LVT ones), and after the last round a pin goes back to the chain that
 measured best in an earlier round where its tap is still free. The leads
