@@ -190,3 +190,36 @@ took a late tree net in the first round with three buffers and stayed there
 Tile 4's decision store leads by 28.3 ps at FF. The first change alters the
 tap costs (fewer buffers), so the assignment differs from the first round
 on, which is the likely cause; it was not traced further.
+
+Global route
+------------
+
+The stage's route with 50 extra iterations (resistance-aware assignment for
+the worst tenth of the nets) reported these congested places in its
+congestion reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - extra iterations
+     - 10
+     - 20
+     - 30
+   * - congested places, all
+     - 340
+     - 33
+     - 6
+   * - of them in column 2 (x = 400 to 480 um)
+     - 316
+     - 30
+     - 2
+
+From iteration 20 on, the places left lie in a stripe 4 um wide at x = 432
+to 438 um, y = 186 to 229 um, around column 2's clock tap on the band's
+centre line. The placed cells fill that stripe to 100% of its area (177 um2
+in 4 x 44 um), with column 2's logic, the top-level repair and hold buffers,
+and about a hundred buffers of the column's gated trees, where the
+neighbouring stripes hold 64 to 91%. The iterations slowed from about 2 to
+about 5 minutes each, and the route had not ended when this record was
+written, so its final overflow, the hook's repair_design and the timing on
+the global route are not recorded here.

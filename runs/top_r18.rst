@@ -104,3 +104,11 @@ across the band into tile 5's prefetch register ``word[20]`` (-6.2 ps), and
 from tile 0's copy into tile 4's (-0.6 ps). The repair gave up on them in
 each round. Five SRAM pins miss their lead, tile 3's store by most (9.9 ps
 at both corners on a tap that the last round chose again, three buffers).
+
+Global route
+------------
+
+Congested places in the route's reports after 10, 20 and 30 extra
+iterations: 308, 39 and 1 (r17: 340, 33 and 6), in the same stripe of
+column 2 around its clock tap. The route had not ended when this record was
+written.
