@@ -216,10 +216,11 @@ congestion reports:
 
 From iteration 20 on, the places left lie in a stripe 4 um wide at x = 432
 to 438 um, y = 186 to 229 um, around column 2's clock tap on the band's
-centre line. The placed cells fill that stripe to 100% of its area (177 um2
-in 4 x 44 um), with column 2's logic, the top-level repair and hold buffers,
-and about a hundred buffers of the column's gated trees, where the
-neighbouring stripes hold 64 to 91%. The iterations slowed from about 2 to
+centre line. After the tree stage the cells fill that stripe to 100% of
+its area (177 um2 in 4 x 44 um) with column 2's logic, top-level repair and
+hold buffers and about a hundred buffers of the column's gated trees, and
+the stripes from x = 412 to 468 um hold 67 to 96%, so the middle of column
+2 as a whole is packed close to full. The iterations slowed from about 2 to
 about 5 minutes each, and the route had not ended when this record was
 written, so its final overflow, the hook's repair_design and the timing on
 the global route are not recorded here.
