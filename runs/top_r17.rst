@@ -220,7 +220,29 @@ centre line. After the tree stage the cells fill that stripe to 100% of
 its area (177 um2 in 4 x 44 um) with column 2's logic, top-level repair and
 hold buffers and about a hundred buffers of the column's gated trees, and
 the stripes from x = 412 to 468 um hold 67 to 96%, so the middle of column
-2 as a whole is packed close to full. The iterations slowed from about 2 to
-about 5 minutes each, and the route had not ended when this record was
-written, so its final overflow, the hook's repair_design and the timing on
-the global route are not recorded here.
+2 as a whole is packed close to full. The route ended with no overflow after 41 extra iterations (2 h 19 min
+for the stage at 8 threads, 12.1 GB at most)::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2             2930574        926439           31.61%             0 /  0 /  0
+  M4             2996599        983752           32.83%             0 /  0 /  0
+  M6             2235087        769218           34.42%             0 /  0 /  0
+  Total         16357598       4843947           29.61%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 3340248 um
+
+The hook's repair_design on the placement estimate then took 91 seconds
+(154 slew misses, 273 buffers in 146 nets, 8 cells resized), where r12's
+had run at 600 to 1,300 nets a minute. The hook started the incremental
+route only after the repair, and the detailed placement that followed
+crashed in the router's callback::
+
+  Signal 11 received
+   2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+   3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+   4# odb::dbInst::setOrigin(int, int)
+   6# dpl::Opendp::updateDbInstLocations()
+
+The router tracks new nets only once the incremental route has started, so
+the nets that the repair made were unknown to it. The hook now starts the
+incremental route first, as the stock stage does (commit b1d196c). r17 has
+no global-route database, and its timing on the global route was not read.
