@@ -189,7 +189,9 @@ took a late tree net in the first round with three buffers and stayed there
 (+22.4 / +14.9 ps); going back did not apply, since it never measured better.
 Tile 4's decision store leads by 28.3 ps at FF. The first change alters the
 tap costs (fewer buffers), so the assignment differs from the first round
-on, which is the likely cause; it was not traced further.
+on, which is the likely cause; it was not traced further. The rest of that
+tree stage reads as r17's: setup -27.9 ps at SS (TNS -60.4 ps), hold +23.6 /
++5.1 ps, registers 51.3 ps off their mean, SLVT 2.4%.
 
 Global route
 ------------
