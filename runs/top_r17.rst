@@ -246,5 +246,5 @@ crashed in the router's callback::
 
 The router tracks new nets only once the incremental route has started, so
 the nets that the repair made were unknown to it. The hook now starts the
-incremental route first, as the stock stage does (commit b1d196c). r17 has
+incremental route first, as the stock stage does (commit 3b89b16). r17 has
 no global-route database, and its timing on the global route was not read.
