@@ -110,5 +110,51 @@ Global route
 
 Congested places in the route's reports after 10, 20 and 30 extra
 iterations: 308, 39 and 1 (r17: 340, 33 and 6), in the same stripe of
-column 2 around its clock tap. The route had not ended when this record was
+column 2 around its clock tap. The route ended with no overflow after 31
+extra iterations (2 h 9 min for the stage at 4 threads, 12.0 GB at most)::
+
+  Total         16357743       4831480           29.54%             0 /  0 /  0
+
+r17's hook had crashed after its repair (see r17's record). The hook was
+corrected on main (commit 3b89b16) while r18's route was still iterating,
+and the same change was applied to r18's worktree before the stage sourced
+the hook, so r18's stage ran the corrected hook; its content stamp was
+written by hand to match, so that the next make does not route again. The
+hook's repair_design found 173 slew misses (321 buffers in 160 nets, 13
+cells resized), and the detailed placement and incremental route after it
+ran through.
+
+The two readings of timing after the stage disagree by far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics
+     - setup WNS / TNS at SS
+     - hold WNS at SS / FF
+   * - global route (the hook's own figures)
+     - -1,159.9 / -315,946.3 ps
+     - -260.7 / -230.8 ps
+   * - placement estimate (stage report on ``5_1_grt.odb``)
+     - -0.3 / -0.6 ps
+     - +7.0 / -6.2 ps
+
+On the global route's parasitics the worst paths end at column 2's macro
+write registers (``g_macro[3].write_data[55]`` at -1,159.9 ps), and hold
+fails by 260 ps, which points at the clock nets' parasitics rather than
+the data paths; the hook also counts 702 slew and 4 capacitance misses on
+them. The cause was not found before this record was written. The
+placement estimate keeps the tree stage's figures: the registers within
+39.3 ps of their mean, the port registers within 24.8 ps (SS) and 16.4 ps
+(FF).
+
+Detailed route
+--------------
+
+The detailed route with the router's full passes and the timing ECO after
+it (``make top-route``, 8 threads, with the ECO's hold-leftover step of
+commit 2eb06a6 and the hook of 3b89b16 on top of 4ea3ce3) was started at
+11:16 UTC, the global route's zero overflow and the placement estimate
+being met; whether the global route's parasitics or the estimate is right
+is what its extraction will show. It had not ended when this record was
 written.

@@ -188,7 +188,7 @@ late is caught by its RTL assertion but not by the bench.
 | top clock tree, register arrivals at SS | within 47 ps of the mean | 701.7 / 737.8 / 789.4 ps (51.5 ps off the mean, tile 4's decision store; every column within 34.7 ps); port registers within 50.3 ps (SS) / 30.6 ps (FF); placement estimate (r14: 50.3 ps) | top r17 tree stage, 26467bb, open |
 | top setup / hold after the tree and repair (SS) | >= 0 | -27.9 ps (TNS -65.7 ps) / +23.0 ps (FF hold +4.9 ps), placement estimate (r14: -20.6 ps, TNS -323.9 ps) | top r17 tree stage, 26467bb, open |
 | SRAM clock lead at SS / FF | 50 +/- 15 ps / >= 30 ps | +32.3 to +63.7 ps (median 51.7) / +21.7 to +41.5 ps (five pins miss at FF, one of them at SS too); r12: +42.0 to +63.6 / +26.6 to +42.7 ps | top r17 tree stage, 26467bb; top r12, 1a9bd09; open |
-| top global route overflow | 0 before detailed routing | r18: 308 / 39 / 1 congested places after 10 / 20 / 30 extra iterations; r17: 340 / 33 / 6 and none after 41 (its hook then crashed, fixed in 3b89b16), all but a few in a 4 um stripe of column 2 packed to 100% (x = 432 to 438 um) within a middle packed to 67 to 96%; r18's route had not ended when this was written; r16's placement without a tree: none after 14; r14: 93 overflow after 30 | top r18, 4ea3ce3; top r17, 26467bb; top r16 probe, 9917751; top r14, c3b1074; open |
+| top global route overflow | 0 before detailed routing | 0 after 31 extra iterations (308 / 39 / 1 congested places after 10 / 20 / 30), but its own parasitics read setup -1,159.9 ps and hold -260.7 ps at SS where the placement estimate reads -0.3 / +7.0 ps, not explained; r17: 0 after 41 (its hook then crashed, fixed in 3b89b16); r16's placement without a tree: none after 14 | top r18, 4ea3ce3 (hook of 3b89b16); top r17, 26467bb; top r16 probe, 9917751; open |
 | top routed layout and GDS | exists, clean | GDS with 101,657 violations after pass 0 (r7); r9: 3,916 violations after pass 4, stopped in pass 5 | top r7 route, 4f0fcf9; top r9 route, dbb70d6; open |
 | top whole sign-off run | PASS | SIGNOFF FAIL: 14 checks pass, 14 fail | top r6 route, 5bef1ff, open |
 | top flat timing, both levels (func SS) | >= 0 | setup -1,087.5 ps, hold -206.5 ps | top r7 route, 4f0fcf9, open |
