@@ -154,7 +154,7 @@ Detailed route
 The detailed route with the router's full passes and the timing ECO after
 it (``make top-route``, 8 threads, with the ECO's hold-leftover step of
 commit 2eb06a6 and the hook of 3b89b16 on top of 4ea3ce3) was started at
-11:16 UTC, the global route's zero overflow and the placement estimate
+about 11:12 UTC, the global route's zero overflow and the placement estimate
 being met; whether the global route's parasitics or the estimate is right
 is what its extraction will show. It had not ended when this record was
 written.

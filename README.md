@@ -145,7 +145,19 @@ structure and flow towards closure without a new routed top:
   merge chain. Top r18 places it at -83.4 ps (TNS -594.8 ps) with no failing
   endpoint left in the output buffer; column 0's write path from the
   scheduler's `stage_write_bank` now binds both r17 and r18 (see
-  `runs/top_r18.rst`).
+  `runs/top_r18.rst`). r18's tree stage ends at -2.6 ps of setup at SS with
+  the registers within 39.3 ps and the port registers within 24.8 ps of
+  their means, inside the 47 ps targets for the first time; two scan shift
+  paths through the new copies miss hold at FF by up to 6.2 ps.
+- Top r18's global route ends with no overflow after 31 extra iterations.
+  r17's had too (41), but its hook's detailed placement after repair_design
+  crashed in the router's callback; the hook now starts the incremental
+  route first (commit 3b89b16). On its own parasitics r18's global route
+  reads -1,159.9 ps of setup and -260.7 ps of hold at SS, where the
+  placement estimate of the same database reads -0.3 / +7.0 ps; the cause
+  is not yet known. Its detailed route and timing ECO were started and had
+  not ended when this was written. The ECO now gives endpoints that the
+  hold repair leaves a hold buffer each (commit 2eb06a6).
 
 Closed: the specification and review table, the bit-exact and schedule
 models, the RTL of both levels with both benches (all runs pass, both
@@ -185,9 +197,9 @@ late is caught by its RTL assertion but not by the bench.
 | top die area (goal) | <= 291,100 um2 | 291,014 um2 | top r8, fa17db5 |
 | top floorplan rules | pass | pass (utilization 34.1% of the rows) | top r8, fa17db5 |
 | top placed WNS at SS | >= -47 ps | -83.4 ps (TNS -594.8 ps) after the placement's Vt recovery, bound by column 0's write path (synthesis sizes); r17 -84.9 ps; r16 -182.4 ps before its recovery; r14 -247.2 ps after a recovery that read no wires | top r18, 4ea3ce3 (4 threads); top r17, 26467bb; top r16, 9917751; open after ten attempts |
-| top clock tree, register arrivals at SS | within 47 ps of the mean | 701.7 / 737.8 / 789.4 ps (51.5 ps off the mean, tile 4's decision store; every column within 34.7 ps); port registers within 50.3 ps (SS) / 30.6 ps (FF); placement estimate (r14: 50.3 ps) | top r17 tree stage, 26467bb, open |
-| top setup / hold after the tree and repair (SS) | >= 0 | -27.9 ps (TNS -65.7 ps) / +23.0 ps (FF hold +4.9 ps), placement estimate (r14: -20.6 ps, TNS -323.9 ps) | top r17 tree stage, 26467bb, open |
-| SRAM clock lead at SS / FF | 50 +/- 15 ps / >= 30 ps | +32.3 to +63.7 ps (median 51.7) / +21.7 to +41.5 ps (five pins miss at FF, one of them at SS too); r12: +42.0 to +63.6 / +26.6 to +42.7 ps | top r17 tree stage, 26467bb; top r12, 1a9bd09; open |
+| top clock tree, register arrivals at SS | within 47 ps of the mean | 694.1 / 732.6 / 771.9 ps (39.3 ps off the mean); port registers within 24.8 ps (SS) / 16.4 ps (FF); placement estimate (r17: 51.5 ps, tile 4's decision store) | top r18 tree stage, 4ea3ce3 (4 threads); met on the placement estimate, not yet on a routed top |
+| top setup / hold after the tree and repair (SS) | >= 0 | -2.6 ps (TNS -3.2 ps) / +7.0 ps; FF hold -6.2 ps on two scan shift paths through the stores' select copies; placement estimate (r17: -27.9 ps, TNS -65.7 ps) | top r18 tree stage, 4ea3ce3, open |
+| SRAM clock lead at SS / FF | 50 +/- 15 ps / >= 30 ps | r17: +32.3 to +63.7 ps / +21.7 to +41.5 ps, five pins miss at FF; with the chain changes of cc8c09e and 190fce3 on r17's placement two pins miss (+22.4 / +14.9 ps on a late tap, and +28.3 ps at FF); r18: +9.9 to +63.7 / +9.9 to +44.4 ps | top r17, 26467bb; top r18, 4ea3ce3; open |
 | top global route overflow | 0 before detailed routing | 0 after 31 extra iterations (308 / 39 / 1 congested places after 10 / 20 / 30), but its own parasitics read setup -1,159.9 ps and hold -260.7 ps at SS where the placement estimate reads -0.3 / +7.0 ps, not explained; r17: 0 after 41 (its hook then crashed, fixed in 3b89b16); r16's placement without a tree: none after 14 | top r18, 4ea3ce3 (hook of 3b89b16); top r17, 26467bb; top r16 probe, 9917751; open |
 | top routed layout and GDS | exists, clean | GDS with 101,657 violations after pass 0 (r7); r9: 3,916 violations after pass 4, stopped in pass 5 | top r7 route, 4f0fcf9; top r9 route, dbb70d6; open |
 | top whole sign-off run | PASS | SIGNOFF FAIL: 14 checks pass, 14 fail | top r6 route, 5bef1ff, open |
