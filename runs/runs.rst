@@ -386,3 +386,23 @@ Runs
      - not routed
      - 35,523 placed (taps included)
      - Top r15 and r16
+   * - top r17
+     - top
+     - tree stage; global route with no overflow after 41 extra iterations, its hook crashed after repair_design (commit 26467bb, 8 threads)
+     - -27.9 (SS, tree stage; placed -84.9)
+     - -65.7 (placed -1,789.2)
+     - +4.9 (FF)
+     - 0 after 41 extra iterations
+     - not routed
+     - 216,649.8 after the tree (taps in, fill and decap out)
+     - Top r17
+   * - top r18
+     - top
+     - global route with no overflow after 31 extra iterations; detailed route started (commit 4ea3ce3, 4 threads to the global route)
+     - -2.6 (SS, tree stage; placed -83.4; -1,159.9 on the global route's parasitics)
+     - -3.2 (placed -594.8)
+     - -6.2 (FF, two scan shift paths)
+     - 0 after 31 extra iterations
+     - detailed route running when recorded
+     - 216,597.4 after the tree (taps in, fill and decap out)
+     - Top r18
