@@ -398,11 +398,11 @@ Runs
      - Top r17
    * - top r18
      - top
-     - global route with no overflow after 31 extra iterations; detailed route started (commit 4ea3ce3, 4 threads to the global route)
+     - global route with no overflow after 31 extra iterations; detailed route stopped in its pin access (commit 4ea3ce3, 4 threads to the global route)
      - -2.6 (SS, tree stage; placed -83.4; -1,159.9 on the global route's parasitics)
      - -3.2 (placed -594.8)
      - -6.2 (FF, two scan shift paths)
      - 0 after 31 extra iterations
-     - detailed route running when recorded
+     - not routed
      - 216,597.4 after the tree (taps in, fill and decap out)
      - Top r18

@@ -156,5 +156,6 @@ it (``make top-route``, 8 threads, with the ECO's hold-leftover step of
 commit 2eb06a6 and the hook of 3b89b16 on top of 4ea3ce3) was started at
 about 11:12 UTC, the global route's zero overflow and the placement estimate
 being met; whether the global route's parasitics or the estimate is right
-is what its extraction will show. It had not ended when this record was
-written.
+is what its extraction will show. The session had to land before the route
+could run a pass, so it was stopped in its pin access. No top has a
+detailed route from the full passes yet.

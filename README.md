@@ -155,8 +155,8 @@ structure and flow towards closure without a new routed top:
   route first (commit 3b89b16). On its own parasitics r18's global route
   reads -1,159.9 ps of setup and -260.7 ps of hold at SS, where the
   placement estimate of the same database reads -0.3 / +7.0 ps; the cause
-  is not yet known. Its detailed route and timing ECO were started and had
-  not ended when this was written. The ECO now gives endpoints that the
+  is not yet known. Its detailed route was started and stopped in its pin
+  access when the session landed. The ECO now gives endpoints that the
   hold repair leaves a hold buffer each (commit 2eb06a6).
 
 Closed: the specification and review table, the bit-exact and schedule
