@@ -165,7 +165,7 @@ throughput goals met, 100% line and branch coverage), the tile's mutants draw,
 the tile (SIGNOFF PASS), scan at both levels with a shift simulation of all
 40 chains, the reset, Vt mix and clock-summary checks, flat timing of the
 routed tile, the floorplan rules at both levels, and CI (9 steps, 21
-minutes on commit 98d74b3).
+minutes on commit ae6d081).
 
 Open: everything in `signoff/pending`. The largest items are the top's
 timing (no routed top has the repairs after the tree), its routing (no
