@@ -140,13 +140,54 @@ The two readings of timing after the stage disagree by far:
      - +7.0 / -6.2 ps
 
 On the global route's parasitics the worst paths end at column 2's macro
-write registers (``g_macro[3].write_data[55]`` at -1,159.9 ps), and hold
-fails by 260 ps, which points at the clock nets' parasitics rather than
-the data paths; the hook also counts 702 slew and 4 capacitance misses on
-them. The cause was not found before this record was written. The
-placement estimate keeps the tree stage's figures: the registers within
-39.3 ps of their mean, the port registers within 24.8 ps (SS) and 16.4 ps
-(FF).
+write registers (``g_macro[3].write_data[55]`` at -1,159.9 ps), and the hook
+also counts 702 slew and 4 capacitance misses on them.
+
+Cause: detours
+~~~~~~~~~~~~~~
+
+A later session read ``5_1_grt.odb`` back (the database holds its routes)
+with the stage report's libraries and views, and timed it on the global
+route's parasitics: setup -1,159.9 ps (TNS -315,946.3) and hold -260.7 ps at
+SS, -215.8 / -230.8 ps at FF, the hook's figures to the 0.1 ps. The same
+session on the placement estimate read -0.3 and +7.0 ps, so the two readings
+differ only in the wires.
+
+The worst path (from ``u_scheduler/write_slot[9]``) has three nets far
+heavier on the route than on the estimate: ``write_slot[9]`` at 77.6 fF,
+``_09868_`` at 86.9 fF and ``g_macro[3].write_word[55]`` at 46.8 fF, where
+the estimate gives the last 9.2 fF. Slews reach 1,251 ps. ``write_word[55]``
+joins two pins 21.6 um and 28.4 um apart, and its guides run west to
+x = 401 um and south to y = 148 um before they come back. The worst hold
+path is the same fault on a clock net: the leaf of slot 21's gated clock
+in column 2 carries 71.9 fF, so the capturing register's clock comes late.
+
+The route cleared its overflow by such detours. The detour count of the
+global-route hook (``route_detours.tcl``, commit 95ae538 on its branch, run
+on this database by itself) finds 526 of 263,538 nets with guides longer
+than twice their pins' half-perimeter plus 20 um, 63,233 um beyond their
+half-perimeters, the longest 643.5 um on an 80.8 um span::
+
+    240 to  260     80     (column 1, x of its first pin channel 242.5 to 252.7)
+    420 to  440    132     (column 2, first pin channel 425.4 to 435.6)
+    440 to  460    108
+    600 to  620    163     (column 3, first pin channel 608.3 to 618.5)
+    elsewhere       43
+
+Nearly all lie in the band's middle at the x of a column's first pin
+channel, where the column's write and read logic gathers; column 2's
+detoured nets have their pins at y = 175 to 229 um, between its macro rows.
+There the cells are packed to 0.75 to 0.84 of the rows (0.84 in column 2),
+while each column region's rows are used to 0.41 and the west end's to
+0.51 (0.33 and 0.43 at global placement): the placement's target density
+of 0.68, with the last global placement stopped at an overflow of 0.16,
+caps the middles and the wires pull the cells up to it. The route's
+report after the hook still shows one congested place there (x = 431.5 um,
+y = 194.4 um, capacity 21, usage 22).
+
+Two runs follow from this (records of their own): the same tree stage
+routed again at the layer adjustment that the router named (GRT-0704,
+19% in place of 25%), and top r19, placed at a target density of 0.60.
 
 Detailed route
 --------------
@@ -159,3 +200,7 @@ being met; whether the global route's parasitics or the estimate is right
 is what its extraction will show. The session had to land before the route
 could run a pass, so it was stopped in its pin access. No top has a
 detailed route from the full passes yet.
+
+It was not started again. The detoured wires would be the detailed route's
+too, since the router follows the guides, and at -1,159.9 ps on them the
+route's timing is not near its target.
