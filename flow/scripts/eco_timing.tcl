@@ -90,6 +90,37 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -ver
 set hold_cells [get_lib_cells [lmap cell $::env(HOLD_BUFFER_CELLS) {string cat */ $cell}]]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# HOLD LEFTOVERS
+# The hold repair gives up on some endpoints (RSZ-0064): top r18's tree stage
+# kept two shift paths through the decision stores' select copies at -6.2
+# and -0.6 ps at FF through three rounds. Each endpoint still under the
+# margin gets a hold buffer of its own in front of its pin, while its setup
+# slack leaves room for one, for at most four rounds.
+set hold_cell [lindex [get_lib_cells */HB2xp67_ASAP7_75t_R] 0]
+set leftovers 0
+for {set round 1} {$round <= 4} {incr round} {
+    # A pin's setup slack is read only once every path end is read, since
+    # the query frees the path ends (reading one afterwards crashes).
+    set ends [lmap end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max [expr {$::env(ECO_HOLD_MARGIN) - 0.001}]] {get_property $end endpoint}]
+    set pins {}
+    foreach pin $ends {
+        set setup [get_property $pin slack_max]
+        if {[string is double -strict $setup] && $setup > $::env(ECO_SETUP_MARGIN) + 40} {
+            lappend pins $pin
+        }
+    }
+    if {![llength $pins]} {
+        break
+    }
+    foreach pin $pins {
+        incr leftovers
+        insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+            -buffer_name eco_hold_$leftovers -net_name eco_hold_net_$leftovers
+    }
+    utl::info FLW 963 "Hold leftovers, round $round: [llength $pins] endpoints under the margin took a hold buffer each."
+}
 set_dont_use $hold_cells
 
 # PLACEMENT
