@@ -4,11 +4,14 @@
 # that went through 600 to 1,300 nets a minute, where the whole stage has
 # 254,520; top r9's route, with none left, took 34 minutes. The misses that
 # the global route's parasitics still show are counted below, and the timing
-# ECO on the routed database reads extracted parasitics.
+# ECO on the routed database reads extracted parasitics. The incremental
+# route starts first, so that it tracks the nets that the repair makes and
+# routes them at its end: on top r17, with the repair ahead of it, the
+# detailed placement crashed in the router's callback (GlobalRouter::
+# addDirtyNet) on a net that it did not know.
+global_route -start_incremental
 estimate_parasitics -placement
 repair_design_helper
-
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -resistance_aware \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
