@@ -104,8 +104,13 @@ for {set round 1} {$round <= 4} {incr round} {
     # the query frees the path ends (reading one afterwards crashes).
     set ends [lmap end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
         -slack_max [expr {$::env(ECO_HOLD_MARGIN) - 0.001}]] {get_property $end endpoint}]
+    # Output ports are left to the hold repair, since a port takes no buffer
+    # in front of itself.
     set pins {}
     foreach pin $ends {
+        if {[$pin is_top_level_port]} {
+            continue
+        }
         set setup [get_property $pin slack_max]
         if {[string is double -strict $setup] && $setup > $::env(ECO_SETUP_MARGIN) + 40} {
             lappend pins $pin
