@@ -25,3 +25,16 @@ proc global_route {args} {
     }
     global_route_stock {*}$args
 }
+
+# LAYER ADJUSTMENT
+# The floorplan keeps the platform's 25% off every routing layer. Top r18's
+# route cleared its overflow only by detours: 526 nets took guides more than
+# twice their half-perimeter plus 20 um, nearly all at the mouths of the
+# columns' first pin channels, some of them 440 to 640 um long on spans of
+# 40 to 80 um, and on those wires the route read -1,159.9 ps of setup at SS
+# where the placement estimate read -0.3 ps. The router itself names the
+# adjustment at which it would have needed no extra iteration (GRT-0704), and
+# the route takes that one.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    $::env(TOP_GRT_LAYER_ADJUSTMENT)
+utl::info FLW 991 "Layer adjustment $::env(TOP_GRT_LAYER_ADJUSTMENT) on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)."
