@@ -17,6 +17,11 @@ global_route -end_incremental -allow_congestion -resistance_aware \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 write_guides $::env(RESULTS_DIR)/route.guide
 
+# DETOURS
+# A route without overflow can still have paid for it in detours (top r18).
+source $::env(FLOW_SCRIPTS)/route_detours.tcl
+route_detours $::env(REPORTS_DIR)/route_detours.rpt
+
 # TIMING ON THE GLOBAL ROUTE
 # The stage's own metrics are off at this size, so the figures that decide
 # whether detailed routing may start are written here.
