@@ -29,12 +29,12 @@ proc global_route {args} {
 # LAYER ADJUSTMENT
 # The floorplan keeps the platform's 25% off every routing layer. Top r18's
 # route cleared its overflow only by detours: 526 nets took guides more than
-# twice their half-perimeter plus 20 um, nearly all at the mouths of the
-# columns' first pin channels, some of them 440 to 640 um long on spans of
-# 40 to 80 um, and on those wires the route read -1,159.9 ps of setup at SS
-# where the placement estimate read -0.3 ps. The router itself names the
-# adjustment at which it would have needed no extra iteration (GRT-0704), and
-# the route takes that one.
+# twice their half-perimeter plus 20 um, nearly all in the band's middle at
+# the x of a column's first pin channel, some of them 440 to 640 um long on
+# spans of 40 to 80 um, and on those wires the route read -1,159.9 ps of
+# setup at SS where the placement estimate read -0.3 ps. The route's
+# GRT-0704 message named 19%, and at 19% the same tree stage routed with 14
+# extra iterations instead of 31, 139 detours and -34.8 ps at SS.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     $::env(TOP_GRT_LAYER_ADJUSTMENT)
 utl::info FLW 991 "Layer adjustment $::env(TOP_GRT_LAYER_ADJUSTMENT) on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)."
