@@ -163,7 +163,7 @@ path is the same fault on a clock net: the leaf of slot 21's gated clock
 in column 2 carries 71.9 fF, so the capturing register's clock comes late.
 
 The route cleared its overflow by such detours. The detour count of the
-global-route hook (``route_detours.tcl``, commit 95ae538 on its branch, run
+global-route hook (``route_detours.tcl``, commit 2f8b6af, run
 on this database by itself) finds 526 of 263,538 nets with guides longer
 than twice their pins' half-perimeter plus 20 um, 63,233 um beyond their
 half-perimeters, the longest 643.5 um on an 80.8 um span::
@@ -185,9 +185,63 @@ caps the middles and the wires pull the cells up to it. The route's
 report after the hook still shows one congested place there (x = 431.5 um,
 y = 194.4 um, capacity 21, usage 22).
 
-Two runs follow from this (records of their own): the same tree stage
-routed again at the layer adjustment that the router named (GRT-0704,
-19% in place of 25%), and top r19, placed at a target density of 0.60.
+Two runs follow from this: the same tree stage routed again at the layer
+adjustment that the router named (GRT-0704, 19% in place of 25%; below),
+and top r19, placed at a target density of 0.60 (a record of its own).
+
+Second global route: layer adjustment 19%
+------------------------------------------
+
+r18's tree stage (``4_cts.odb`` as above) routed again in the same build,
+with the hook before the route setting the adjustment that the route's
+GRT-0704 message had named (commit 1054845 on r18's branch, 4 threads).
+The derated resources rise by 5.9% on M2 and 13.6% on M6 and by 0.9 to 2.4%
+on M3 to M5 (M7 is held by its reserved tracks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - adjustment 25% (first route)
+     - adjustment 19%
+   * - congested places after 10 extra iterations
+     - 308
+     - 77
+   * - extra iterations to no overflow
+     - 31
+     - 14
+   * - route time (global_route alone) / stage
+     - 85.5 min / 2 h 9 min
+     - 34.3 min / 1 h 16 min
+   * - total wire length
+     - 3,329,730 um
+     - 3,252,606 um
+   * - detours (guides over 2 x half-perimeter + 20 um)
+     - 526 nets, 63,233 um beyond
+     - 139 nets, 13,575 um beyond
+   * - longest detour (guides on half-perimeter)
+     - 643.5 um on 80.8 um
+     - 310.1 um on 68.0 um
+   * - setup WNS / TNS at SS, route's parasitics
+     - -1,159.9 / -315,946.3 ps
+     - -34.8 / -4,995.9 ps
+   * - hold WNS at SS / FF, route's parasitics
+     - -260.7 / -230.8 ps
+     - +6.2 / -7.6 ps (FF TNS -16.8 ps)
+   * - slew / capacitance misses, route's parasitics
+     - 702 / 4
+     - 287 / 0
+
+The hook's repair_design was the same as before (173 slew misses, 321
+buffers in 160 nets, 13 cells resized), since it reads the placement
+estimate. The worst paths on the route's parasitics are the column
+schedulers' again (column 1's ``stage_ahead[2][4]`` at -34.8 ps, column 0's
+``g_engine[18].granted_offer`` at -32.3 ps), and the canceller's first
+history macro's read address at -26.3 ps. The remaining detours lie where
+the first route's did (31 by column 1's first pin channel, 55 by column
+2's, 46 by column 3's). Setup within 47 ps (5% of the period) and no
+overflow are the figures on which detailed routing may start, so it was
+started on this route.
 
 Detailed route
 --------------
