@@ -406,3 +406,13 @@ Runs
      - not routed
      - 216,597.4 after the tree (taps in, fill and decap out)
      - Top r18
+   * - top r19
+     - top
+     - global route with no overflow after 13 extra iterations at the 19% layer adjustment (commit 95ae538 on its branch, target density 0.60, 8 threads)
+     - +0.1 (SS, tree stage's own view; placed -128.1; -34.9 on the global route's parasitics)
+     - placed -1,572.8; -2,952.3 on the global route's parasitics
+     - -6.5 (FF, global route's parasitics)
+     - 0 after 13 extra iterations
+     - not routed
+     - 35,615.1 placed (taps included)
+     - Top r19
