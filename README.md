@@ -153,11 +153,21 @@ structure and flow towards closure without a new routed top:
   r17's had too (41), but its hook's detailed placement after repair_design
   crashed in the router's callback; the hook now starts the incremental
   route first (commit 3b89b16). On its own parasitics r18's global route
-  reads -1,159.9 ps of setup and -260.7 ps of hold at SS, where the
-  placement estimate of the same database reads -0.3 / +7.0 ps; the cause
-  is not yet known. Its detailed route was started and stopped in its pin
-  access when the session landed. The ECO now gives endpoints that the
-  hold repair leaves a hold buffer each (commit 2eb06a6).
+  read -1,159.9 ps of setup and -260.7 ps of hold at SS, where the
+  placement estimate of the same database reads -0.3 / +7.0 ps. The cause
+  is detours: the route cleared its overflow by sending 526 nets around the
+  columns' packed middles (guides over twice the pins' half-perimeter plus
+  20 um, up to 643.5 um on an 80.8 um span); the worst path's write data
+  net carries 46.8 fF where the estimate gives 9.2 fF. The global-route
+  hook now counts such detours (commit 2f8b6af). At the layer adjustment
+  that the router named (19% in place of the platform's 25%, commit
+  1054845), the same tree stage routed with 14 extra iterations, 139
+  detours and -34.8 ps of setup (hold +6.2 / -7.6 ps at SS / FF) on the
+  route's own parasitics, and its detailed route was started on that
+  route (see `runs/top_r18.rst`). Top r19, placed at a target density of
+  0.60, routed with 128 detours and -34.9 ps but placed at -128.1 ps, so
+  the flow keeps 0.68 (see `runs/top_r19.rst`). The ECO now gives
+  endpoints that the hold repair leaves a hold buffer each (commit 2eb06a6).
 
 Closed: the specification and review table, the bit-exact and schedule
 models, the RTL of both levels with both benches (all runs pass, both
