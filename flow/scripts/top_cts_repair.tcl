@@ -26,8 +26,17 @@ source $::env(FLOW_SCRIPTS)/top_sram_clocks.tcl
 # hold still misses.
 set cells_before [llength [$block getInsts]]
 set setup_repair [expr {[info exists ::env(TOP_SETUP_REPAIR)] ? $::env(TOP_SETUP_REPAIR) : 1}]
+# The setup repair may also size the scan flops and change their Vt. SDF*
+# is in the list of unused cells for the whole flow, since synthesis must
+# not map to them, so until now no repair could touch a scan flop: column
+# 0's write path in r17 and r18 starts at an SDFHx1 with 15 loads. On the
+# routed tile's tree stage, a setup repair with a margin of 80 ps changed 6
+# scan flops with them allowed and none without.
+set scan_flops [get_lib_cells */SDFH*]
 if {$setup_repair} {
+    unset_dont_use $scan_flops
     repair_timing_helper -setup
+    set_dont_use $scan_flops
 }
 if {$::env(TOP_HOLD_REPAIR)} {
     set hold_cells [get_lib_cells [lmap cell $::env(HOLD_BUFFER_CELLS) {string cat */ $cell}]]
