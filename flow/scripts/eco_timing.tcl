@@ -86,7 +86,12 @@ foreach net [routed_signal_nets $block] {
 
 remove_fillers
 global_route -start_incremental -allow_congestion
+# Scan flops may be sized and change their Vt in the setup repair, as in
+# the top's tree stage (top_cts_repair.tcl gives the reason).
+set scan_flops [get_lib_cells */SDFH*]
+unset_dont_use $scan_flops
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+set_dont_use $scan_flops
 set hold_cells [get_lib_cells [lmap cell $::env(HOLD_BUFFER_CELLS) {string cat */ $cell}]]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
