@@ -597,6 +597,32 @@ the change for C14 after its RTL and bench were committed.
        the copies, and two shift paths from a north store's copy into a
        south store's prefetch registers miss hold at FF by up to 6.2 ps
        after the tree stage's three hold rounds.
+   * - C22
+     - Top r18's global route ended with no overflow, but on its own
+       parasitics it read -1,159.9 ps of setup and -260.7 ps of hold at SS,
+       where the placement estimate of the same database read -0.3 and
+       +7.0 ps. The route had cleared its overflow by detours: 526 nets
+       with guides longer than twice their pins' half-perimeter plus 20 um,
+       nearly all in the band's middle at the x of a column's first pin
+       channel, where the cells were packed to 0.75 to 0.84 of the rows.
+       The worst path's write data net, 21.6 by 28.4 um, ran west to
+       x = 401 um and back (46.8 fF against 9.2 fF estimated), and a gated
+       clock leaf in column 2 carried 71.9 fF. The detailed router follows
+       the guides, so the route's timing would have been the layout's.
+     - The global route takes the layer adjustment that its GRT-0704
+       message named, 19% in place of the platform's 25% (set in the hook
+       before the route). The hook after the route counts the detours and
+       writes where they lie, so that a route without overflow is judged
+       by its wires as well. A lower target density for the placement
+       (0.60, top r19) was tried as well and is not taken.
+     - r18's tree stage routed again at 19%: 14 extra iterations instead of
+       31, 139 detours (13,575 um beyond the half-perimeters, against
+       63,233 um), -34.8 ps of setup at SS and hold +6.2 / -7.6 ps at SS /
+       FF on the route's parasitics. Top r19 at 19% and a density of 0.60:
+       128 detours and -34.9 ps, but placed at -128.1 ps against r18's
+       -83.4 ps. The detour count matches a separate reading of r18's guide
+       file (526 nets, 63,233 um), and it stops on a database without a
+       route (FLW-0994).
    * - CR1
      - "The pulse has left the last band register" can be read as a test of
        the registers beside the tiles, which would bring the die-wide path
