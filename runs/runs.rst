@@ -416,3 +416,13 @@ Runs
      - not routed
      - 35,615.1 placed (taps included)
      - Top r19
+   * - top r20
+     - top
+     - tree stage only, on r18's placement, with scan flops open to the setup repair and the new SRAM chain sizing (commit e44f202, 4 threads)
+     - +0.0 (SS, tree stage's own view)
+     - not read
+     - -7.0 (own view, the two shift paths)
+     - not routed
+     - not routed
+     - not read
+     - Top r20
