@@ -398,12 +398,12 @@ Runs
      - Top r17
    * - top r18
      - top
-     - global route with no overflow after 31 extra iterations; detailed route stopped in its pin access (commit 4ea3ce3, 4 threads to the global route)
-     - -2.6 (SS, tree stage; placed -83.4; -1,159.9 on the global route's parasitics)
+     - global route with no overflow after 31 extra iterations at 25% and after 14 at 19%; detailed route on the second stopped in pass 4 with 30,125 violations after pass 3 (commit 4ea3ce3 with the flow changes of its branch, 4 threads to the tree stage, 10 in detailed route)
+     - -2.6 (SS, tree stage; placed -83.4; -1,159.9 on the first global route's parasitics, -34.8 on the second's)
      - -3.2 (placed -594.8)
      - -6.2 (FF, two scan shift paths)
-     - 0 after 31 extra iterations
-     - not routed
+     - 0 after 31 (25%) and after 14 (19%) extra iterations
+     - 30,125 after the router's pass 3 (stopped in pass 4)
      - 216,597.4 after the tree (taps in, fill and decap out)
      - Top r18
    * - top r19
@@ -418,11 +418,11 @@ Runs
      - Top r19
    * - top r20
      - top
-     - tree stage only, on r18's placement, with scan flops open to the setup repair and the new SRAM chain sizing (commit e44f202, 4 threads)
-     - +0.0 (SS, tree stage's own view)
-     - not read
-     - -7.0 (own view, the two shift paths)
-     - not routed
+     - global route with no overflow after 15 extra iterations, on r18's placement, with scan flops open to the setup repair and the new SRAM chain sizing (commit e44f202, 4 threads)
+     - +0.0 (SS, tree stage's own view); -33.4 on the global route's parasitics
+     - -5,505.2 on the global route's parasitics
+     - -7.9 (FF, global route's parasitics)
+     - 0 after 15 extra iterations
      - not routed
      - not read
      - Top r20

@@ -258,3 +258,44 @@ detailed route from the full passes yet.
 It was not started again. The detoured wires would be the detailed route's
 too, since the router follows the guides, and at -1,159.9 ps on them the
 route's timing is not near its target.
+
+Second detailed route (on the second global route)
+---------------------------------------------------
+
+``make top-route`` at 10 threads on the second global route, with the
+ECO's scan-flop leave (commit 503c8ae on r18's branch, the same change as
+main's e44f202) waiting behind it. It started at 13:11 UTC; the router's
+pin access and its first pass took until about 14:45, and each later pass
+40 to 50 minutes. Violations after each pass, with top r9's detailed route
+(adjustment 25%, the only other top routed past pass 0) beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after pass
+     - r18, second route (19%)
+     - r9 (25%)
+   * - 0
+     - 175,706
+     - 121,507
+   * - 1
+     - 77,447
+     - 37,997
+   * - 2
+     - 76,363
+     - 34,848
+   * - 3
+     - 30,125
+     - 7,234
+   * - 4
+     - not reached (stopped in the pass)
+     - 3,916
+
+The router held 31 to 34 GB at 10 threads. After pass 0 most violations
+were shorts on M2 (15,063), M3 (6,237) and M4 (5,307) and metal spacing on
+M3 (8,605) and M2 (4,380). The counts fall as r9's did, about four passes
+behind in size, so the narrower margin of the 19% adjustment costs the
+router more work where the global route saves detours. The session had to
+land, and the route was stopped in its pass 4 at about 17:10 UTC. No top
+has a complete detailed route yet; the second global route's database is
+kept, so that a later session can start the router on it at once.

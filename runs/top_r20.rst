@@ -61,9 +61,34 @@ repair ended where r18's did. The SRAM chains' new sizing leaves 3 pins out
 of their window instead of 5, but one pin still takes a late tap (about
 10 ps of lead at both corners), as in r18 and in the chains' trial on r17.
 
-Not run
--------
+Global route
+------------
 
-Its global route needs about 14 GB, which did not fit beside r18's
-detailed route, so r20 stops at its tree stage. Its ``4_cts.odb`` is kept
-in its build for a later session.
+Started once r18's detailed route had passed its largest memory, beside
+it, with the route's processes marked as the first to end if memory ran
+out; it did not. Layer adjustment 19%, 4 threads: congested places after
+10 extra iterations 74, no overflow after 15 (34.8 minutes for the route,
+1 h 18 min for the stage, 14.4 GB at most), total wire length
+3,251,962 um. The hook's repair_design found 172 slew misses (319 buffers
+in 159 nets, 13 cells resized).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r20
+     - r18, second route
+   * - detours (guides over 2 x half-perimeter + 20 um)
+     - 145 nets, 13,941 um beyond
+     - 139 nets, 13,575 um beyond
+   * - setup WNS / TNS at SS, route's parasitics
+     - -33.4 / -5,505.2 ps
+     - -34.8 / -4,995.9 ps
+   * - hold WNS at SS / FF, route's parasitics
+     - +5.6 / -7.9 ps (FF TNS -18.6 ps)
+     - +6.2 / -7.6 ps (FF TNS -16.8 ps)
+
+The worst paths are r18's: column 1's ``stage_ahead[2][4]`` (-33.4 ps) and
+column 0's ``g_engine[18].granted_offer`` (-31.4 ps). r20 is the first top
+built on main's flow as it stands with a global route ready for the
+detailed router; its ``5_1_grt.odb`` is kept in its build.

@@ -163,11 +163,19 @@ structure and flow towards closure without a new routed top:
   that the router named (19% in place of the platform's 25%, commit
   1054845), the same tree stage routed with 14 extra iterations, 139
   detours and -34.8 ps of setup (hold +6.2 / -7.6 ps at SS / FF) on the
-  route's own parasitics, and its detailed route was started on that
-  route (see `runs/top_r18.rst`). Top r19, placed at a target density of
-  0.60, routed with 128 detours and -34.9 ps but placed at -128.1 ps, so
-  the flow keeps 0.68 (see `runs/top_r19.rst`). The ECO now gives
-  endpoints that the hold repair leaves a hold buffer each (commit 2eb06a6).
+  route's own parasitics. Its detailed route with the router's full passes
+  went from 175,706 violations after pass 0 to 77,447, 76,363 and 30,125
+  after passes 1 to 3 (about 40 to 50 minutes a pass at 10 threads, up to
+  34 GB), and was stopped in pass 4 when the session landed (see
+  `runs/top_r18.rst`). Top r19, placed at a target density of 0.60, routed
+  with 128 detours and -34.9 ps but placed at -128.1 ps, so the flow keeps
+  0.68 (see `runs/top_r19.rst`). The tree stage's and the ECO's setup
+  repairs may now size scan flops and change their Vt (commits d089365 and
+  e44f202), which the list of unused cells had barred; top r20 (r18's
+  placement through main's tree stage and global route) changed 33 scan
+  flops, all by Vt, and routes globally with no overflow, 145 detours and
+  -33.4 ps at SS (see `runs/top_r20.rst`). The ECO now gives endpoints
+  that the hold repair leaves a hold buffer each (commit 2eb06a6).
 
 Closed: the specification and review table, the bit-exact and schedule
 models, the RTL of both levels with both benches (all runs pass, both
@@ -209,9 +217,9 @@ late is caught by its RTL assertion but not by the bench.
 | top placed WNS at SS | >= -47 ps | -83.4 ps (TNS -594.8 ps) after the placement's Vt recovery, bound by column 0's write path (synthesis sizes); r17 -84.9 ps; r16 -182.4 ps before its recovery; r14 -247.2 ps after a recovery that read no wires | top r18, 4ea3ce3 (4 threads); top r17, 26467bb; top r16, 9917751; open after ten attempts |
 | top clock tree, register arrivals at SS | within 47 ps of the mean | 694.1 / 732.6 / 771.9 ps (39.3 ps off the mean); port registers within 24.8 ps (SS) / 16.4 ps (FF); placement estimate (r17: 51.5 ps, tile 4's decision store) | top r18 tree stage, 4ea3ce3 (4 threads); met on the placement estimate, not yet on a routed top |
 | top setup / hold after the tree and repair (SS) | >= 0 | -2.6 ps (TNS -3.2 ps) / +7.0 ps; FF hold -6.2 ps on two scan shift paths through the stores' select copies; placement estimate (r17: -27.9 ps, TNS -65.7 ps) | top r18 tree stage, 4ea3ce3, open |
-| SRAM clock lead at SS / FF | 50 +/- 15 ps / >= 30 ps | r17: +32.3 to +63.7 ps / +21.7 to +41.5 ps, five pins miss at FF; with the chain changes of cc8c09e and 190fce3 on r17's placement two pins miss (+22.4 / +14.9 ps on a late tap, and +28.3 ps at FF); r18: +9.9 to +63.7 / +9.9 to +44.4 ps | top r17, 26467bb; top r18, 4ea3ce3; open |
-| top global route overflow | 0 before detailed routing | 0 after 31 extra iterations (308 / 39 / 1 congested places after 10 / 20 / 30), but its own parasitics read setup -1,159.9 ps and hold -260.7 ps at SS where the placement estimate reads -0.3 / +7.0 ps, not explained; r17: 0 after 41 (its hook then crashed, fixed in 3b89b16); r16's placement without a tree: none after 14 | top r18, 4ea3ce3 (hook of 3b89b16); top r17, 26467bb; top r16 probe, 9917751; open |
-| top routed layout and GDS | exists, clean | GDS with 101,657 violations after pass 0 (r7); r9: 3,916 violations after pass 4, stopped in pass 5 | top r7 route, 4f0fcf9; top r9 route, dbb70d6; open |
+| SRAM clock lead at SS / FF | 50 +/- 15 ps / >= 30 ps | r17: +32.3 to +63.7 ps / +21.7 to +41.5 ps, five pins miss at FF; with the chain changes of cc8c09e and 190fce3 on r17's placement two pins miss (+22.4 / +14.9 ps on a late tap, and +28.3 ps at FF); r18: +9.9 to +63.7 / +9.9 to +44.4 ps; r20 (main's chains on r18's placement): +10.5 to +64.7 / +10.2 to +61.6 ps, three pins miss | top r17, 26467bb; top r18, 4ea3ce3; top r20, e44f202; open |
+| top global route overflow | 0 before detailed routing | 0 after 14 extra iterations at a layer adjustment of 19%, 139 detours, -34.8 ps of setup at SS on its own parasitics; at 25% 0 after 31, but by 526 detours that read -1,159.9 ps; r20 (main's flow): 0 after 15, 145 detours, -33.4 ps | top r18 second global route, 4ea3ce3 with 1054845; top r18, 4ea3ce3; top r20, e44f202; met at 19% |
+| top routed layout and GDS | exists, clean | r18 on its 19% route: 30,125 violations after pass 3, stopped in pass 4; r9: 3,916 after pass 4, stopped in pass 5; r7: GDS with 101,657 after pass 0 | top r18, 4ea3ce3 with its branch's flow changes; top r9 route, dbb70d6; top r7 route, 4f0fcf9; open |
 | top whole sign-off run | PASS | SIGNOFF FAIL: 14 checks pass, 14 fail | top r6 route, 5bef1ff, open |
 | top flat timing, both levels (func SS) | >= 0 | setup -1,087.5 ps, hold -206.5 ps | top r7 route, 4f0fcf9, open |
 | top power at the workload (sign-off) | reported | 138.2 mW without the tiles | top r7 route, 4f0fcf9 |
