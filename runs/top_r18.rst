@@ -291,11 +291,13 @@ pin access and its first pass took until about 14:45, and each later pass
      - not reached (stopped in the pass)
      - 3,916
 
-The router held 31 to 34 GB at 10 threads. After pass 0 most violations
-were shorts on M2 (15,063), M3 (6,237) and M4 (5,307) and metal spacing on
-M3 (8,605) and M2 (4,380). The counts fall as r9's did, about four passes
-behind in size, so the narrower margin of the 19% adjustment costs the
-router more work where the global route saves detours. The session had to
-land, and the route was stopped in its pass 4 at about 17:10 UTC. No top
-has a complete detailed route yet; the second global route's database is
+The router held 31 to 35.1 GB at 10 threads (3 h 54 min in all when
+stopped). After pass 0 most violations were shorts on M2 (15,063), M3
+(6,237) and M4 (5,307) and metal spacing on M3 (8,605) and M2 (4,380). The
+counts fall as r9's did, but about two passes behind (30,125 after pass 3,
+where r9 had 37,997 and 34,848 after passes 1 and 2), so the narrower
+margin of the 19% adjustment costs the router work where the global route
+saves detours. The session had to land, and the route was stopped at
+17:03 UTC, 10% into its pass 4 with 29,755 violations. No top has a
+complete detailed route yet; the second global route's database is
 kept, so that a later session can start the router on it at once.

@@ -26,7 +26,7 @@ Tree stage
 ----------
 
 The stage's own figures (its stage report was not run: it needs about
-12 GB, and r18's detailed route held 31 to 34 GB of the machine's 47):
+12 GB, and r18's detailed route held 31 to 35 GB of the machine's 47):
 
 .. list-table::
    :header-rows: 1

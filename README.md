@@ -166,7 +166,7 @@ structure and flow towards closure without a new routed top:
   route's own parasitics. Its detailed route with the router's full passes
   went from 175,706 violations after pass 0 to 77,447, 76,363 and 30,125
   after passes 1 to 3 (about 40 to 50 minutes a pass at 10 threads, up to
-  34 GB), and was stopped in pass 4 when the session landed (see
+  35.1 GB), and was stopped in pass 4 when the session landed (see
   `runs/top_r18.rst`). Top r19, placed at a target density of 0.60, routed
   with 128 detours and -34.9 ps but placed at -128.1 ps, so the flow keeps
   0.68 (see `runs/top_r19.rst`). The tree stage's and the ECO's setup
