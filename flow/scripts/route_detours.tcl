@@ -4,9 +4,9 @@
 # signal and clock net with guides this counts the guides' length along
 # their direction, less one routing cell a guide, and compares it with the
 # half-perimeter of the net's pins. A net is a detour when its guides run
-# longer than twice its half-perimeter plus 20 um. Written to
-# $::env(DETOUR_REPORT): the count, the excess length, the detours by the x of
-# their pins' centre in 20 um bins, and the 20 longest.
+# longer than twice its half-perimeter plus 20 um. route_detours writes to
+# the file it is given: the count, the excess length, the detours by the x
+# of their pins' centre in 20 um bins, and the 20 longest.
 #
 # Sourced after the global route, or on a database that holds one.
 
