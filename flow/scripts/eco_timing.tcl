@@ -176,7 +176,31 @@ foreach net [$block getNets] {
 utl::info FLW 967 "$changed new or resized cells; $destroyed wires taken off here, $unrouted signal nets to route ($::env(ECO_WIRES))."
 
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+# The router can stop in its setup with DRT-1231 (a pin without an access
+# point) on a net whose wires were kept. That net's wires are taken off and
+# the route starts again, for at most eight such pins.
+proc eco_detailed_route {block} {
+    for {set attempt 1} {1} {incr attempt} {
+        # The error's own text is only its id, so the pin is read from the
+        # router's output.
+        set route [list detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+        if {![catch {tee -variable output $route} err]} {
+            return
+        }
+        if {$attempt > 8 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name term]} {
+            error $err
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [set iterm [$inst findITerm $term]] eq "NULL" \
+                || [set net [$iterm getNet]] eq "NULL" || [$net getWire] eq "NULL"} {
+            error $err
+        }
+        utl::info FLW 960 "DRT-1231 on $inst_name/$term: the wires of [$net getName] are taken off and the route starts again."
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+eco_detailed_route $block
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
