@@ -201,6 +201,17 @@ proc eco_detailed_route {block} {
     }
 }
 eco_detailed_route $block
+# Rerouted nets can break the antenna rules again, so the stage repairs them
+# as the flow's route does, with its limit on the rounds.
+if {![env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1] && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+    set antenna_rounds 0
+    while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+        repair_antennas
+        eco_detailed_route $block
+        incr antenna_rounds
+    }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
