@@ -8,9 +8,11 @@ NUM_CORES := 8
 
 # A stamp holds the hashes of its inputs and is rewritten only when one of them
 # changes, so a stage reruns on content and never on a touched date.
+# A stamp holds the sums of a stage's input files, and after them the make
+# settings (second argument) that the stage reads from the command line.
 define content_stamp
 @mkdir -p $(@D)
-@sha256sum $(1) > $@.new
+@{ sha256sum $(1); $(if $(2),echo '$(strip $(2))';) } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -55,7 +57,7 @@ TILE_PLACE_INPUTS := flow/tile/place.mk \
 	flow/scripts/scan_enable_tree.tcl
 
 $(TILE_STAMPS)/synth.sha: FORCE
-	$(call content_stamp,$(TILE_SYNTH_INPUTS))
+	$(call content_stamp,$(TILE_SYNTH_INPUTS),DONT_USE_CELLS=$(TILE_DONT_USE))
 
 $(TILE_STAMPS)/floorplan.sha: FORCE
 	$(call content_stamp,$(TILE_FLOORPLAN_INPUTS))

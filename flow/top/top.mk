@@ -60,7 +60,7 @@ $(TOP_STAMPS)/views.sha: FORCE
 	$(call content_stamp,$(TOP_VIEW_INPUTS))
 
 $(TOP_STAMPS)/synth.sha: FORCE
-	$(call content_stamp,$(TOP_SYNTH_INPUTS))
+	$(call content_stamp,$(TOP_SYNTH_INPUTS),DONT_USE_CELLS=$(TOP_DONT_USE))
 
 $(TOP_STAMPS)/sdc.sha: FORCE
 	$(call content_stamp,flow/top/mlse_top.sdc)
@@ -243,7 +243,8 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 # (TOP_ECO_WIRES = all routes every signal net again). The flow's run target
 # passes no exit status through, so the stage is judged by its output.
 $(TOP_STAMPS)/eco.sha: FORCE
-	$(call content_stamp,flow/scripts/eco_timing.tcl flow/scripts/extract_spef.tcl flow/scripts/corner_timing.tcl flow/top/cts.mk flow/top/mlse_top.sdc)
+	$(call content_stamp,flow/scripts/eco_timing.tcl flow/scripts/extract_spef.tcl flow/scripts/corner_timing.tcl flow/top/cts.mk flow/top/mlse_top.sdc,\
+		setup=$(TOP_ECO_SETUP_MARGIN) hold=$(TOP_ECO_HOLD_MARGIN) wires=$(TOP_ECO_WIRES))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sha
 	rm -f $@
