@@ -5,6 +5,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) $::env(ECO_INPUT_SDC)
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
+# The hold buffer of the leftover step (HOLD LEFTOVERS) is checked first.
+if {$::env(ECO_LEFTOVER_CELL) ni $::env(HOLD_BUFFER_CELLS)} {
+    utl::error FLW 959 "The leftover cell $::env(ECO_LEFTOVER_CELL) is none of the hold buffers ($::env(HOLD_BUFFER_CELLS))."
+}
 
 # PARASITICS
 # The routed wires are extracted in a session of their own and read for each
@@ -102,7 +106,7 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 # and -0.6 ps at FF through three rounds. Each endpoint still under the
 # margin gets a hold buffer of its own in front of its pin, while its setup
 # slack leaves room for one, for at most four rounds.
-set hold_cell [lindex [get_lib_cells */HB2xp67_ASAP7_75t_R] 0]
+set hold_cell [lindex [get_lib_cells */$::env(ECO_LEFTOVER_CELL)] 0]
 set leftovers 0
 for {set round 1} {$round <= 4} {incr round} {
     # A pin's setup slack is read only once every path end is read, since

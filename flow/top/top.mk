@@ -244,14 +244,15 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 # passes no exit status through, so the stage is judged by its output.
 $(TOP_STAMPS)/eco.sha: FORCE
 	$(call content_stamp,flow/scripts/eco_timing.tcl flow/scripts/extract_spef.tcl flow/scripts/corner_timing.tcl flow/top/cts.mk flow/top/mlse_top.sdc,\
-		setup=$(TOP_ECO_SETUP_MARGIN) hold=$(TOP_ECO_HOLD_MARGIN) wires=$(TOP_ECO_WIRES))
+		setup=$(TOP_ECO_SETUP_MARGIN) hold=$(TOP_ECO_HOLD_MARGIN) wires=$(TOP_ECO_WIRES) leftover=$(TOP_ECO_LEFTOVER_CELL))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sha
 	rm -f $@
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_INPUT=5_3_fillcell.odb ECO_INPUT_SDC=5_1_grt.sdc ECO_OUTPUT=5_route.odb \
 		ECO_SDC=$(CURDIR)/flow/top/mlse_top.sdc ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-		ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_WIRES=$(TOP_ECO_WIRES)
+		ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_WIRES=$(TOP_ECO_WIRES) \
+		ECO_LEFTOVER_CELL=$(TOP_ECO_LEFTOVER_CELL)
 	@test -f $@ || { echo "The timing ECO wrote no database."; exit 1; }
 	$(TOP_ORFS) do-5_route.sdc
 
@@ -260,6 +261,9 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sh
 TOP_ECO_SETUP_MARGIN ?= 5
 TOP_ECO_HOLD_MARGIN  ?= 5
 TOP_ECO_WIRES        ?= changed
+# The hold buffer that each endpoint left by the hold repair takes; it must be
+# one of the tree stage's HOLD_BUFFER_CELLS.
+TOP_ECO_LEFTOVER_CELL ?= HB2xp67_ASAP7_75t_R
 
 # FINISH
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/finish.sha $(TOP_STAMPS)/tile_layout.sha
