@@ -205,8 +205,10 @@ proc eco_detailed_route {block} {
     }
 }
 eco_detailed_route $block
-# Rerouted nets can break the antenna rules again, so the stage repairs them
-# as the flow's route does, with its limit on the rounds.
+# Rerouted nets can break antenna rules again, so the stage repairs them as
+# the flow's route does, with its limit on the rounds. The kit has no
+# antenna rules, so the top's route.mk turns the repair off
+# (SKIP_ANTENNA_REPAIR_POST_DRT) and only the report is written.
 if {![env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1] && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
     set antenna_rounds 0
     while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {

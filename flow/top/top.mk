@@ -233,8 +233,16 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sha
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.sha
 	$(TOP_ORFS) do-5_1_grt
 
-$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell
+# The detailed route resumes from the router's last complete pass when a run
+# of the stage was stopped (route_resumable.sh gives the rules).
+$(TOP_STAMPS)/detail_route.sha: FORCE
+	$(call content_stamp,flow/scripts/route_resumable.sh flow/scripts/route_resumable.tcl)
+
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/detail_route.sha
+	flow/scripts/route_resumable.sh $(TOP_RESULTS) $(CURDIR)/flow/scripts/route_resumable.tcl $(TOP_ORFS)
+
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_2_route.odb
+	$(TOP_ORFS) do-5_3_fillcell
 
 # TIMING ECO
 # Setup and then hold are repaired on the extracted routed database, where

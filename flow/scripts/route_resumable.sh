@@ -1,0 +1,59 @@
+#!/bin/bash
+# DETAILED ROUTE THAT RESUMES
+# The top's detailed route runs longer than a working session (about 45
+# minutes a pass at 14 threads on top r20), and a stopped router keeps
+# nothing. route_resumable.tcl has the router write its database after
+# every pass; this script keeps the newest complete one as resume.odb and,
+# when the stage runs again on the same global route (its sum is kept),
+# starts the router from it. A started route treats the wires as its own
+# from the first pass that repairs violations (the first three only route
+# what has no wires), so a resumed route loses those passes' time.
+#
+# A snapshot is complete once a newer one appears, since the router writes
+# them one after the other, so the newest file is never taken.
+#
+# usage: route_resumable.sh RESULTS_DIR SCRIPT orfs-command...
+set -euo pipefail
+results=$1 script=$2
+shift 2
+grt=$results/5_1_grt.odb
+snaps=$results/5_2_route_snapshots
+[ -f "$grt" ] || { echo "route_resumable: no $grt" >&2; exit 1; }
+sum=$(sha256sum < "$grt" | cut -d' ' -f1)
+
+input=5_1_grt.odb
+if [ -f "$snaps/grt.sum" ] && [ "$(cat "$snaps/grt.sum")" = "$sum" ] && [ -f "$snaps/resume.odb" ]; then
+    input=5_2_route_snapshots/resume.odb
+    echo "route_resumable: resuming from $(cat "$snaps/resume.from")"
+else
+    rm -rf "$snaps"
+    mkdir -p "$snaps"
+    echo "$sum" > "$snaps/grt.sum"
+fi
+run=$snaps/run
+rm -rf "$run"
+mkdir -p "$run"
+
+seal() {
+    local files f
+    mapfile -t files < <(ls -tr "$run"/drt_iter*.odb 2>/dev/null)
+    [ "${#files[@]}" -ge 2 ] || return 0
+    for f in "${files[@]:0:${#files[@]}-1}"; do
+        mv -f "$f" "$snaps/resume.odb.new"
+        mv -f "$snaps/resume.odb.new" "$snaps/resume.odb"
+        echo "$(basename "$f") of the run from $input, $(date -u +%FT%TZ)" > "$snaps/resume.from"
+    done
+}
+( while sleep 10; do seal; done ) &
+sealer=$!
+trap 'kill $sealer 2>/dev/null || true' EXIT
+
+rm -f "$results/5_2_route.odb"
+"$@" run RUN_SCRIPT="$script" RUN_LOG_NAME_STEM=5_2_route \
+    ROUTE_INPUT="$input" ROUTE_SNAPSHOT_DIR="$run"
+# The flow's run target passes no exit status through, so the stage is
+# judged by its output.
+[ -f "$results/5_2_route.odb" ] || { echo "route_resumable: the route wrote no database" >&2; exit 1; }
+kill $sealer 2>/dev/null || true
+wait $sealer 2>/dev/null || true
+rm -rf "$snaps"
