@@ -16,6 +16,12 @@ set block [ord::get_db_block]
 # SRAM CLOCK PINS
 source $::env(FLOW_SCRIPTS)/top_sram_clocks.tcl
 
+# SCAN CHAINS
+# Stitched again in clock order before any repair (scan_reorder.tcl gives
+# the reason); the moved SI nets get their estimate again.
+source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
+estimate_parasitics -placement
+
 # SETUP AND HOLD
 # TOP_SETUP_REPAIR and TOP_HOLD_REPAIR switch the two repairs. Setup is
 # repaired first. The hold repair then may also take the library's hold

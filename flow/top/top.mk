@@ -194,6 +194,7 @@ TOP_CTS_INPUTS := flow/top/cts.mk \
 	flow/scripts/top_clock_tree.tcl \
 	flow/scripts/top_clock_balance.tcl \
 	flow/scripts/top_sram_clocks.tcl \
+	flow/scripts/scan_reorder.tcl \
 	flow/scripts/top_cts_repair.tcl
 
 TOP_FINISH_INPUTS := flow/top/finish.mk \
