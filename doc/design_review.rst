@@ -623,6 +623,25 @@ the change for C14 after its RTL and bench were committed.
        -83.4 ps. The detour count matches a separate reading of r18's guide
        file (526 nets, 63,233 um), and it stops on a database without a
        route (FLW-0994).
+   * - C23
+     - The detailed route of top r20 went from 174,898 violations after
+       pass 0 to 17,855 after pass 5, about five times r9's pace from pass
+       3 on, and 11,410 of those left lay in the middle of column 2 (x = 420
+       to 460 um), where the rows held 92.7% cells after the tree. 645 hold
+       buffers lay there, all on scan flops' SI pins. Over the top, 10,597
+       of the 12,385 hold buffers fed SI pins: the chains are stitched by
+       place before the tree, and 11,106 of the 30,505 links between flops
+       on different clock leaves took a buffer, against 93 of the 8,603
+       links inside one leaf.
+     - Once the tree stands and before any repair, each chain is stitched
+       again leaf by leaf (the leaves in the order in which the chain first
+       reached them, in a leaf the nearest flop next), keeping its flops,
+       its first and last flop and its ports.
+     - On r20's tree-stage database the step cut the chains' changes of
+       leaf from 30,505 to 5,651 and lengthened the scan links from 103,875
+       to 153,956 um, every chain keeping its 39,116 flops; it stops on a
+       chain made to fork (FLW-0938). Top r21 runs the tree stage with it
+       on r20's placement (``runs/top_r21.rst``).
    * - CR1
      - "The pulse has left the last band register" can be read as a test of
        the registers beside the tiles, which would bring the die-wide path

@@ -92,3 +92,78 @@ The worst paths are r18's: column 1's ``stage_ahead[2][4]`` (-33.4 ps) and
 column 0's ``g_engine[18].granted_offer`` (-31.4 ps). r20 is the first top
 built on main's flow as it stands with a global route ready for the
 detailed router; its ``5_1_grt.odb`` is kept in its build.
+
+Detailed route
+--------------
+
+Started at the session's start on the kept global route, 14 threads
+(``make top-route NUM_CORES=14`` in r20's build, commit e44f202 with the
+ECO's changes 887938f and 851dc27 taken in; only ``do-5_2_route`` and
+``do-5_3_fillcell`` ran). Pin access took 10 minutes, and the router held
+up to 35.8 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - r20 violations after it
+     - time
+     - r18 (19%, 10 threads)
+     - r9 (25%, 10 threads)
+   * - 0
+     - 174,898
+     - 46 min
+     - 175,706
+     - 121,507
+   * - 1
+     - 77,222
+     - 55 min
+     - 77,447
+     - 37,997
+   * - 2
+     - 76,196
+     - 47 min
+     - 76,363
+     - 34,848
+   * - 3
+     - 30,993
+     - 43 min
+     - 30,125
+     - 7,234
+   * - 4
+     - 21,716
+     - 30 min
+     - (stopped)
+     - 3,916
+   * - 5
+     - 17,855
+     - 26 min
+     -
+     - (stopped)
+
+At 14 threads a pass took about as long as at 10. The router's report
+after pass 5 places 11,410 of its 17,855 violations in x = 420 to 460 um,
+y = 120 to 260 um, the middle of column 2 (5,213 end-of-line keep-outs,
+2,848 shorts, 1,173 end-of-line spacings and 1,052 metal spacings there,
+most on M2 to M4). The nets there are
+the fanout trees and the column store's slot logic. In r20's global-route
+database the rows of x = 425 to 445 um, y = 175 to 230 um hold 1,019.9 um2
+of cells in 1,100 um2 (92.7%), among them 645 hold buffers, every one on the
+SI pin of a scan flop. Over the whole top, 10,597 of the 12,385 hold
+buffers sit on SI pins, and 11,106 of the 30,505 scan links between flops on
+different clock leaves carry one, against 93 of the 8,603 links inside one
+leaf. This is the stripe that r17's global route had left congested last.
+The cause and its fix (the chains stitched again in clock order after the
+tree, commit cc3bbe4) are in ``runs/top_r21.rst``.
+
+An unplanned step during this route: a debugger session meant for a scratch
+route of the platform's small design attached to r20's router instead (the
+process search matched the router first), called the logger's
+``setDebugLevel`` for the router's ``snapshot`` switch, and detached at
+20:09 UTC, during pass 3. The router went on without a fault, and from
+then on it wrote its database after each pass into the worktree
+(``drt_iterN.odb``, 511 MB). A loop outside the flow kept the newest
+complete one as the resume point of the new resumable stage (commit
+7dbf2eb, see below), with the sum of the global route that it followed.
+The routing itself is the router's own, but the run is not one that the
+flow as committed would repeat.

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 # The hold buffer of the leftover step (HOLD LEFTOVERS) is checked first.
 if {$::env(ECO_LEFTOVER_CELL) ni $::env(HOLD_BUFFER_CELLS)} {
-    utl::error FLW 959 "The leftover cell $::env(ECO_LEFTOVER_CELL) is none of the hold buffers ($::env(HOLD_BUFFER_CELLS))."
+    utl::error FLW 934 "The leftover cell $::env(ECO_LEFTOVER_CELL) is none of the hold buffers ($::env(HOLD_BUFFER_CELLS))."
 }
 
 # PARASITICS

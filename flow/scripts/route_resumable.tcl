@@ -7,7 +7,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
 load_design $::env(ROUTE_INPUT) 5_1_grt.sdc
 if {![grt::have_routes]} {
-    utl::error FLW 958 "$::env(ROUTE_INPUT) has no global route to follow."
+    utl::error FLW 935 "$::env(ROUTE_INPUT) has no global route to follow."
 }
 set_propagated_clock [all_clocks]
 
@@ -17,12 +17,12 @@ set_debug_level DRT snapshot 1
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze.log -drc_report_iter_step 5 -verbose 1
 set_debug_level DRT snapshot 0
-utl::info FLW 957 "Detailed route from $::env(ROUTE_INPUT): [detailed_route_num_drvs] violations left."
+utl::info FLW 936 "Detailed route from $::env(ROUTE_INPUT): [detailed_route_num_drvs] violations left."
 
 # The kit has no antenna rules (route.mk), so the flow's antenna repair is
 # off; the report is written as the flow's stage writes it.
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if {![design_is_routed]} {
-    utl::error FLW 956 "The detailed route left unrouted nets."
+    utl::error FLW 937 "The detailed route left unrouted nets."
 }
 write_db $::env(RESULTS_DIR)/5_2_route.odb

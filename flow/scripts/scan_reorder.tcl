@@ -75,7 +75,7 @@ for {set port 0} {[set bterm [$block findBTerm "scan_in\[$port\]"]] ne "NULL"} {
             break
         }
         if {[llength $next] != 1 || [dict exists $seen [[lindex $next 0] getName]]} {
-            utl::error FLW 955 "Chain of scan_in\[$port\] forks or loops after [[lindex $chain end] getName]."
+            utl::error FLW 938 "Chain of scan_in\[$port\] forks or loops after [[lindex $chain end] getName]."
         }
         dict set seen [[lindex $next 0] getName] 1
         lappend chain [lindex $next 0]
@@ -155,7 +155,7 @@ foreach {port chain} $chains {
     set order [nearest_order $first $order]
     set new [list $first {*}$order $last]
     if {[llength $new] != [llength $chain]} {
-        utl::error FLW 954 "Chain of scan_in\[$port\]: [llength $new] flops after the new order, [llength $chain] before."
+        utl::error FLW 939 "Chain of scan_in\[$port\]: [llength $new] flops after the new order, [llength $chain] before."
     }
     for {set i 1} {$i < [llength $chain]} {incr i} {
         incr leaf_steps_before [expr {[leaf [lindex $chain $i]] ne [leaf [lindex $chain [expr {$i - 1}]]]}]
@@ -209,4 +209,4 @@ while {$again} {
         }
     }
 }
-utl::info FLW 953 "Scan chains in clock order: [expr {[llength $chains] / 2}] chains, $linked flops, $changes SI pins moved, leaf changes along the chains $leaf_steps_before before and $leaf_steps_after after, $removed buffers left without loads removed."
+utl::info FLW 940 "Scan chains in clock order: [expr {[llength $chains] / 2}] chains, $linked flops, $changes SI pins moved, leaf changes along the chains $leaf_steps_before before and $leaf_steps_after after, $removed buffers left without loads removed."
