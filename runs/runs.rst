@@ -418,11 +418,21 @@ Runs
      - Top r19
    * - top r20
      - top
-     - global route with no overflow after 15 extra iterations, on r18's placement, with scan flops open to the setup repair and the new SRAM chain sizing (commit e44f202, 4 threads)
+     - global route with no overflow after 15 extra iterations, on r18's placement, with scan flops open to the setup repair and the new SRAM chain sizing (commit e44f202, 4 threads); detailed route at 14 threads stopped with the session after pass 7
      - +0.0 (SS, tree stage's own view); -33.4 on the global route's parasitics
      - -5,505.2 on the global route's parasitics
      - -7.9 (FF, global route's parasitics)
      - 0 after 15 extra iterations
-     - not routed
+     - 14,020 after the router's pass 7 (stopped)
      - not read
      - Top r20
+   * - top r21
+     - top
+     - tree stage on r20's placement with the scan chains stitched again in clock order (commit cc3bbe4, 4 threads)
+     - +0.0 (SS, tree stage's own view)
+     - 0.0 (own view)
+     - +10.0 (own view, the repair's margin), 4,391 hold buffers in one round
+     - not routed
+     - not routed
+     - not read
+     - Top r21

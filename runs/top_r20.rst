@@ -140,6 +140,16 @@ up to 35.8 GB.
      - 26 min
      -
      - (stopped)
+   * - 6
+     - 15,890
+     - 22 min
+     -
+     -
+   * - 7
+     - 14,020
+     - 20 min
+     -
+     -
 
 At 14 threads a pass took about as long as at 10. The router's report
 after pass 5 places 11,410 of its 17,855 violations in x = 420 to 460 um,

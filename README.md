@@ -176,6 +176,36 @@ structure and flow towards closure without a new routed top:
   flops, all by Vt, and routes globally with no overflow, 145 detours and
   -33.4 ps at SS (see `runs/top_r20.rst`). The ECO now gives endpoints
   that the hold repair leaves a hold buffer each (commit 2eb06a6).
+- Top r20's detailed route (14 threads, up to 35.8 GB) went from 174,898
+  violations after pass 0 to 77,222, 76,196, 30,993, 21,716, 17,855,
+  15,890 and 14,020 after passes 1 to 7, about 45 minutes a pass at first
+  and 20 to 30 later, and it was stopped with the session. After pass 5,
+  11,410 of the 17,855 violations lay in the middle of column 2, whose rows
+  the tree stage had packed to 92.7%, and all 645 hold buffers there sat
+  on scan flops' SI pins. Over the top, 10,597 of the 12,385 hold buffers
+  fed SI pins, almost all on links between flops of different clock
+  leaves, since the chains are stitched by place before the tree. The
+  tree stage now stitches each chain again in clock order before its
+  repair (commit cc3bbe4, Design review C23). On r20's placement the
+  tree stage with it (top r21) took 4,391 hold buffers in one round where
+  r20's took 12,385 in three, met hold with its 10 ps margin on its own
+  view (r20 left two shift paths at -7.0 ps), and added 4,395 cells instead
+  of 13,214; column 2's middle still holds 87.1% cells there, so r21's
+  route must show what the detailed router gains (see `runs/top_r21.rst`).
+  r21 has no route yet.
+- The top's detailed route can now resume: the router writes its database
+  after each pass, and a stopped route starts again from the newest
+  complete one when it follows the same global route (commit 7dbf2eb).
+  On the platform's small design a route stopped after pass 1 resumed and
+  ended clean. r20's route has such a resume point by an unplanned step:
+  a debugger session meant for that small design attached to r20's router
+  and switched its database snapshots on (see `runs/top_r20.rst`).
+- The timing ECO now starts its route again when the router stops with
+  DRT-1231 on a pin whose net kept its wires (after taking that net's
+  wires off, for at most eight pins), writes an antenna report, and takes
+  its leftover hold buffer as a setting. A stage's stamp now also holds the
+  make settings that the stage reads (the unused-cell lists, the ECO's
+  margins), so that a changed setting reruns it.
 
 Closed: the specification and review table, the bit-exact and schedule
 models, the RTL of both levels with both benches (all runs pass, both
@@ -187,17 +217,26 @@ minutes on commit ae6d081).
 
 Open: everything in `signoff/pending`. The largest items are the top's
 timing (no routed top has the repairs after the tree), its routing (no
-complete detailed route yet), the SRAM clock leads at FF, the registers' spread after the tree, the ring
-clock's slew at the tiles on a routed top, leakage recovery on a closed top,
-and a whole sign-off run of a closed top. Known weaknesses: the placement's
-Vt recovery leaves LVT to RVT to the routed database, where on r16's
-placement estimate that pass bisected batches whose TNS moved by hundredths
-of a ps, and the late stage has not yet run on a top; scan flops cannot be
-sized by the repairs (column 0's SDFHx1 `stage_write_bank[2]` drives 15
-loads on the worst path of r17 and r18); tile 4's decision store sets the
-registers' spread after the tree (51.5 ps, every column within 34.7 ps); the history taps' `window_newest` still selects 200
-bits from one register; a slice copy of the taps' select loaded a cycle
-late is caught by its RTL assertion but not by the bench.
+complete detailed route yet; r20's stopped at pass 7 with 14,020
+violations, most in column 2's middle), the SRAM clock leads at FF, the
+registers' spread after the tree, the ring clock's slew at the tiles on a
+routed top, leakage recovery on a closed top, and a whole sign-off run of a
+closed top. Known weaknesses: the placement's Vt recovery leaves LVT to RVT
+to the routed database, where on r16's placement estimate that pass
+bisected batches whose TNS moved by hundredths of a ps, and the late stage
+has not yet run on a top; scan flops can be sized only from the tree stage
+on, so the placement still sees column 0's SDFHx1 `stage_write_bank[2]`
+with 15 loads on its worst path (r17, r18); the scan chains' new clock
+order lengthens their links by about half (r20's tree stage: 103,875 to
+153,956 um) and has run on one tree stage only (r21), with no route yet;
+a resumed detailed route repeats the router's first three passes, which
+then only route what has no wires; several flow messages share numbers
+across scripts (FLW-0941, 0952 to 0954, 0969 and others), so a message
+is read with its script; tile 4's decision store sets the registers'
+spread after the tree (51.5 ps, every column within 34.7 ps); the history
+taps' `window_newest` still selects 200 bits from one register; a slice
+copy of the taps' select loaded a cycle late is caught by its RTL assertion
+but not by the bench.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -216,10 +255,10 @@ late is caught by its RTL assertion but not by the bench.
 | top floorplan rules | pass | pass (utilization 34.1% of the rows) | top r8, fa17db5 |
 | top placed WNS at SS | >= -47 ps | -83.4 ps (TNS -594.8 ps) after the placement's Vt recovery, bound by column 0's write path (synthesis sizes); r17 -84.9 ps; r16 -182.4 ps before its recovery; r14 -247.2 ps after a recovery that read no wires | top r18, 4ea3ce3 (4 threads); top r17, 26467bb; top r16, 9917751; open after ten attempts |
 | top clock tree, register arrivals at SS | within 47 ps of the mean | 694.1 / 732.6 / 771.9 ps (39.3 ps off the mean); port registers within 24.8 ps (SS) / 16.4 ps (FF); placement estimate (r17: 51.5 ps, tile 4's decision store) | top r18 tree stage, 4ea3ce3 (4 threads); met on the placement estimate, not yet on a routed top |
-| top setup / hold after the tree and repair (SS) | >= 0 | -2.6 ps (TNS -3.2 ps) / +7.0 ps; FF hold -6.2 ps on two scan shift paths through the stores' select copies; placement estimate (r17: -27.9 ps, TNS -65.7 ps) | top r18 tree stage, 4ea3ce3, open |
+| top setup / hold after the tree and repair (SS) | >= 0 | -2.6 ps (TNS -3.2 ps) / +7.0 ps; FF hold -6.2 ps on two scan shift paths through the stores' select copies; placement estimate (r17: -27.9 ps, TNS -65.7 ps); r21 (chains in clock order, r20's placement): +0.0 ps / +10.0 ps on its own view, 4,391 hold buffers, stage report not run | top r18 tree stage, 4ea3ce3; top r21 tree stage, cc3bbe4; open |
 | SRAM clock lead at SS / FF | 50 +/- 15 ps / >= 30 ps | r17: +32.3 to +63.7 ps / +21.7 to +41.5 ps, five pins miss at FF; with the chain changes of cc8c09e and 190fce3 on r17's placement two pins miss (+22.4 / +14.9 ps on a late tap, and +28.3 ps at FF); r18: +9.9 to +63.7 / +9.9 to +44.4 ps; r20 (main's chains on r18's placement): +10.5 to +64.7 / +10.2 to +61.6 ps, three pins miss | top r17, 26467bb; top r18, 4ea3ce3; top r20, e44f202; open |
 | top global route overflow | 0 before detailed routing | 0 after 14 extra iterations at a layer adjustment of 19%, 139 detours, -34.8 ps of setup at SS on its own parasitics; at 25% 0 after 31, but by 526 detours that read -1,159.9 ps; r20 (main's flow): 0 after 15, 145 detours, -33.4 ps | top r18 second global route, 4ea3ce3 with 1054845; top r18, 4ea3ce3; top r20, e44f202; met at 19% |
-| top routed layout and GDS | exists, clean | r18 on its 19% route: 30,125 violations after pass 3, stopped in pass 4; r9: 3,916 after pass 4, stopped in pass 5; r7: GDS with 101,657 after pass 0 | top r18, 4ea3ce3 with its branch's flow changes; top r9 route, dbb70d6; top r7 route, 4f0fcf9; open |
+| top routed layout and GDS | exists, clean | r20 (14 threads): 14,020 violations after pass 7, stopped with the session, most in column 2's middle; r18 on its 19% route: 30,125 after pass 3, stopped in pass 4; r9: 3,916 after pass 4, stopped in pass 5; r7: GDS with 101,657 after pass 0 | top r20, e44f202 with the ECO changes 887938f and 851dc27; top r18, 4ea3ce3 with its branch's flow changes; top r9 route, dbb70d6; top r7 route, 4f0fcf9; open |
 | top whole sign-off run | PASS | SIGNOFF FAIL: 14 checks pass, 14 fail | top r6 route, 5bef1ff, open |
 | top flat timing, both levels (func SS) | >= 0 | setup -1,087.5 ps, hold -206.5 ps | top r7 route, 4f0fcf9, open |
 | top power at the workload (sign-off) | reported | 138.2 mW without the tiles | top r7 route, 4f0fcf9 |
