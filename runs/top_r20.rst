@@ -142,12 +142,12 @@ up to 35.8 GB.
      - (stopped)
    * - 6
      - 15,890
-     - 22 min
+     - 21 min
      -
      -
    * - 7
      - 14,020
-     - 20 min
+     - 21 min
      -
      -
 

@@ -179,7 +179,7 @@ structure and flow towards closure without a new routed top:
 - Top r20's detailed route (14 threads, up to 35.8 GB) went from 174,898
   violations after pass 0 to 77,222, 76,196, 30,993, 21,716, 17,855,
   15,890 and 14,020 after passes 1 to 7, about 45 minutes a pass at first
-  and 20 to 30 later, and it was stopped with the session. After pass 5,
+  and 21 to 30 later, and it was stopped with the session. After pass 5,
   11,410 of the 17,855 violations lay in the middle of column 2, whose rows
   the tree stage had packed to 92.7%, and all 645 hold buffers there sat
   on scan flops' SI pins. Over the top, 10,597 of the 12,385 hold buffers
