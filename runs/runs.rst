@@ -418,12 +418,12 @@ Runs
      - Top r19
    * - top r20
      - top
-     - global route with no overflow after 15 extra iterations, on r18's placement, with scan flops open to the setup repair and the new SRAM chain sizing (commit e44f202, 4 threads); detailed route at 14 threads stopped with the session after pass 7
+     - global route with no overflow after 15 extra iterations, on r18's placement, with scan flops open to the setup repair and the new SRAM chain sizing (commit e44f202, 4 threads); detailed route at 14 threads stopped in pass 9, after pass 8
      - +0.0 (SS, tree stage's own view); -33.4 on the global route's parasitics
      - -5,505.2 on the global route's parasitics
      - -7.9 (FF, global route's parasitics)
      - 0 after 15 extra iterations
-     - 14,020 after the router's pass 7 (stopped)
+     - 12,479 after the router's pass 8 (stopped in pass 9)
      - not read
      - Top r20
    * - top r21

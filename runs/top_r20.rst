@@ -150,6 +150,11 @@ up to 35.8 GB.
      - 21 min
      -
      -
+   * - 8
+     - 12,479
+     - 21 min
+     -
+     -
 
 At 14 threads a pass took about as long as at 10. The router's report
 after pass 5 places 11,410 of its 17,855 violations in x = 420 to 460 um,
@@ -177,3 +182,11 @@ complete one as the resume point of the new resumable stage (commit
 7dbf2eb, see below), with the sum of the global route that it followed.
 The routing itself is the router's own, but the run is not one that the
 flow as committed would repeat.
+
+The route was stopped at 22:52 UTC, 2 minutes into pass 9, so that the
+session could land. Pass 8's database was complete (the router had begun
+pass 9), and it was moved by hand into r20's build as the resume point
+(``5_2_route_snapshots/resume.odb``, with the global route's sum
+66756c10...0783c). r20's branch carries the resumable stage (its commit
+30ac0a7 takes main's 7dbf2eb), so ``make top-route`` there starts from it.
+From pass 5 on the count fell by 11% to 12% a pass.

@@ -178,8 +178,9 @@ structure and flow towards closure without a new routed top:
   that the hold repair leaves a hold buffer each (commit 2eb06a6).
 - Top r20's detailed route (14 threads, up to 35.8 GB) went from 174,898
   violations after pass 0 to 77,222, 76,196, 30,993, 21,716, 17,855,
-  15,890 and 14,020 after passes 1 to 7, about 45 minutes a pass at first
-  and 21 to 30 later, and it was stopped with the session. After pass 5,
+  15,890, 14,020 and 12,479 after passes 1 to 8, about 45 minutes a pass
+  at first and 21 to 30 later, and it was stopped in pass 9 before the
+  session landed; pass 8's database is kept as its resume point. After pass 5,
   11,410 of the 17,855 violations lay in the middle of column 2, whose rows
   the tree stage had packed to 92.7%, and all 645 hold buffers there sat
   on scan flops' SI pins. Over the top, 10,597 of the 12,385 hold buffers
@@ -217,7 +218,7 @@ minutes on commit ae6d081).
 
 Open: everything in `signoff/pending`. The largest items are the top's
 timing (no routed top has the repairs after the tree), its routing (no
-complete detailed route yet; r20's stopped at pass 7 with 14,020
+complete detailed route yet; r20's stopped after pass 8 with 12,479
 violations, most in column 2's middle), the SRAM clock leads at FF, the
 registers' spread after the tree, the ring clock's slew at the tiles on a
 routed top, leakage recovery on a closed top, and a whole sign-off run of a
@@ -258,7 +259,7 @@ but not by the bench.
 | top setup / hold after the tree and repair (SS) | >= 0 | -2.6 ps (TNS -3.2 ps) / +7.0 ps; FF hold -6.2 ps on two scan shift paths through the stores' select copies; placement estimate (r17: -27.9 ps, TNS -65.7 ps); r21 (chains in clock order, r20's placement): +0.0 ps / +10.0 ps on its own view, 4,391 hold buffers, stage report not run | top r18 tree stage, 4ea3ce3; top r21 tree stage, cc3bbe4; open |
 | SRAM clock lead at SS / FF | 50 +/- 15 ps / >= 30 ps | r17: +32.3 to +63.7 ps / +21.7 to +41.5 ps, five pins miss at FF; with the chain changes of cc8c09e and 190fce3 on r17's placement two pins miss (+22.4 / +14.9 ps on a late tap, and +28.3 ps at FF); r18: +9.9 to +63.7 / +9.9 to +44.4 ps; r20 (main's chains on r18's placement): +10.5 to +64.7 / +10.2 to +61.6 ps, three pins miss | top r17, 26467bb; top r18, 4ea3ce3; top r20, e44f202; open |
 | top global route overflow | 0 before detailed routing | 0 after 14 extra iterations at a layer adjustment of 19%, 139 detours, -34.8 ps of setup at SS on its own parasitics; at 25% 0 after 31, but by 526 detours that read -1,159.9 ps; r20 (main's flow): 0 after 15, 145 detours, -33.4 ps | top r18 second global route, 4ea3ce3 with 1054845; top r18, 4ea3ce3; top r20, e44f202; met at 19% |
-| top routed layout and GDS | exists, clean | r20 (14 threads): 14,020 violations after pass 7, stopped with the session, most in column 2's middle; r18 on its 19% route: 30,125 after pass 3, stopped in pass 4; r9: 3,916 after pass 4, stopped in pass 5; r7: GDS with 101,657 after pass 0 | top r20, e44f202 with the ECO changes 887938f and 851dc27; top r18, 4ea3ce3 with its branch's flow changes; top r9 route, dbb70d6; top r7 route, 4f0fcf9; open |
+| top routed layout and GDS | exists, clean | r20 (14 threads): 12,479 violations after pass 8, stopped with the session, most in column 2's middle; r18 on its 19% route: 30,125 after pass 3, stopped in pass 4; r9: 3,916 after pass 4, stopped in pass 5; r7: GDS with 101,657 after pass 0 | top r20, e44f202 with the ECO changes 887938f and 851dc27; top r18, 4ea3ce3 with its branch's flow changes; top r9 route, dbb70d6; top r7 route, 4f0fcf9; open |
 | top whole sign-off run | PASS | SIGNOFF FAIL: 14 checks pass, 14 fail | top r6 route, 5bef1ff, open |
 | top flat timing, both levels (func SS) | >= 0 | setup -1,087.5 ps, hold -206.5 ps | top r7 route, 4f0fcf9, open |
 | top power at the workload (sign-off) | reported | 138.2 mW without the tiles | top r7 route, 4f0fcf9 |
