@@ -640,8 +640,12 @@ the change for C14 after its RTL and bench were committed.
      - On r20's tree-stage database the step cut the chains' changes of
        leaf from 30,505 to 5,651 and lengthened the scan links from 103,875
        to 153,956 um, every chain keeping its 39,116 flops; it stops on a
-       chain made to fork (FLW-0938). Top r21 runs the tree stage with it
-       on r20's placement (``runs/top_r21.rst``).
+       chain made to fork (FLW-0938). Top r21 ran the tree stage with it
+       on r20's placement (``runs/top_r21.rst``); that run also removed
+       about 1,700 of the tree's dummy loads, since the step then swept
+       every buffer without a load, and the step now looks only at nets
+       that lost an SI pin (all 3,922 dummy loads kept on r20's tree
+       stage).
    * - CR1
      - "The pulse has left the last band register" can be read as a test of
        the registers beside the tiles, which would bring the die-wide path

@@ -25,9 +25,17 @@ Tree stage
 ----------
 
 The step stitched the 8 chains of the top's own 39,116 scan flops again
-(35,208 SI pins moved), cut the chains' changes of clock leaf from 30,505
-to 5,651, and removed 1,867 buffers of the placement's repair that had fed
-only SI pins. The figures below are the stage's own view (placement
+(35,208 SI pins moved) and cut the chains' changes of clock leaf from
+30,505 to 5,651. It also removed 1,867 buffers that it took to be left
+without loads. A reading of r21's database afterwards showed that most of
+them were the tree's dummy loads (``clkload*``, whose outputs are never
+connected): r21 keeps 2,219 of them where r20's tree stage has 3,922. The
+step as run swept every buffer without a load in the design; it now looks
+only at the nets that lost an SI pin (commit below), and on r20's
+tree-stage database it then keeps all 3,922 dummy loads. r21's figures
+below are those of a tree that lost about 1,700 dummy loads after it was
+balanced, so its skew is not the balanced tree's, and the stage must run
+again with the mended step before its route. The figures below are the stage's own view (placement
 estimate); its stage report (register spread, port registers) was not run,
 since it needs about 12 GB beside the router's 28 to 36.
 

@@ -40,8 +40,7 @@ proc si_loads {net} {
                 if {[[$iterm getMTerm] getName] eq "SI"} {
                     lappend flops $inst
                 }
-            } elseif {[[$inst getMaster] getName] ne "" && [llength [$inst getITerms]] <= 4
-                      && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                         lappend nets [$out getNet]
@@ -86,6 +85,7 @@ for {set port 0} {[set bterm [$block findBTerm "scan_in\[$port\]"]] ne "NULL"} {
 
 # NEW ORDER AND STITCH
 set changes 0
+set left_nets {}
 set leaf_steps_before 0
 set leaf_steps_after 0
 proc leaf {inst} {
@@ -168,6 +168,7 @@ foreach {port chain} $chains {
         set si [$inst findITerm SI]
         set qn_net [[$prev findITerm QN] getNet]
         if {[$si getNet] ne $qn_net} {
+            lappend left_nets [[$si getNet] getName]
             $si disconnect
             $si connect $qn_net
             incr changes
@@ -177,36 +178,37 @@ foreach {port chain} $chains {
     set si [$last findITerm SI]
     set qn_net [[[lindex $new end-1] findITerm QN] getNet]
     if {[$si getNet] ne $qn_net} {
+        lappend left_nets [[$si getNet] getName]
         $si disconnect
         $si connect $qn_net
         incr changes
     }
 }
 
-# Buffers that fed only SI pins now drive nothing.
+# Buffers that fed only the moved SI pins now drive nothing: each is
+# removed, and then the buffer before it if that one is left without loads
+# too. Only nets that lost an SI pin here are looked at, so the tree's
+# dummy loads, whose outputs were never connected, stay. Nets are held by
+# name, since one may be listed twice and be gone by the second time.
 set removed 0
-set again 1
-while {$again} {
-    set again 0
-    foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [$inst isFixed]} {
-            continue
-        }
-        set loads 0
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                set net [$iterm getNet]
-                set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-                if {$loads == 0} {
-                    odb::dbNet_destroy $net
-                }
-            }
-        }
-        if {$loads == 0} {
-            odb::dbInst_destroy $inst
-            incr removed
-            set again 1
+while {[llength $left_nets]} {
+    set left_nets [lassign $left_nets name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set driver [lindex [$net getITerms] 0]
+    set inst [$driver getInst]
+    if {![$driver isOutputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend left_nets [[$iterm getNet] getName]
         }
     }
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $inst
+    incr removed
 }
 utl::info FLW 940 "Scan chains in clock order: [expr {[llength $chains] / 2}] chains, $linked flops, $changes SI pins moved, leaf changes along the chains $leaf_steps_before before and $leaf_steps_after after, $removed buffers left without loads removed."

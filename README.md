@@ -193,7 +193,10 @@ structure and flow towards closure without a new routed top:
   view (r20 left two shift paths at -7.0 ps), and added 4,395 cells instead
   of 13,214; column 2's middle still holds 87.1% cells there, so r21's
   route must show what the detailed router gains (see `runs/top_r21.rst`).
-  r21 has no route yet.
+  The step as r21 ran it also removed about 1,700 of the tree's dummy
+  loads after balancing (it swept every buffer without a load); it now
+  touches only nets that lost an SI pin, so r21's tree stage must run
+  again before its route. r21 has no route yet.
 - The top's detailed route can now resume: the router writes its database
   after each pass, and a stopped route starts again from the newest
   complete one when it follows the same global route (commit 7dbf2eb).
