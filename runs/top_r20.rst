@@ -183,6 +183,20 @@ complete one as the resume point of the new resumable stage (commit
 The routing itself is the router's own, but the run is not one that the
 flow as committed would repeat.
 
+Pass 8's database, supply nets hidden (made with OpenROAD's save_image
+from the resume point; the band's middle columns carry the densest
+wiring):
+
+.. image:: img/top_route_r20_pass8.png
+
+Excerpt of the router's report after pass 5 (``5_route_drc.rpt-5.rpt``,
+counted by a short script; x in 20 um bins over the whole band height)::
+
+  all 17,855: Lef58EolKeepOut 8,244, Short 4,446, Lef58SpacingEndOfLine 1,854,
+              Metal Spacing 1,666, Lef58CutSpacingTable 1,271, Cut Short 198
+  x 380-400: 1,403   x 400-420: 1,174   x 420-440: 8,267   x 440-460: 3,143
+  x 240-260: 1,044   x 600-620: 1,062   all other bins under 420 each
+
 The route was stopped at 22:52 UTC, 2 minutes into pass 9, so that the
 session could land. Pass 8's database was complete (the router had begun
 pass 9), and it was moved by hand into r20's build as the resume point
