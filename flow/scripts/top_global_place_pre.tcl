@@ -14,3 +14,9 @@
 set ::env(GLOBAL_PLACEMENT_ARGS) [concat [expr {[info exists ::env(GLOBAL_PLACEMENT_ARGS)] ? $::env(GLOBAL_PLACEMENT_ARGS) : ""}] \
     -overflow $::env(TOP_GPL_OVERFLOW)]
 utl::info FLW 970 "Last global placement stops at an overflow of $::env(TOP_GPL_OVERFLOW)."
+
+# Partial blockages over the column stores' cores, removed after the
+# placement by the hook after it.
+if {[info exists ::env(TOP_STORE_DENSITY)] && $::env(TOP_STORE_DENSITY) ne ""} {
+    source $::env(FLOW_SCRIPTS)/top_store_blockages.tcl
+}

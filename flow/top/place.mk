@@ -19,6 +19,13 @@ export MAX_PLACE_STEP_COEF    = 1.0
 export TOP_GPL_OVERFLOW     = 0.16
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_global_place_pre.tcl
 
+# The column stores' cores get partial blockages during the last global
+# placement (top_store_blockages.tcl gives the reason): their cells get 85%
+# of the room that the target density gives them elsewhere, over the box
+# that holds the middle 90% of each store's cells in x and in y.
+export TOP_STORE_DENSITY  = 85
+export TOP_STORE_QUANTILE = 0.05
+
 # DESIGN REPAIR
 # As in the tile, repair_design after placement and on the global route keeps
 # 20% of slew and 10% of capacitance for the extracted wires.

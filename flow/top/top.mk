@@ -45,6 +45,7 @@ TOP_PLACE_INPUTS := flow/top/place.mk \
 	flow/scripts/top_global_place_pre.tcl \
 	flow/scripts/top_regions.tcl \
 	flow/scripts/top_global_place_post.tcl \
+	flow/scripts/top_store_blockages.tcl \
 	flow/scripts/scan_stitch.tcl \
 	flow/scripts/place_checks.tcl \
 	flow/scripts/top_place_checks.tcl
