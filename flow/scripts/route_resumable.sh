@@ -67,7 +67,7 @@ trap 'kill $sealer 2>/dev/null || true' EXIT
 # pin of the same cell, are taken off the resume point (route_cut_net.tcl),
 # so that the router routes them from their guides, and the route starts
 # again, for at most ROUTE_RESUME_CUTS (8) such stops. Each is listed in
-# cut.log.
+# cut.log, and each stopped attempt's output is kept as attempt_N.log.
 cuts=0
 while :; do
     rm -f "$results/5_2_route.odb"
@@ -79,6 +79,9 @@ while :; do
     # that the next attempt's snapshots are the only ones in the folder.
     seal
     rm -f "$run"/drt_iter*.odb
+    # Each stopped attempt's output stays beside the resume point, since the
+    # next attempt writes attempt.log and the stage's log anew.
+    cp "$snaps/attempt.log" "$snaps/attempt_$cuts.log"
     if [ ! -f "$snaps/resume.odb" ] || [ "$cuts" -ge "${ROUTE_RESUME_CUTS:-8}" ]; then
         echo "route_resumable: the route wrote no database (status $status)" >&2
         exit 1
