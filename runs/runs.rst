@@ -423,7 +423,7 @@ Runs
      - -5,505.2 on the global route's parasitics
      - -7.9 (FF, global route's parasitics)
      - 0 after 15 extra iterations
-     - 12,479 after the router's pass 8 (stopped in pass 9); resumed from it three times as main's resumable stage changed: stopped in the router's first pass with DRT-1231 on a scan-enable pin with and without the router's pin access, then, with the cut of such nets, ended after two cuts for r21's route
+     - 12,479 after the router's pass 8 (stopped in pass 9); resumed from it three times as main's resumable stage changed: stopped in the router's first pass with DRT-1231 on a scan-enable pin with and without the router's pin access, then, with the cut of such nets, ended after two cuts for r21's route; resumed again with main's stage of commit d14d0ee (14 threads): stopped as passes began with DRT-1231 on SDFHx1 D and SI pins, the wires of 24,406 and 39,116 such nets taken off, 86,577 after the third attempt's pass 0, ended in its pass 1 for r22's global route
      - not read
      - Top r20
    * - top r21

@@ -231,3 +231,42 @@ the wires of every net on the same pin of the same cell (commit bb862ef);
 run by hand on r20's resume point, it took off those of all 1,677 SE nets
 in 13 s, and the resume point keeps that state (its ``cut.log`` lists the
 three cuts). No resumed route has yet gone past its first pass.
+
+On 2026-12-27 (second session of that day) the stage ran once more from
+that resume point, with main's stage as of commit d14d0ee copied into r20's
+build (14 threads, ``make top-route``). It went on through three attempts,
+each started by the stage itself after a DRT-1231:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - passes done
+     - stopped on
+     - wires then taken off
+   * - 1 (from pass 8 with the SE nets cut)
+     - pass 0 (count not kept)
+     - ``u_canceller/input_tent[16]$_DFF_P_/D``, as pass 1 began
+     - 24,406 nets on SDFHx1 D pins
+   * - 2
+     - pass 0 75,724; pass 1 (count not kept)
+     - ``g_column[0].u_column/land_data[192]$_DFF_P_/SI``, as pass 2 began
+     - 39,116 nets on SDFHx1 SI pins
+   * - 3
+     - pass 0 86,577
+     - ended 4 minutes into pass 1 (83,393 violations at 10%) to give
+       top r22 the memory
+     -
+
+Each attempt's first pass routes only the nets without wires, which the
+cuts had made more of, so the count after it rose from the 12,479 of r20's
+pass 8 to 75,724 and 86,577. Every stop of a resumed route so far (five,
+over this run and the last) was on an SDFHx1 pin, on SE, D and SI in turn,
+and on a net whose wires came from the database; none came in r20's or
+r21's first route, nor in r9's. The cause inside the router was not found
+(its source shows the error where no access point of the pin falls inside
+the routing window and no temporary one can be made there). The two
+earlier attempts' logs were written over by the next attempt, which is why
+two counts above are missing; the stage now keeps each stopped attempt's
+output as ``attempt_N.log`` (commit c061f15). The resume point is now
+attempt 3's pass 0, with every SE, D and SI net of the scan flops rerouted.
