@@ -655,8 +655,16 @@ the change for C14 after its RTL and bench were committed.
        passes 0 and 1, about 15% more than r20's: the step removes the SI
        hold buffers, but the crowding is the column stores' own logic (76
        to 80% of the middles of columns 1 to 3 after placement, 82 to 88%
-       after the tree, ``runs/top_r21.rst``). C23 stays open until a
-       placement spreads the stores' cores and its route is read.
+       after the tree, ``runs/top_r21.rst``). The last global placement
+       now puts a partial blockage (85% maximum density) over each
+       store's core and takes it off afterwards (commit dd70bd5); top r22
+       holds the four boxes at 54 to 63% placed and 57 to 71% after the
+       tree, and its global route has 25 detours (r21 222) after 10 extra
+       iterations, at -67.1 ps of setup at WC. Its detailed route left
+       134,857 violations after pass 0 (r20 174,898, r21 187,766)
+       and 41,490 after pass 1 (r20 77,222, r21 88,681)
+       (``runs/top_r22.rst``). C23 stays open until a route of
+       a spread placement ends.
    * - CR1
      - "The pulse has left the last band register" can be read as a test of
        the registers beside the tiles, which would bring the die-wide path

@@ -436,3 +436,13 @@ Runs
      - 88,681 after the router's pass 1 (stopped in pass 2)
      - not read
      - Top r21
+   * - top r22
+     - top
+     - r21's synthesis and first placement with partial blockages over the column stores' cores in the last global placement (commit c061f15; the last global placement from a probe of the same command at 2 threads, the rest at 4 threads); tree stage; global route and detailed route at 14 threads (stopped with the session)
+     - -122.2 placed; +0.004 (SS, tree stage's own view), -0.5 in its stage report; -67.1 on the global route's parasitics
+     - -2,959.2 placed; -5,707.4 on the global route's parasitics
+     - +10.0 (own view, the repair's margin), 3,890 hold buffers in one round; +8.9 (FF, stage report); -8.0 (BC, global route's parasitics)
+     - 0 after 10 extra iterations, 25 detours
+     - 41,490 after the router's pass 1 (134,857 after pass 0; stopped in pass 2 with the session)
+     - not read
+     - Top r22

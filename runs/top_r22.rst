@@ -150,3 +150,67 @@ Placement density after the tree (``flow/scripts/layout_picture.tcl`` with
 as the dense patches of r21's:
 
 .. image:: img/top_cts_r22_density.png
+
+Global route
+------------
+
+``make top-grt NUM_CORES=14``: 42 minutes (14.0 GB at most; r21 73
+minutes). The route had no overflow after 10 extra iterations (r21 14,
+r20 15), with 3,351,357 um of wire (r21 3,322,951 um) and 29.1% of the
+derated resources used. Its hook (``5_1_grt.log``)::
+
+    [INFO FLW-0993] Global route: 25 detours of 255739 nets, 2378 um beyond their half-perimeters (route_detours.rpt).
+    [INFO FLW-0968] Global route at WC: setup WNS -67.1 TNS -5707.4, hold WNS 18.3 TNS 0.0 ps
+    [INFO FLW-0968] Global route at BC: setup WNS 177.0 TNS 0.0, hold WNS -8.0 TNS -8.0 ps
+    [INFO FLW-0969] Global route: 46 slew, 0 capacitance and 0 fanout misses on its parasitics after repair_design on the estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - extra iterations
+     - detours
+     - WC setup WNS / TNS (ps)
+     - BC hold WNS (ps)
+     - slew misses
+   * - r20 (r18's placement)
+     - 15
+     - 145
+     - -33.4 / -5,505.2
+     - -7.9
+     - not read
+   * - r21 (r18's placement, chains in clock order)
+     - 14
+     - 222
+     - -56.3 / -9,437.8
+     - -1.3
+     - 377
+   * - r22 (stores spread)
+     - 10
+     - 25
+     - -67.1 / -5,707.4
+     - -8.0
+     - 46
+
+The detours that remain are fanout trees in column 2's store (the longest
+355.1 um of guides on a 132.6 um half-perimeter, ``fanout_3678_net``). The
+worst setup endpoints are the output buffer's ``dec_data`` registers
+(-67.1 ps at ``dec_data[85]``), fed from the decision stores' select
+registers, which bound the placement at -90.1 ps too; the tree stage's own
+view had met them.
+
+Detailed route
+--------------
+
+``make top-route NUM_CORES=14`` from the global route, started at 08:30
+UTC: the router's pin access took 10 minutes, and pass 0 ended after 48
+minutes with 134,857 violations (r20 174,898 and r21 187,766 at their
+pass 0), at up to 33.9 GB. Pass 1 ended after 43 minutes with 41,490 violations
+(r20 77,222, r21 88,681; r9, on a 25% layer adjustment, 37,997). The
+route was stopped a minute into pass 2 when the session landed; pass 1's
+database is its resume point (``5_2_route_snapshots/resume.odb``).
+
+The router's snapshots hold no DRC markers (a reading of pass 0's
+database found only the global route's 3 congestion markers), so where
+pass 0's violations lie was not read; the router's own report comes at
+pass 5.

@@ -228,6 +228,31 @@ structure and flow towards closure without a new routed top:
   point now has the wires of all 1,677 SE nets taken off, and it has not run
   since. A route stopped in pass N now resumes from pass N-1's database
   (commit 1e76d55), where it lost two passes before.
+- The column stores' cores now get partial placement blockages during the
+  last global placement (commit dd70bd5, Design review C23): the placer
+  takes a blockage's maximum density, though no padding for single cells.
+  Top r22 (r21's synthesis and first placement, with the blockages) holds
+  four boxes across the band's middle at 54 to 63% placed and 57 to 71%
+  after the tree (r21: 70 to 80% and 72 to 88%). It places at -122.2 ps
+  (r18's placement -83.4 ps), its tree stage meets setup (+0.004 ps on its
+  own view, -0.5 ps in the stage report) and hold with 3,890 buffers in one
+  round, and its global route has no overflow after 10 extra iterations
+  with 25 detours (r21: 14 and 222) in 42 minutes (r21: 73), at -67.1 ps
+  of setup at WC on the output buffer's `dec_data` paths (r21 -56.3 ps,
+  see `runs/top_r22.rst`). Its detailed route (14 threads) went from
+  134,857 violations after pass 0 to 41,490 after pass 1 (r20: 174,898 and
+  77,222; r21: 187,766 and 88,681), 48 and 43 minutes, and was stopped in
+  pass 2 when the session landed, pass 1's database kept as its resume
+  point.
+- Resumed detailed routes keep stopping with DRT-1231, always on SDFHx1
+  pins of nets whose wires came from the database. r20's route, resumed
+  again from pass 8 with its SE nets' wires taken off, stopped as passes
+  began on D pins and then on SI pins; with the wires of 24,406 and 39,116
+  such nets taken off, its third attempt's first pass left 86,577
+  violations against pass 8's 12,479 (see `runs/top_r20.rst`). No fresh
+  route has stopped so, so for now a top route has to end within the
+  session that starts it. The stage keeps each stopped attempt's output
+  (commit c061f15).
 - The timing ECO now starts its route again when the router stops with
   DRT-1231 on a pin whose net kept its wires (after taking that net's
   wires off, for at most eight pins), writes an antenna report, and takes
@@ -246,7 +271,8 @@ minutes on commit ae6d081).
 Open: everything in `signoff/pending`. The largest items are the top's
 timing (no routed top has the repairs after the tree), its routing (no
 complete detailed route yet; r20's stopped after pass 8 with 12,479
-violations, most in column 2's middle, and r21's after pass 1 with 88,681), the SRAM clock leads at FF, the
+violations, most in column 2's middle, and its resumes stop on SDFHx1 pins;
+r22, with the stores spread, 41,490 after pass 1), the SRAM clock leads at FF, the
 registers' spread after the tree, the ring clock's slew at the tiles on a
 routed top, leakage recovery on a closed top, and a whole sign-off run of a
 closed top. Known weaknesses: the placement's Vt recovery leaves LVT to RVT
@@ -259,7 +285,9 @@ order lengthens their links by about half (r20's tree stage: 103,875 to
 153,956 um) and has run on r21's tree stage only, whose route was stopped after pass 1;
 a resumed detailed route repeats the router's first three passes, which
 then only route what has no wires, and each stop on a pin without an
-access point costs it a restart; several flow messages share numbers
+access point costs it a restart and a cut of every net on that kind of
+pin (on r20, five stops on SDFHx1 pins took its count from 12,479 back to
+86,577); several flow messages share numbers
 across scripts (FLW-0941, 0952 to 0954, 0969 and others), so a message
 is read with its script; tile 4's decision store sets the registers'
 spread after the tree (51.5 ps, every column within 34.7 ps); the history
@@ -282,12 +310,12 @@ but not by the bench.
 | top's own cells at synthesis | <= 255,000 (1.5 x 170,000) | 202,545 (packer change alone) | C2 synthesis, 04df0d5 |
 | top die area (goal) | <= 291,100 um2 | 291,014 um2 | top r8, fa17db5 |
 | top floorplan rules | pass | pass (utilization 34.1% of the rows) | top r8, fa17db5 |
-| top placed WNS at SS | >= -47 ps | -83.4 ps (TNS -594.8 ps) after the placement's Vt recovery, bound by column 0's write path (synthesis sizes); r17 -84.9 ps; r16 -182.4 ps before its recovery; r14 -247.2 ps after a recovery that read no wires | top r18, 4ea3ce3 (4 threads); top r17, 26467bb; top r16, 9917751; open after ten attempts |
+| top placed WNS at SS | >= -47 ps | -83.4 ps (TNS -594.8 ps) after the placement's Vt recovery, bound by column 0's write path (synthesis sizes); r17 -84.9 ps; r16 -182.4 ps before its recovery; r14 -247.2 ps after a recovery that read no wires; r22 (stores' blockages) -122.2 ps (TNS -2,959.2 ps) | top r18, 4ea3ce3 (4 threads); top r22, c061f15; top r17, 26467bb; top r16, 9917751; open after ten attempts |
 | top clock tree, register arrivals at SS | within 47 ps of the mean | 694.1 / 732.6 / 771.9 ps (39.3 ps off the mean); port registers within 24.8 ps (SS) / 16.4 ps (FF); placement estimate (r17: 51.5 ps, tile 4's decision store) | top r18 tree stage, 4ea3ce3 (4 threads); met on the placement estimate, not yet on a routed top |
-| top setup / hold after the tree and repair (SS) | >= 0 | -2.6 ps (TNS -3.2 ps) / +7.0 ps; FF hold -6.2 ps on two scan shift paths through the stores' select copies; placement estimate (r17: -27.9 ps, TNS -65.7 ps); r21 (chains in clock order, r20's placement, tree stage run again): +0.0 ps / +10.0 ps on its own view, 4,402 hold buffers, stage report not run | top r18 tree stage, 4ea3ce3; top r21 tree stage, 53dfa54; open |
+| top setup / hold after the tree and repair (SS) | >= 0 | -2.6 ps (TNS -3.2 ps) / +7.0 ps; FF hold -6.2 ps on two scan shift paths through the stores' select copies; placement estimate (r17: -27.9 ps, TNS -65.7 ps); r21 (chains in clock order, r20's placement, tree stage run again): +0.0 ps / +10.0 ps on its own view, 4,402 hold buffers, stage report not run; r22 (stores' blockages): -0.5 ps (TNS -0.5 ps) / +26.4 ps, FF hold +8.9 ps, 3,890 hold buffers, stage report | top r18 tree stage, 4ea3ce3; top r21 tree stage, 53dfa54; top r22 tree stage, c061f15; open |
 | SRAM clock lead at SS / FF | 50 +/- 15 ps / >= 30 ps | r17: +32.3 to +63.7 ps / +21.7 to +41.5 ps, five pins miss at FF; with the chain changes of cc8c09e and 190fce3 on r17's placement two pins miss (+22.4 / +14.9 ps on a late tap, and +28.3 ps at FF); r18: +9.9 to +63.7 / +9.9 to +44.4 ps; r20 (main's chains on r18's placement): +10.5 to +64.7 / +10.2 to +61.6 ps, three pins miss | top r17, 26467bb; top r18, 4ea3ce3; top r20, e44f202; open |
-| top global route overflow | 0 before detailed routing | 0 after 14 extra iterations at a layer adjustment of 19%, 139 detours, -34.8 ps of setup at SS on its own parasitics; at 25% 0 after 31, but by 526 detours that read -1,159.9 ps; r20 (main's flow): 0 after 15, 145 detours, -33.4 ps; r21 (chains in clock order): 0 after 14, 222 detours, -56.3 ps | top r18 second global route, 4ea3ce3 with 1054845; top r18, 4ea3ce3; top r20, e44f202; top r21, 53dfa54; met at 19% |
-| top routed layout and GDS | exists, clean | r21 (10 threads): 88,681 after pass 1, stopped in pass 2 with the session; r20 (14 threads): 12,479 violations after pass 8, stopped with the session, most in column 2's middle; r18 on its 19% route: 30,125 after pass 3, stopped in pass 4; r9: 3,916 after pass 4, stopped in pass 5; r7: GDS with 101,657 after pass 0 | top r21, 53dfa54 (10 threads); top r20, e44f202 with the ECO changes 887938f and 851dc27; top r18, 4ea3ce3 with its branch's flow changes; top r9 route, dbb70d6; top r7 route, 4f0fcf9; open |
+| top global route overflow | 0 before detailed routing | 0 after 14 extra iterations at a layer adjustment of 19%, 139 detours, -34.8 ps of setup at SS on its own parasitics; at 25% 0 after 31, but by 526 detours that read -1,159.9 ps; r20 (main's flow): 0 after 15, 145 detours, -33.4 ps; r21 (chains in clock order): 0 after 14, 222 detours, -56.3 ps; r22 (stores' blockages): 0 after 10, 25 detours, -67.1 ps | top r18 second global route, 4ea3ce3 with 1054845; top r18, 4ea3ce3; top r20, e44f202; top r21, 53dfa54; top r22, c061f15; met at 19% |
+| top routed layout and GDS | exists, clean | r22 (the stores spread, 14 threads): 134,857 after pass 0 and 41,490 after pass 1, stopped in pass 2 with the session; r20's resume: 86,577 after its third attempt's pass 0, with the wires of every SDFHx1 SE, D and SI net taken off; r21 (10 threads): 88,681 after pass 1, stopped in pass 2 with the session; r20 (14 threads): 12,479 violations after pass 8, stopped with the session, most in column 2's middle; r18 on its 19% route: 30,125 after pass 3, stopped in pass 4; r9: 3,916 after pass 4, stopped in pass 5; r7: GDS with 101,657 after pass 0 | top r22, c061f15 (14 threads); top r21, 53dfa54 (10 threads); top r20, e44f202 with the ECO changes 887938f and 851dc27; top r18, 4ea3ce3 with its branch's flow changes; top r9 route, dbb70d6; top r7 route, 4f0fcf9; open |
 | top whole sign-off run | PASS | SIGNOFF FAIL: 14 checks pass, 14 fail | top r6 route, 5bef1ff, open |
 | top flat timing, both levels (func SS) | >= 0 | setup -1,087.5 ps, hold -206.5 ps | top r7 route, 4f0fcf9, open |
 | top power at the workload (sign-off) | reported | 138.2 mW without the tiles | top r7 route, 4f0fcf9 |
