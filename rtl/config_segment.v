@@ -4,6 +4,7 @@ module config_segment (
     input  wire        reset,            // core reset, synchronized
     input  wire        ring_clk,
     input  wire        ring_reset,       // ring reset, synchronized
+    input  wire        ring_reset_core,  // ring reset port, synchronized into clk
     input  wire        ring_in,
     input  wire        ring_en,
     input  wire        ring_load,
@@ -107,9 +108,16 @@ module config_segment (
     // COMMIT
     // The tiles leave reset four cycles after the band, so a commit waits
     // until the core has been out of reset for 8 cycles to reach them all.
+    // It also waits while ring_rst_n is low: the request and the hold
+    // registers start at any value, and the ring reset clears the request
+    // only at its third ring_clk edge, which comes after the core is awake
+    // when both resets start together at their minimum lengths. ring_rst_n
+    // rises at least one ring_clk period after that edge, and its
+    // synchronizer here is no faster than the request's, so the core sees
+    // the cleared request before it sees the ring out of reset.
     reg  [3:0] awake;
     reg  [2:0] tile_wait;
-    wire       commit = request_core & ~ack & awake[3];
+    wire       commit = request_core & ~ack & awake[3] & ~ring_reset_core;
 
     always @(posedge clk) begin
         if (reset) begin

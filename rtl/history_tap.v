@@ -56,10 +56,16 @@ module history_tap (
     // and word t-q is read on the same edge. For q = 0 there is no read, and
     // word t comes from the pipeline instead. Both read addresses are formed
     // before the carry is known, to keep the macro address path short.
+    //
+    // In a gap, the port is free for a refill read: word t-q-1 at the q at
+    // the port, where t is the next word (see KEPT WORD REFILL).
     wire       newest_used  = (delay[11:7] == 5'd0) && (delay[6:0] < 7'd100);
-    wire       read_enable  = word_valid & ~newest_used;
+    wire       refill;
+    reg  [5:0] refill_address;
+    wire       read_enable  = (word_valid & ~newest_used) | refill;
     wire [6:0] read_base    = {1'b0, word_address} - {1'b0, quotient_high};   // t - qh, bit 6 is the borrow
-    wire [5:0] read_address = carry ? word_address + ~quotient_high : read_base[5:0];
+    wire [5:0] word_read    = carry ? word_address + ~quotient_high : read_base[5:0];
+    wire [5:0] read_address = refill ? refill_address : word_read;
 
     wire [255:0] write_data = {56'd0, word_tent};
 
@@ -85,10 +91,12 @@ module history_tap (
     endgenerate
 
     // WORD FLAGS
-    // A lane takes level 0 when its symbol number is negative, and lanes i < r
-    // also do so in the first word after a change of q, because the kept word
-    // then belongs to the old q.
-    reg  [5:0] last_delay_words;   // q of the word before
+    // A lane takes level 0 when its symbol number is negative. Lanes i < r
+    // also do so in a word whose q differs from the q of the kept word,
+    // because the kept word then belongs to the old q. A refill in a gap
+    // gives the kept word the new q, so this happens only to a word that
+    // comes within two cycles of the change at the port.
+    reg  [5:0] last_delay_words;   // q of the kept word
     wire       base_negative = read_base[6];
     wire       base_zero     = read_base == 7'd0;
     wire       base_one      = read_base == 7'd1;
@@ -96,9 +104,29 @@ module history_tap (
     wire       low_present   = word_wrapped | (~base_negative & ~base_zero & ~(carry & base_one));    // t > q
     wire       same_words    = delay_words == last_delay_words;
 
+    // KEPT WORD REFILL
+    // A gap edge that sees a q other than the kept word's marks a refill, and
+    // the next gap edge reads word t-q-1 at that q. The address and q are
+    // registered with the mark, so the refill adds only a select to the
+    // macro's address path. In a gap, word_address and the delay hold, so
+    // the registered address is still word t-q-1 at the refill edge. A word
+    // that arrives first drops the refill.
+    reg        refill_marked;
+    reg  [5:0] refill_words;
+
+    assign refill = refill_marked & ~word_valid;
+
+    always @(posedge clk) begin
+        refill_marked  <= ~word_valid & ~refill & ~same_words;
+        refill_address <= word_address + ~delay_words;   // t - q - 1
+        refill_words   <= delay_words;
+    end
+
     always @(posedge clk) begin
         if (word_valid) begin
             last_delay_words <= delay_words;
+        end else if (refill) begin
+            last_delay_words <= refill_words;
         end
     end
 
@@ -110,10 +138,14 @@ module history_tap (
     reg  [199:0] kept_word;
 
     // The source of the upper word holds in a gap, so that the kept word stays
-    // with the last accepted word while the settings at the port change.
+    // with the last accepted word while the settings at the port change. A
+    // refill turns it to the macro, whose output then holds the refilled word
+    // until the next word.
     always @(posedge clk) begin
         if (word_valid) begin
             window_newest <= newest_used;
+        end else if (refill) begin
+            window_newest <= 1'b0;
         end
     end
 
@@ -129,9 +161,10 @@ module history_tap (
         window_shift <= delay_lanes;
     end
 
-    // The kept word is the upper window word of the word before. It needs no
-    // enable, because in a gap the macro output, the newest word and the
-    // source select all hold.
+    // The kept word is the upper window word of the word before, or after a
+    // refill word t-q-1 at the new q. It needs no enable, because in a gap
+    // the macro output, the newest word and the source select all hold, apart
+    // from a refill, which changes them to the refilled word.
     wire [199:0] window_high = window_newest ? newest_tent : read_data[199:0];
     wire [199:0] window_low  = kept_word;
 

@@ -42,6 +42,19 @@ module mlse_top (
         .q   (ring_reset_n)
     );
 
+    // The core takes no request while ring_rst_n is low. The ring's request
+    // register starts at any value and is cleared only at the third ring_clk
+    // edge of the reset, so the core reads the port itself, through two flops
+    // of its own, and not the ring domain's synchronizer, whose output is
+    // itself unknown until the ring clock's second edge.
+    wire ring_reset_core_n;
+
+    sync_2ff u_ring_reset_core_sync (
+        .clk (clk),
+        .d   (ring_rst_n),
+        .q   (ring_reset_core_n)
+    );
+
     // BAND RESET COPIES
     // The synchronizer drives only these registers, one for each band unit and
     // one for each column of a unit that spans the band, so that no reset net
@@ -137,6 +150,7 @@ module mlse_top (
         .reset          (~config_rst_n),
         .ring_clk       (ring_clk),
         .ring_reset     (ring_reset),
+        .ring_reset_core (~ring_reset_core_n),
         .ring_in        (ring_in),
         .ring_en        (ring_en),
         .ring_load      (ring_load),

@@ -100,8 +100,8 @@ reason = "asynchronous at its port and synchronized into clk by two flops (speci
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_reset_sync.stage1"]
-reason = "asynchronous at its port and synchronized into ring_clk by two flops (specification, Resets)"
+to = ["u_ring_reset_sync.stage1", "u_ring_reset_core_sync.stage1"]
+reason = "asynchronous at its port and synchronized by two flops into ring_clk, and into clk to hold off the commit while the ring is in reset (specification, Resets)"
 
 # The settings and the flag clears are held on ring_clk while the handshake is
 # open and taken on clk only after the synchronized request.
