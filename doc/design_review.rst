@@ -88,9 +88,10 @@ runs are named by their plusargs.
      - A commit of D in mid-traffic pairs the kept read of the old q with the
        new q and tears one word.
      - minor
-     - q and r travel with each word. The first word with a new q takes level
-       0 on lanes i < r, and the specification gives the window after a
-       commit.
+     - q and r travel with each word. In two cycles without a word, each tap
+       refills its kept word at the new q. A first word with a new q that
+       comes sooner, within two cycles of the commit edge, takes level 0 on
+       lanes i < r, and the specification gives the window after a commit.
      - Top bench run with commits in mid-traffic, exact outside the window.
    * - DR10
      - Pipelining ring data between segments but not ``ring_en`` shifts the

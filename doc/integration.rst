@@ -40,10 +40,12 @@ Clocks and resets
 =================
 
 * ``clk`` is 941 ps in mode ``func`` and 10 ns in mode ``shift``. ``ring_clk``
-  is 10 ns and asynchronous to ``clk``.
-* The ``ring_clk`` period must be at least twice the ``clk`` period.
+  is asynchronous to ``clk``, and its period may be any value from twice the
+  ``clk`` period up, 10 ns nominal.
 * ``rst_n`` must stay low for at least 16 ``clk`` cycles and ``ring_rst_n``
-  for at least 4 ``ring_clk`` cycles. Either may be asserted alone.
+  for at least 4 ``ring_clk`` cycles. Both are asserted at power-up, where
+  they may start together at their minimum lengths and end in either order.
+  Either may be asserted alone later.
 * The tree puts ``clk``'s registers at a mean latency of about 760 ps at SS
   (target at most 800 ps), set by the tiles' clock trunk and the tile's own
   insertion delay of 285 ps at SS. Port budgets count from that mean, so the

@@ -32,7 +32,8 @@ Top-level ports
      - in
      - 1
      -
-     - configuration clock, 10 ns
+     - configuration clock, any period from twice the ``clk`` period up, 10 ns
+       nominal
    * - ``ring_rst_n``
      - in
      - 1

@@ -63,10 +63,14 @@ same clock edge the tap reads word t-q, so the macros serve every q >= 1 and
 a read never meets the write address (q+1 <= 41 < 64). For q = 0, word t
 comes from a held register. The previous read is kept as word t-q-1.
 
-One exception makes the model and the RTL agree after a change of delay. In
-the first word whose q differs from the q of the word before it, lanes
-i < r take level 0 on that tap, because the kept read belongs to the old q.
-This holds whichever source the lanes would otherwise use.
+After a change of delay, the kept word belongs to the old q. In a cycle with
+no accepted word, a tap that sees a q other than its kept word's marks a
+refill, and in the next such cycle it reads word t-q-1 at the new q, where t
+is the next word. The refill therefore needs two cycles without a word after
+the new delay reaches the tap. A word whose q differs from the kept word's
+still takes level 0 on lanes i < r of that tap. Only the first word with the
+new q can, and only when it is accepted in the first or second cycle after
+the commit edge, inside the commit window (see Window after a commit).
 
 Block cutting
 =============
@@ -259,13 +263,19 @@ hold register unchanged and sets the sticky flag ``refused``. The ring can
 shift again at once after a load, because the hold registers keep the loaded
 values.
 
-The ``ring_clk`` period must be at least twice the ``clk`` period. A ring
-reset clears the request while the core may still take it for two or three
-``clk`` cycles, and a faster ring could accept the next load before that
-commit reaches the tiles. At twice the period or more, the ring reset's
-minimum length already keeps the next load beyond E+4, so the hold of the
-acknowledge to E+5 is a safeguard that no legal load reaches. The ring runs
-at 10 ns.
+While the core is out of reset, a load 1 to 5 ``ring_clk`` cycles after an
+accepted load is refused, and one 8 or more cycles after it is accepted (6 or
+more at 10 ns). These counts take every synchronizer's first flop to sample a
+settled input. A first flop that samples its input as it changes can add a
+cycle of its own clock, which below a ``ring_clk`` period of four ``clk``
+periods can refuse a load up to two cycles later.
+
+The ``ring_clk`` period may be any value from twice the ``clk`` period up, 10
+ns nominal. A ring reset clears the request while the core may still take it
+for two or three ``clk`` cycles, and a faster ring could accept the next load
+before that commit reaches the tiles. At twice the period or more, the ring
+reset's minimum length already keeps the next load beyond E+4, so the hold of
+the acknowledge to E+5 is a safeguard that no legal load reaches.
 
 Window after a commit
 ---------------------
@@ -281,9 +291,13 @@ samples the accepted load, and block k as the block that decides a symbol.
 * Otherwise it may follow either, or a mix of the two within the block. The
   decisions are still valid codes and ``dec_valid`` keeps its timing.
 
-The first word whose q changed takes level 0 on lanes i < r of that tap (see
-History window). That rule is part of the new settings, so it also holds when
-no word is accepted for a while after T and the word falls after the window.
+A load still pending when ``rst_n`` ends counts from the edge at which the
+core takes it, 8 cycles after the band leaves reset, in place of T.
+
+Inside the window, the first word whose q changed may also take level 0 on
+lanes i < r of that tap, in place of the term from word t-q-1 (see History
+window). It does so only when it is accepted in the first or second cycle
+after the commit edge, which always lies inside the window.
 
 Status
 ------
@@ -357,9 +371,25 @@ The datapath, the memories and the ring shift and hold registers are not.
      - clears the request and the ``refused`` flag. A load that the core has
        not yet taken is dropped. Core settings never change.
 
+At power-up both resets are asserted. They may be asserted together, each at
+its minimum length, and released in either order, with no overlap needed.
+
 Cycle n of a core reset is the cycle after the n-th rising ``clk`` edge at
 which ``rst_n`` is low. The edges after the reset are counted in the same way
-from the first edge at which ``rst_n`` is high.
+from the first edge at which ``rst_n`` is high. The ring domain enters reset
+at the third rising ``ring_clk`` edge at which ``ring_rst_n`` is low, and
+takes ``ring_en`` and ``ring_load`` again from the third edge at which it is
+high.
+
+The request and hold registers start at any value, and at power-up the core
+can be awake before the ring reset has cleared the request. The core
+therefore reads ``ring_rst_n`` through two flops of its own and takes no
+request while it is low. The port rises at least one ``ring_clk`` period
+after the edge that clears the request, and the two paths into the core have
+the same two flops, so the core sees the request low before it sees the ring
+out of reset. In the other direction, the band's reset clears the acknowledge
+and the core flags at the fourth ``clk`` edge of a power-up, before the ring's
+synchronizers sample them for its first load.
 
 The synchronized core reset drives nothing but the band's reset copies. Each
 band unit takes its reset from a copy of its own, and a unit that spans the

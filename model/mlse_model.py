@@ -31,7 +31,9 @@ RING_BITS = TOP_BITS + TILES * TILE_BITS
 RESET_SETTINGS = (0, 0, 32, 64)
 RESET_LEVELS = tuple(16 * c - 24 for p in range(4) for c in range(4))
 
-Word = namedtuple("Word", "samples codes settings")
+# close_after_commit: accepted in the first or second cycle after the commit
+# edge of its settings, too soon for the history taps to refill their kept word
+Word = namedtuple("Word", "samples codes settings close_after_commit", defaults=(False,))
 
 
 # FIELD HELPERS
@@ -93,11 +95,11 @@ def correct(x, w1, a1, w2, a2):
     return sat6((8 * x - w1 * a1 - w2 * a2 + 4) >> 3)
 
 
-def tap_levels(history, t, q, r, q_changed):
+def tap_levels(history, t, q, r, kept_stale):
     """Levels of one tap for the 100 lanes of word t, from the two-word window."""
     absent = [0] * LANES
     newer = history[t - q] if t - q >= 0 else absent
-    older = history[t - q - 1] if t - q - 1 >= 0 and not q_changed else absent
+    older = history[t - q - 1] if t - q - 1 >= 0 and not kept_stale else absent
     return older[LANES - r:] + newer[:LANES - r]
 
 
@@ -112,7 +114,8 @@ def cancel_stream(words):
         taps = []
         for tap, delay in enumerate((d1, d2)):
             q, r = divmod(delay, LANES)
-            taps.append(tap_levels(history, t, q, r, previous_q[tap] not in (None, q)))
+            kept_stale = word.close_after_commit and previous_q[tap] not in (None, q)
+            taps.append(tap_levels(history, t, q, r, kept_stale))
             previous_q[tap] = q
         corrected.append([correct(x, w1, a1, w2, a2)
                           for x, a1, a2 in zip(word.samples, taps[0], taps[1])])
@@ -531,14 +534,16 @@ def check_canceller_symbols(rng, words=120, changes=12):
     stream = []
     change_words = set(rng.sample(range(1, words), changes))
     for t in range(words):
+        close = False
         if t in change_words:
             w1, w2, d1, d2 = random_settings(rng)
             if rng.random() < 0.5:
                 d1 = settings[2] + rng.choice((-1, 1)) * rng.randint(0, 150)
                 d1 = min(4095, max(0, d1))
             settings = (w1, w2, d1, d2)
+            close = rng.random() < 0.5
         stream.append(Word([rng.randint(-32, 31) for _ in range(LANES)],
-                           [rng.randrange(4) for _ in range(LANES)], settings))
+                           [rng.randrange(4) for _ in range(LANES)], settings, close))
     got = cancel_stream(stream)
 
     tent = [code for word in stream for code in word.codes]
@@ -552,7 +557,7 @@ def check_canceller_symbols(rng, words=120, changes=12):
             lanes = []
             for i in range(LANES):
                 source = LANES * t + i - delay
-                blanked = q_changed and i < delay % LANES
+                blanked = q_changed and word.close_after_commit and i < delay % LANES
                 lanes.append(level(tent[source]) if source >= 0 and not blanked else 0)
             terms.append(lanes)
         expected = [correct(x, w1, a1, w2, a2) for x, a1, a2 in zip(word.samples, *terms)]

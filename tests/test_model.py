@@ -28,10 +28,20 @@ def test_negative_symbols_take_level_zero():
     assert corrected[1] == [0] * 50 + [3] * 50
 
 
-def test_q_change_blanks_low_lanes():
+def test_q_change_refills_kept_word():
     words = [model.Word([0] * model.LANES, [3] * model.LANES, (-8, 0, 130, 64)) for _ in range(6)]
     for t in (4, 5):
         words[t] = words[t]._replace(settings=(-8, 0, 230, 64))
+    corrected = model.cancel_stream(words)
+    assert corrected[4] == [3] * model.LANES
+    assert corrected[5] == [3] * model.LANES
+
+
+def test_q_change_close_after_commit_blanks_low_lanes():
+    words = [model.Word([0] * model.LANES, [3] * model.LANES, (-8, 0, 130, 64)) for _ in range(6)]
+    for t in (4, 5):
+        words[t] = words[t]._replace(settings=(-8, 0, 230, 64))
+    words[4] = words[4]._replace(close_after_commit=True)
     corrected = model.cancel_stream(words)
     assert corrected[4] == [0] * 30 + [3] * 70
     assert corrected[5] == [3] * model.LANES
