@@ -189,6 +189,7 @@ module reset_xcheck_tile_tb;
                 end
                 if (^dw_data === 1'bx) begin
                     unknown_words = unknown_words + 1;
+                    complain("dw_data has unknown bits with dw_valid");
                 end
             end
             underruns = underruns + (err_underrun === 1'b1);

@@ -157,6 +157,7 @@ module reset_xcheck_top_tb;
                 words = words + 1;
                 if (^dec_data === 1'bx) begin
                     unknown_words = unknown_words + 1;
+                    complain("dec_data has unknown bits with dec_valid");
                 end
             end
         end
