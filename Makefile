@@ -332,8 +332,10 @@ top-scan-break:
 # RESET X CHECK
 # The RTL starts with every register unknown. The top's outputs must be known
 # from the fourth cycle of rst_n, where the band's reset copies have acted, and
-# the tile's from the third, and a valid output word must hold no unknown bit.
-# A one-cycle reset leaves part of the output delay line unknown and must fail.
+# the tile's from the third. A valid output word must hold no unknown bit, and
+# the commit and its copies must be known, because Icarus hides an unknown
+# commit. A one-cycle reset leaves part of the output delay line unknown and
+# must fail.
 XCHECK_WORK := build/checks_x
 
 .PHONY: reset-xcheck reset-xcheck-break

@@ -26,6 +26,7 @@ module reset_xcheck_tile_tb;
     reg  [3:0]  sw1_eng;
     reg  [59:0] sw1_data;
     reg         dw_ready;
+    reg         cfg_commit;
     reg         ring_in;
     reg         ring_en;
     wire        dw_valid;
@@ -54,7 +55,7 @@ module reset_xcheck_tile_tb;
         .dw_index     (dw_index),
         .dw_data      (dw_data),
         .dw_ready     (dw_ready),
-        .cfg_commit   (1'b0),
+        .cfg_commit   (cfg_commit),
         .err_underrun (err_underrun),
         .err_overrun  (err_overrun),
         .ring_in      (ring_in),
@@ -112,6 +113,7 @@ module reset_xcheck_tile_tb;
         sw0_data  = 60'bx;
         sw1_data  = 60'bx;
         dw_ready  = 1'b0;
+        cfg_commit = 1'b0;
         repeat (reset_cycles) @(posedge clk);
         #0.1 rst_n = 1'b1;
 
@@ -147,7 +149,9 @@ module reset_xcheck_tile_tb;
     // Every cycle from the third edge of rst_n is checked at the falling edge,
     // where each output holds the value the next rising edge samples. dw_eng
     // and dw_index must be known with dw_valid, since the band stores the
-    // word by them.
+    // word by them. Icarus takes the else branch of an if whose condition is
+    // unknown, so an unknown registered commit would leave the levels as they
+    // were and reach no port. It is therefore checked itself.
     integer edges = 0;
     integer checked = 0;
     integer failures = 0;
@@ -182,6 +186,9 @@ module reset_xcheck_tile_tb;
             if (ring_shifts >= RING_BITS && ring_out !== 1'b0 && ring_out !== 1'b1) begin
                 complain("ring_out is unknown after the whole segment was shifted");
             end
+            if (^{cfg_commit, dut.cfg_commit_q} === 1'bx) begin
+                complain("cfg_commit or its registered copy is unknown");
+            end
             if (dw_valid === 1'b1) begin
                 words = words + 1;
                 if (^{dw_eng, dw_index} === 1'bx) begin
@@ -209,10 +216,10 @@ module reset_xcheck_tile_tb;
         $display("mlse_tile: %0d cycles checked, %0d decision words (%0d with unknown bits), %0d underrun and %0d overrun pulses, %0d ring shifts",
                  checked, words, unknown_words, underruns, overruns, ring_shifts);
         if (failures) begin
-            $display("FAIL: %0d unknown outputs", failures);
+            $display("FAIL: %0d unknown outputs or commits", failures);
             $fatal(1);
         end
-        $display("PASS: mlse_tile outputs known from the third cycle of the reset");
+        $display("PASS: mlse_tile outputs and commit known from the third cycle of the reset");
         $finish;
     end
 

@@ -115,6 +115,24 @@ module reset_xcheck_top_tb;
         end
     end
 
+    // COMMIT CONTROLS
+    // Icarus takes the else branch of an if whose condition is unknown, so an
+    // unknown commit leaves the settings and the tiles' levels as they were
+    // and reaches no port. The commit and each of its copies down to the
+    // tiles' registered ones are therefore checked themselves. The tiles'
+    // registered copies take the reset copies' 0 a cycle later than the
+    // rest, so they are checked from the fifth cycle.
+    wire [7:0] tile_commit;
+    wire [7:0] tile_commit_registered;
+
+    genvar t;
+    generate
+        for (t = 0; t < 8; t = t + 1) begin : g_tile_commit
+            assign tile_commit[t]            = dut.g_tile[t].tile_commit;
+            assign tile_commit_registered[t] = dut.g_tile[t].u_tile.cfg_commit_q;
+        end
+    endgenerate
+
     // CHECKS
     // Every cycle from the fourth edge of rst_n on is checked at the falling
     // edge, where each output holds the value the next rising edge samples.
@@ -153,6 +171,15 @@ module reset_xcheck_top_tb;
             if (ring_shifts >= RING_BITS && ring_out !== 1'b0 && ring_out !== 1'b1) begin
                 complain("ring_out is unknown after the whole ring was shifted");
             end
+            if (^{dut.u_config.commit, dut.cfg_commit} === 1'bx) begin
+                complain("the commit or cfg_commit is unknown");
+            end
+            if (^{dut.column_commit, tile_commit} === 1'bx) begin
+                complain("a column's or a tile's commit is unknown");
+            end
+            if (edges >= 5 && ^tile_commit_registered === 1'bx) begin
+                complain("a tile's registered commit is unknown");
+            end
             if (dec_valid === 1'b1) begin
                 words = words + 1;
                 if (^dec_data === 1'bx) begin
@@ -176,10 +203,10 @@ module reset_xcheck_top_tb;
                      ring_shifts, RING_BITS);
         end
         if (failures) begin
-            $display("FAIL: %0d unknown or unmasked outputs", failures);
+            $display("FAIL: %0d unknown or unmasked outputs or commits", failures);
             $fatal(1);
         end
-        $display("PASS: mlse_top outputs known from the fourth cycle of the reset");
+        $display("PASS: mlse_top outputs and commits known from the fourth cycle of the reset");
         $finish;
     end
 
