@@ -330,18 +330,20 @@ top-scan-break:
 	fi
 
 # RESET X CHECK
-# The RTL starts with every register unknown. The top's outputs must be known
-# from the fourth cycle of rst_n, where the band's reset copies have acted, and
-# the tile's from the third. A valid output word must hold no unknown bit, and
-# the commit and its copies must be known, because Icarus hides an unknown
-# commit. A one-cycle reset leaves part of the output delay line unknown and
-# must fail.
+# The RTL starts with every register unknown, and a second top run starts the
+# ring's request at 1 with known settings in its hold register. The top's
+# outputs are checked from the fourth cycle of rst_n, where the band's reset
+# copies have acted, and the tile's from the third. A valid output word must
+# hold no unknown bit, and the commit and its copies must be known, because
+# Icarus hides an unknown commit. A one-cycle reset leaves part of the output
+# delay line unknown and must fail.
 XCHECK_WORK := build/checks_x
 
 .PHONY: reset-xcheck reset-xcheck-break
 
 reset-xcheck:
 	FLOW_HOME=$(FLOW_HOME) flow/checks/reset_xcheck.sh $(XCHECK_WORK)/pass mlse_top
+	FLOW_HOME=$(FLOW_HOME) flow/checks/reset_xcheck.sh $(XCHECK_WORK)/pass_request mlse_top +power_up_request
 	FLOW_HOME=$(FLOW_HOME) flow/checks/reset_xcheck.sh $(XCHECK_WORK)/pass mlse_tile
 
 reset-xcheck-break:

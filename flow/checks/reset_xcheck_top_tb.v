@@ -48,6 +48,23 @@ module reset_xcheck_top_tb;
         .scan_out   (scan_out)
     );
 
+    // POWER-UP START
+    // Every register starts unknown. +power_up_request starts the ring's
+    // request at 1 and its hold register at known settings, which the core
+    // must not commit while ring_rst_n is low, because the tiles' hold
+    // registers are still unknown.
+    localparam [38:0] POWER_UP_HOLD = 39'h0a5c3f1e2d;
+
+    reg power_up_request;
+
+    initial begin
+        power_up_request = $test$plusargs("power_up_request");
+        if (power_up_request) begin
+            dut.u_config.request = 1'b1;
+            dut.u_config.hold    = POWER_UP_HOLD;
+        end
+    end
+
     // CORE STIMULUS
     // Data is unknown whenever rx_valid is 0, so nothing of an idle word may
     // reach an output.
@@ -195,6 +212,11 @@ module reset_xcheck_top_tb;
         wait (finished);
         if (words == 0) begin
             complain("no output word in the whole run");
+        end
+        if (power_up_request) begin
+            $display("mlse_top: power-up start with request 1 and hold %h", POWER_UP_HOLD);
+        end else begin
+            $display("mlse_top: power-up start with every register unknown");
         end
         $display("mlse_top: %0d cycles checked, %0d output words (%0d with unknown bits), %0d ring shifts",
                  checked, words, unknown_words, ring_shifts);
