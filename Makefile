@@ -335,8 +335,11 @@ top-scan-break:
 # outputs are checked from the fourth cycle of rst_n, where the band's reset
 # copies have acted, and the tile's from the third. A valid output word must
 # hold no unknown bit, and the commit and its copies must be known, because
-# Icarus hides an unknown commit. A one-cycle reset leaves part of the output
-# delay line unknown and must fail.
+# Icarus hides an unknown commit. Each break must fail for its own reason: a
+# one-cycle reset leaves part of the output delay line unknown, and without
+# the core's wait for ring_rst_n the commit is unknown from the unknown start
+# and copies the tiles' unknown hold registers from the request start. A tile
+# commit before any ring load must fail on its words.
 XCHECK_WORK := build/checks_x
 
 .PHONY: reset-xcheck reset-xcheck-break
@@ -351,6 +354,21 @@ reset-xcheck-break:
 		echo "The reset check passed a one-cycle reset."; exit 1; \
 	else \
 		grep -m 3 "^FAIL cycle" $(XCHECK_WORK)/break/mlse_top.log; \
+	fi
+	@if XCHECK_BREAK=ring_reset_wait FLOW_HOME=$(FLOW_HOME) flow/checks/reset_xcheck.sh $(XCHECK_WORK)/break_commit mlse_top; then \
+		echo "The reset check passed a commit that is unknown after the reset."; exit 1; \
+	else \
+		grep -m 3 "^FAIL cycle .*commit.* unknown" $(XCHECK_WORK)/break_commit/mlse_top.log; \
+	fi
+	@if XCHECK_BREAK=ring_reset_wait FLOW_HOME=$(FLOW_HOME) flow/checks/reset_xcheck.sh $(XCHECK_WORK)/break_request mlse_top +power_up_request; then \
+		echo "The reset check passed a power-up request committed during the ring reset."; exit 1; \
+	else \
+		grep -m 3 "^FAIL cycle .*: dec_data has unknown bits" $(XCHECK_WORK)/break_request/mlse_top.log; \
+	fi
+	@if FLOW_HOME=$(FLOW_HOME) flow/checks/reset_xcheck.sh $(XCHECK_WORK)/break_tile mlse_tile +commit_before_load; then \
+		echo "The reset check passed a tile commit before any ring load."; exit 1; \
+	else \
+		grep -m 3 "^FAIL cycle .*: dw_data has unknown bits" $(XCHECK_WORK)/break_tile/mlse_tile.log; \
 	fi
 
 # ==============================================================================

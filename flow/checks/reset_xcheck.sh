@@ -13,8 +13,16 @@ if [ "$design" = mlse_top ]; then
     macros=$(ls tb/macros/*.v)
 fi
 
+# XCHECK_BREAK=ring_reset_wait takes the core's wait for ring_rst_n away.
+defines=""
+case "${XCHECK_BREAK:-}" in
+    "") ;;
+    ring_reset_wait) defines=-DXCHECK_BREAK_RING_RESET_WAIT ;;
+    *) echo "FAIL: unknown rule to break '$XCHECK_BREAK'"; exit 1 ;;
+esac
+
 # The kit's sequential models give the clock gate cell.
-iverilog -g2012 -o "$out/$design.vvp" flow/checks/reset_xcheck_${design#mlse_}_tb.v \
+iverilog -g2012 $defines -o "$out/$design.vvp" flow/checks/reset_xcheck_${design#mlse_}_tb.v \
     $files $macros "$models/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$out/$design.build.log" 2>&1 || {
     tail -5 "$out/$design.build.log"
     exit 1

@@ -71,11 +71,15 @@ module reset_xcheck_tile_tb;
     // The fields of a port are unknown whenever its valid is 0. Engine
     // numbers 14 and 15 are sent too, and the tile must drop them. dw_ready
     // is mostly low in the second half, so that decision words are replaced.
+    // The ring is never loaded, so +commit_before_load, a commit in the idle
+    // cycles after the reset, copies the unknown hold register into the
+    // levels.
     integer reset_cycles;
     integer idle_cycles;
     integer traffic_cycles;
     integer seed;
     integer cycle;
+    reg     commit_before_load;
     reg     finished = 1'b0;
 
     task send;
@@ -102,6 +106,7 @@ module reset_xcheck_tile_tb;
         if (!$value$plusargs("idle_cycles=%d", idle_cycles)) idle_cycles = 300;
         if (!$value$plusargs("traffic_cycles=%d", traffic_cycles)) traffic_cycles = 1000;
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        commit_before_load = $test$plusargs("commit_before_load");
 
         rst_n     = 1'b0;
         sw0_valid = 1'b0;
@@ -117,7 +122,11 @@ module reset_xcheck_tile_tb;
         repeat (reset_cycles) @(posedge clk);
         #0.1 rst_n = 1'b1;
 
-        repeat (idle_cycles) @(posedge clk);
+        repeat (idle_cycles / 2) @(posedge clk);
+        #0.1 cfg_commit = commit_before_load;
+        @(posedge clk);
+        #0.1 cfg_commit = 1'b0;
+        repeat (idle_cycles - idle_cycles / 2 - 1) @(posedge clk);
 
         for (cycle = 0; cycle < traffic_cycles; cycle = cycle + 1) begin
             @(posedge clk);
@@ -212,6 +221,9 @@ module reset_xcheck_tile_tb;
         end
         if (ring_shifts < RING_BITS) begin
             complain("the ring segment was not shifted through");
+        end
+        if (commit_before_load) begin
+            $display("mlse_tile: commit before any ring load");
         end
         $display("mlse_tile: %0d cycles checked, %0d decision words (%0d with unknown bits), %0d underrun and %0d overrun pulses, %0d ring shifts",
                  checked, words, unknown_words, underruns, overruns, ring_shifts);

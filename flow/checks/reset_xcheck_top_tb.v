@@ -65,6 +65,12 @@ module reset_xcheck_top_tb;
         end
     end
 
+`ifdef XCHECK_BREAK_RING_RESET_WAIT
+    // The break takes the core's wait for ring_rst_n away, as the RTL was
+    // before it had one.
+    initial force dut.u_config.ring_reset_core = 1'b0;
+`endif
+
     // CORE STIMULUS
     // Data is unknown whenever rx_valid is 0, so nothing of an idle word may
     // reach an output.
