@@ -339,7 +339,7 @@ checks in `flow/checks/`, each with a break run that must fail:
 |---|---|---|
 | floorplan rules | `floorplan_rules.tcl` | outline grid, utilization of the rows, routing layers, pin edges and layers, macro orientation and keep-outs, reserved M7 tracks, scan chains |
 | scan shift | `scan_shift.sh`, `scan_shift.tcl` | a shift through all 40 chains in the kit's cell models |
-| reset | `reset_xcheck.sh` | every output known from the fourth cycle of `rst_n` at the top and the third in the tile, in four-state simulation |
+| reset | `reset_xcheck.sh` | Icarus four-state simulation of the RTL from an all-unknown start, and at the top also from a power-up request with known settings. From the fourth cycle of `rst_n` at the top, `dec_valid`, `scan_out`, the commit and its copies down to each tile's registered one (that one from the fifth) are known, and `dec_data` is 0 without `dec_valid` and has no unknown bit with it. From the third cycle in the tile, `dw_valid`, the error flags, `scan_out` and the registered commit are known, `dw_eng`, `dw_index` and `dw_data` have no unknown bit with `dw_valid`, and `ring_out` is known once the segment is shifted through. The top's `ring_out` is not judged, because the run shifts 88 of the ring's 808 bits. Icarus takes the `else` branch of an unknown `if`, so an unknown that reaches neither an output nor a commit goes unseen. |
 | flat timing | `flat_timing.sh`, `flat_timing.tcl` | both levels' netlists and SPEFs together, both modes at SS and FF |
 | Vt mix | `vt_mix.tcl` | RVT at least 35% and SLVT at most 25% of the cells |
 | reserved tracks | `reserved_tracks.tcl` | no shape of the top on a reserved M7 track |
