@@ -7,7 +7,6 @@ module mlse_top_tb;
   localparam int  MAX_SYMBOLS = 100 * MAX_WORDS;
   localparam int  MAX_ERAS = 512;
   localparam int  RING_BITS = 808;
-  localparam real RING_PERIOD = 10.0;
   localparam int  QUIET = 20;                    // idle cycles after a core reset ends
   localparam int  WAKE = 3;                      // cycles from the rise of rst_n to the first word taken
   localparam int  OLD_LIMIT = 301;               // commit window, one cycle of slack on each side
@@ -58,6 +57,8 @@ module mlse_top_tb;
   string test_name = "workload";
   int    seed = 1;
   real   period_ns = 0.941;
+  real   ring_period_ns = 10.0;
+  string power_order = "together";
   real   clk_low_ns;
   real   clk_high_ns;
   real   ring_phase_ns;
@@ -114,9 +115,9 @@ module mlse_top_tb;
     #(ring_phase_ns);
     forever begin
       ring_clk = 1'b1;
-      #(RING_PERIOD / 2.0);
+      #(ring_period_ns / 2.0);
       ring_clk = 1'b0;
-      #(RING_PERIOD / 2.0);
+      #(ring_period_ns / 2.0);
     end
   endtask
 
@@ -280,25 +281,21 @@ module mlse_top_tb;
     return 2 * int'(code_of[n]) - 3;
   endfunction
 
+  // Every word takes the full reflection of its settings. The first words after a
+  // change of q may still lack it on lanes i < r, but only inside the commit window,
+  // where block_exact leaves them unchecked.
   function automatic void cancel_word(input int t);
     int era, w1, w2, d1, d2, a1, a2, n, y;
-    bit zero1, zero2;
     era = word_era[t];
     for (int slot = 0; slot < 2; slot++) begin
       w1 = era_w1[era][slot];
       w2 = era_w2[era][slot];
       d1 = era_d1[era][slot];
       d2 = era_d2[era][slot];
-      zero1 = 1'b0;
-      zero2 = 1'b0;
-      if (t > 0) begin
-        zero1 = d1 / 100 != era_d1[word_era[t - 1]][slot] / 100;
-        zero2 = d2 / 100 != era_d2[word_era[t - 1]][slot] / 100;
-      end
       for (int i = 0; i < 100; i++) begin
         n = 100 * t + i;
-        a1 = zero1 && i < d1 % 100 ? 0 : level_at(n - d1);
-        a2 = zero2 && i < d2 % 100 ? 0 : level_at(n - d2);
+        a1 = level_at(n - d1);
+        a2 = level_at(n - d2);
         y = (8 * int'(sample_of[n]) - w1 * a1 - w2 * a2 + 4) >>> 3;
         corrected[slot][n] = byte'(clip6(y));
       end
@@ -836,7 +833,27 @@ module mlse_top_tb;
     ring_load = load;
     ring_in = data;
     if (load)
-      load_planned_at = $realtime + RING_PERIOD / 2.0;
+      load_planned_at = $realtime + ring_period_ns / 2.0;
+  endfunction
+
+  // Reset edges, also taken by the power-up test between ring edges
+  function automatic void ring_reset_fall();
+    ring_rst_n = 1'b0;
+    ring_state = RING_SETTLING;
+    ring_settle = 3;
+    if (pending)
+      $display("INFO cycle %0d: ring_rst_n drops the load that the core has not taken", cycle);
+    else if ($realtime < hs_free_at && !race_declared)
+      complain("bench fault: ring_rst_n during a handshake without a declared race");
+    pending = 1'b0;
+  endfunction
+
+  function automatic void ring_reset_rise();
+    ring_rst_n = 1'b1;
+    ring_state = RING_SETTLING;
+    ring_settle = 3;
+    refused_flag = 1'b0;
+    hs_free_at = $realtime + HANDSHAKE_NS;
   endfunction
 
   function automatic void ring_cycle();
@@ -901,28 +918,16 @@ module mlse_top_tb;
       OP_RESET: begin
         ring_en = 1'b0;
         ring_load = 1'b0;
-        if (op_step == 0) begin
-          ring_rst_n = 1'b0;
-          ring_state = RING_SETTLING;
-          ring_settle = 3;
-          if (pending)
-            $display("INFO cycle %0d: ring_rst_n drops the load that the core has not taken", cycle);
-          else if ($realtime < hs_free_at && !race_declared)
-            complain("bench fault: ring_rst_n during a handshake without a declared race");
-          pending = 1'b0;
-        end else if (op_step <= op_count) begin
+        if (op_step == 0)
+          ring_reset_fall();
+        else if (op_step <= op_count) begin
           if (op_flag && ring_state == RING_DEAD && op_step < op_count - 1) begin
             ring_en = 1'(rnd() % 2);
             ring_load = 1'(rnd() % 2);
             ring_in = 1'(rnd() % 2);
           end
-        end else if (op_step == op_count + 1) begin
-          ring_rst_n = 1'b1;
-          ring_state = RING_SETTLING;
-          ring_settle = 3;
-          refused_flag = 1'b0;
-          hs_free_at = $realtime + HANDSHAKE_NS;
-        end
+        end else if (op_step == op_count + 1)
+          ring_reset_rise();
         op_step++;
         done = op_step == op_count + 6;
       end
@@ -938,17 +943,12 @@ module mlse_top_tb;
         end
         if (op_step == int'(op_flag)) begin
           ring_load = 1'b1;
-          load_planned_at = $realtime + RING_PERIOD / 2.0;
+          load_planned_at = $realtime + ring_period_ns / 2.0;
         end else if (op_step == int'(op_flag) + 1) begin
           ring_state = RING_SETTLING;
           ring_settle = 2 - int'(op_flag);
-        end else if (op_step == op_count + 1) begin
-          ring_rst_n = 1'b1;
-          ring_state = RING_SETTLING;
-          ring_settle = 3;
-          refused_flag = 1'b0;
-          hs_free_at = $realtime + HANDSHAKE_NS;
-        end
+        end else if (op_step == op_count + 1)
+          ring_reset_rise();
         op_step++;
         done = op_step == op_count + 6;
       end
@@ -1058,17 +1058,22 @@ module mlse_top_tb;
     release_core_reset();
   endtask
 
+  // Release at the next falling edge, word 0 in the first cycle taken
+  task automatic release_core_reset_exact();
+    wake_word = 1'b1;
+    want_release = 1'b1;
+    wait (!want_release);
+    wait (cycle > wake_from);
+    wake_word = 1'b0;
+  endtask
+
   // rst_n low for exactly low_cycles edges, with junk on rx_valid up to the last cycle
   // that the core ignores, always in that cycle, and the next stream's word 0 in the
   // first cycle that it takes
   task automatic core_reset_exact(input int low_cycles);
     assert_core_reset();
     wait_cycles(low_cycles);
-    wake_word = 1'b1;
-    want_release = 1'b1;
-    wait (!want_release);
-    wait (cycle > wake_from);
-    wake_word = 1'b0;
+    release_core_reset_exact();
   endtask
 
   task automatic send(input int count);
@@ -1344,6 +1349,10 @@ module mlse_top_tb;
     channel_from(shifted_live, 3);
     wait_cycles(800);
     send_left = 0;
+
+    // delay changes in pauses
+    drain();
+    test_retune(1'b0);
   endtask
 
   // Each reset alone in mid-traffic, and both together
@@ -1351,12 +1360,14 @@ module mlse_top_tb;
     image_t settings, unloaded;
     settings = make_image(14, -10, 420, 2600, 5);
     unloaded = with_random_levels(make_image(-14, 10, 77, 3000, 0));
+    test_powerup();
+    drain();
     channel_from(settings, 5);
     data_mode = DATA_PAM4;
     gap_percent = 5;
     gap_max = 4;
     junk_in_reset = 1'b1;
-    power_up(settings);
+    reset_with_settings(settings);
     send(150);
 
     // Shifted but never loaded, so a load that leaks through a ring reset shows up.
@@ -1577,21 +1588,179 @@ module mlse_top_tb;
     send(80);
   endtask
 
+  // Delay changes committed in a pause, with q changing on both taps, on each alone, and
+  // to and from 0. The first word after each pause comes 30 cycles after the load, and a
+  // block starts in one of its first 25 lanes. The tap must have refilled its kept word
+  // in the pause, so that block follows the new settings on lanes i < r too.
+  task automatic test_retune(input bit fresh);
+    int w1 [7] = '{14, 23, -19, 21, -27, 25, -22};
+    int w2 [7] = '{-12, -21, 17, -25, 24, -23, 26};
+    int d1 [7] = '{2297, 3899, 45, 1234, 4095, 2599, 2599};
+    int d2 [7] = '{3949, 500, 1299, 99, 3250, 3250, 777};
+    int after_pause [7];
+    image_t settings;
+    int target, block, lane, load_cycle;
+    settings = make_image(w1[0], w2[0], d1[0], d2[0], 4);
+    channel_from(settings, 4);
+    data_mode = DATA_PAM4;
+    gap_percent = 0;
+    force_window = 1'b0;
+    if (fresh)
+      power_up(settings);
+    else
+      reset_with_settings(settings);
+    send(120);
+    for (int step = 1; step < 7; step++) begin
+      // next word with a block start in its first 25 lanes
+      target = words + 1;
+      forever begin
+        block = (100 * target + 12 + 223) / 224;
+        lane = 224 * block - 12 - 100 * target;
+        if (lane < 25)
+          break;
+        target++;
+      end
+      send(target - words);
+
+      // load in the pause
+      settings = make_image(w1[step], w2[step], d1[step], d2[step], 4);
+      wait_cycles(4);
+      stop_clock();
+      ring_write(settings);
+      start_clock();
+      wait_cycles(10);
+      ring_load_accepted();
+      load_cycle = era_start[current_era];
+      channel_from(settings, 4);
+      while (cycle < load_cycle + 29)
+        @(posedge clk);
+      send_left = 350;
+      wait (words > target);
+      after_pause[step] = block;
+      $display("INFO cycle %0d: word %0d accepted %0d cycles after the load, block %0d starts at its lane %0d",
+               cycle, target, word_cycle[target] - load_cycle, block, lane);
+      while (send_left > 0)
+        @(posedge clk);
+    end
+
+    // Each of those blocks must lie outside the commit windows, or the check is void.
+    for (int step = 1; step < 7; step++)
+      if (!block_exact(after_pause[step]))
+        complain($sformatf("bench fault: block %0d after pause %0d is not checked exactly", after_pause[step], step));
+  endtask
+
+  // Minimum reset lengths from now, ring_rst_n 4 ring_clk edges and rst_n 16 clk edges
+  task automatic ring_reset_minimum();
+    repeat (4) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_reset_rise();
+  endtask
+
+  task automatic core_reset_minimum();
+    wait_cycles(16);
+    if (power_order == "ring_first") begin
+      wait (ring_rst_n);
+      wait_cycles(rnd_range(1, 8));
+    end
+    release_core_reset_exact();
+  endtask
+
+  // Both resets from time zero at their minimum lengths, then again from a ring that
+  // holds a load the core has not taken. That load stands in for the request and hold
+  // registers, which start at any value and which the bench cannot set, and the ring
+  // reset clears it only at its third ring_clk edge. Every decision must follow the
+  // reset settings. The second part runs at ring periods from twice the clk period to
+  // 100 ns, once with the ring released ahead of the core (ring_first) and once with the
+  // ring reset alone under a core that is out of reset and whose clock restarts with it
+  // (ring_alone). The first part takes the run's ring period and +order.
+  task automatic test_powerup();
+    real   phase_period [6] = '{10.0, 30.0, 100.0, 1.882, 10.0, 1.882};
+    string phase_order [6] = '{"together", "together", "together", "together", "ring_first", "ring_alone"};
+    image_t stale;
+    real ring_lead;
+    real run_period;
+    bit ring_alone;
+    run_period = ring_period_ns;
+    if (power_order != "together" && power_order != "ring_first")
+      complain($sformatf("unknown order %s", power_order));
+    stale = with_random_levels(reset_image());
+    stale[38:0] = 39'h6ae983db8b;
+    channel_from(reset_image(), 0);
+    data_mode = DATA_PAM4;
+
+    // from time zero
+    $display("INFO both resets from time zero, order %s", power_order);
+    send_left = MAX_WORDS;
+    fork
+      ring_reset_minimum();
+      core_reset_minimum();
+    join
+    wait (ring_state == RING_LIVE);
+    wait_cycles(100);
+    send_left = 0;
+
+    for (int phase = 0; phase < 6; phase++) begin
+      drain();
+      power_order = phase_order[phase];
+      ring_alone = power_order == "ring_alone";
+      ring_period_ns = phase_period[phase];
+      $display("INFO cycle %0d: load left open, ring_clk %0.3f ns, order %s", cycle, ring_period_ns, power_order);
+
+      // load left open
+      if (!ring_alone) begin
+        assert_core_reset();
+        wait_cycles(20);
+      end
+      stop_clock();
+      ring_write(stale);
+      ring_load_accepted();
+
+      // Place the restart so that the first ring edge after it comes 6 to 9.5 ns after
+      // the first clk edge, as from time zero, or anywhere in a shorter ring period.
+      if (ring_period_ns >= 10.0)
+        ring_lead = clk_low_ns + 6.0 + real'(rnd() % 3501) / 1000.0;
+      else
+        ring_lead = ring_period_ns * (0.1 + real'(rnd() % 801) / 1000.0);
+      @(posedge ring_clk);
+      #(ring_period_ns - ring_lead);
+      $display("INFO cycle %0d: ring_rst_n falls as clk restarts, first clk edge after %0.3f ns, first ring edge after %0.3f ns",
+               cycle, clk_low_ns, ring_lead);
+      send_left = MAX_WORDS;
+      ring_reset_fall();
+      clk_run = 1'b1;
+      want_restart = 1'b1;
+      fork
+        ring_reset_minimum();
+        if (!ring_alone)
+          core_reset_minimum();
+      join
+      wait (ring_state == RING_LIVE);
+      wait_cycles(100);
+      send_left = 0;
+    end
+    drain();
+    ring_period_ns = run_period;
+  endtask
+
   // MAIN
   initial begin
     int period_ps;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
+    void'($value$plusargs("order=%s", power_order));
     rng_state = rng_state ^ (64'(seed) * 64'h9e3779b97f4a7c15);
     repeat (8) void'(rnd());
     period_ps = int'(period_ns * 1000.0 + 0.5);
     clk_high_ns = real'(period_ps / 2) / 1000.0;
     clk_low_ns = real'(period_ps - period_ps / 2) / 1000.0;
     ring_phase_ns = 0.3 + real'(rnd() % 9000) / 1000.0;
+    if (test_name == "powerup" || test_name == "resets")
+      ring_phase_ns = clk_low_ns + 6.0 + real'(rnd() % 3901) / 1000.0;
     hold_image = reset_image();
-    $display("INFO test %s seed %0d clk %0.3f ns ring_clk %0.1f ns phase %0.3f ns",
-             test_name, seed, period_ns, RING_PERIOD, ring_phase_ns);
+    $display("INFO test %s seed %0d clk %0.3f ns ring_clk %0.3f ns phase %0.3f ns",
+             test_name, seed, period_ns, ring_period_ns, ring_phase_ns);
     fork
       core_clock();
       ring_clock();
@@ -1608,6 +1777,8 @@ module mlse_top_tb;
       "ring":      test_ring();
       "paced":     test_paced(1'b0);
       "sweep":     test_paced(1'b1);
+      "powerup":   test_powerup();
+      "retune":    test_retune(1'b1);
       default:     complain($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
