@@ -666,6 +666,39 @@ the change for C14 after its RTL and bench were committed.
        and 41,490 after pass 1 (r20 77,222, r21 88,681)
        (``runs/top_r22.rst``). C23 stays open until a route of
        a spread placement ends.
+   * - C24
+     - From power-up, with both resets at their minimum lengths, the core
+       could commit the ring's unreset request and hold registers. The ring
+       reset clears the request only at its third ``ring_clk`` edge, up to
+       30 ns after ``ring_rst_n`` falls at 10 ns, and the core wakes 8
+       cycles after the band leaves reset, about 26 ns after ``rst_n``
+       falls. w1, w2, D1, D2 and every tile's levels then took the hold
+       registers, with no flag, until the next load.
+     - The core reads ``ring_rst_n`` through two flops of its own
+       (``u_ring_reset_core_sync``) and takes no request while it is low
+       (commit a80a030).
+     - Top bench run ``test=resets``, which now begins with both resets
+       from time zero at their minimum lengths and then over a load that
+       the core has not taken, at ring periods of 10, 30, 100 and 1.882 ns,
+       with the ring released first and with the ring reset alone. It fails
+       on the RTL before the change (1,264 errors) and passes after. The
+       reset X-check also starts the top from a power-up request of 1 and
+       fails on an unknown commit.
+   * - C25
+     - After a delay change committed while no word flowed, the first word
+       with the new q took level 0 on lanes i < r of that tap however long
+       after the commit it came, because the tap dropped its kept word
+       instead of reading word t-q-1 at the new q. Blocks outside the
+       commit window then missed a reflection term.
+     - A cycle without a word that sees a new q marks a refill, and the
+       next such cycle reads word t-q-1 at the new q (commit a80a030). Only
+       a first word accepted within two cycles of the commit edge, inside
+       the window, still takes level 0 there.
+     - Top bench run ``test=commit``, which now ends with six delay changes
+       committed in pauses, each first word 30 cycles after its load with a
+       block starting in it. It fails on the RTL before the change, at all
+       six and at the run's earlier gap case, and passes after. The bench's
+       reference takes the full reflection in every checked word.
    * - CR1
      - "The pulse has left the last band register" can be read as a test of
        the registers beside the tiles, which would bring the die-wide path
