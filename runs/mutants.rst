@@ -9,8 +9,11 @@ words per 1000 cycles (the rate at which survivor 3 of the top shows wrong
 decisions and an underrun). With the column schedulers' grant register
 (Design review, C17) the draw takes five mutants of the new engine logic, and
 the top catches 25 of 30, below the bar of 85%, and 17 of 20. Survivors 25
-and 104 of the earlier draw are now 27 and 107. Each survivor that is left
-has its answer below.
+and 104 of the earlier draw are now 27 and 107. With the core's wait for
+``ring_rst_n`` and the history taps' refill (commit a80a030) and the bench
+runs that cover them (commit 9cf31a2), the top still catches 25 of 30 and 17
+of 20, with the same survivors, survivor 15 now numbered 14. Each survivor
+that is left has its answer below.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +26,7 @@ has its answer below.
      - engine clock-gate enable stuck at 1
      - Power only. Every register behind the gate is cleared or overwritten
        before its next use, so no port shows it.
-   * - top 15
+   * - top 14
      - clock-gate test enable stuck at 0
      - ``scan_en`` is 0 in every functional run, so the pin already is 0.
        The scan shift check (``make tile-scan-sim``) covers the shift side.
