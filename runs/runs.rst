@@ -446,3 +446,13 @@ Runs
      - 41,490 after the router's pass 1 (134,857 after pass 0; stopped in pass 2 with the session)
      - not read
      - Top r22
+   * - top r23
+     - top
+     - the RTL of commit a80a030 (the core's wait for ring_rst_n, the history taps' refill) with r22's flow, from an empty build folder at 8 threads; detailed route at 14 threads (stopped with the session)
+     - -169.5 placed; -2.2 (SS, tree stage report); -38.9 on the global route's parasitics
+     - -4,779.6 placed; -9.8 (tree stage report); -5,878.0 on the global route's parasitics
+     - +10.0 (own view), 4,118 hold buffers in one round; +9.2 (FF, stage report); -2.2 (BC, global route's parasitics)
+     - 0 after 11 extra iterations, 41 detours
+     - 7,631 after pass 3 (134,839 violations after pass 0, 44,186 after pass 1, 41,085 after pass 2 and 7,631 after pass 3; stopped in pass 4 with the session)
+     - not read
+     - Top r23
