@@ -137,7 +137,7 @@ Detailed route
 ``make top-route NUM_CORES=14`` on the global route's database, with
 little else running: about 10 minutes of pin access, then 35 minutes for
 pass 0 and 41 for pass 1, at 35.2 GB at most (r22: 48 and 43 minutes
-beside other runs). Passes 2 and 3 took 28 and 24 minutes.
+beside other runs). Passes 2, 3 and 4 took 28, 24 and about 10 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -147,14 +147,17 @@ beside other runs). Passes 2 and 3 took 28 and 24 minutes.
      - 1
      - 2
      - 3
+     - 4
    * - r20 (r18's placement)
      - 174,898
      - 77,222
      - 76,196
      - 30,993
+     - 21,716
    * - r22 (stores spread)
      - 134,857
      - 41,490
+     - not reached
      - not reached
      - not reached
    * - r23
@@ -162,8 +165,9 @@ beside other runs). Passes 2 and 3 took 28 and 24 minutes.
      - 44,186
      - 41,085
      - 7,631
+     - 4,090
 
-The route was stopped in pass 4 when the session landed. The router's
+The route was stopped in pass 5 when the session landed. The router's
 database after each complete pass stays in the build folder as the stage's
 resume point, which a new machine does not keep. No picture of the partial
 route was drawn, since a second session on it would have shared the
