@@ -276,7 +276,8 @@ structure and flow towards closure without a new routed top:
   or routed top figure above comes from RTL before the change. Top r23 is
   the first layout with it, built from an empty build folder: it places at
   -169.5 ps, its tree stage ends at -2.2 ps at SS (on the refill's read
-  address) with hold met and every SRAM lead inside its window, its global
+  address) with hold met and every SRAM lead inside its window in the
+  chain model, its global
   route has no overflow at -38.9 ps at WC (r22 -67.1 ps), and its detailed
   route left 4,090 violations after pass 4 (r20 21,716) when it was stopped
   in pass 5 with the session (see `runs/top_r23.rst`).
