@@ -16,6 +16,17 @@ proc access_stop_pin {output} {
     return $pin
 }
 
+# Every pin named by a DRT-1231 in OUTPUT, each once, in the order named.
+proc access_stop_pins {output} {
+    set pins {}
+    foreach {match name} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+        if {$name ni $pins} {
+            lappend pins $name
+        }
+    }
+    return $pins
+}
+
 # The net of PIN in BLOCK, which must have wires to take off.
 proc access_stop_net {block pin} {
     set slash [string last / $pin]

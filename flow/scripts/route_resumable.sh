@@ -62,12 +62,12 @@ trap 'kill $sealer 2>/dev/null || true' EXIT
 
 # A resumed route can stop in its first pass with DRT-1231 (a pin without an
 # access point in a routing window) on a net whose wires came from the
-# database: top r20's did, on a scan flop's SE pin, with and without the
-# router's pin access. The wires of that net, and of every net on the same
-# pin of the same cell, are taken off the resume point (route_cut_net.tcl),
-# so that the router routes them from their guides, and the route starts
-# again, for at most ROUTE_RESUME_CUTS (8) such stops. Each is listed in
-# cut.log, and each stopped attempt's output is kept as attempt_N.log.
+# database: top r20's did on SDFHx1 pins with and without the router's pin
+# access, and r23's without it. The wires of the nets that the stop names
+# are taken off the resume point (route_cut_net.tcl), so that the router
+# routes them from their guides, and the route starts again, for at most
+# ROUTE_RESUME_CUTS (8) such stops. Each is listed in cut.log, and each
+# stopped attempt's output is kept as attempt_N.log.
 cuts=0
 while :; do
     rm -f "$results/5_2_route.odb"
