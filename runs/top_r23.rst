@@ -172,3 +172,168 @@ database after each complete pass stays in the build folder as the stage's
 resume point, which a new machine does not keep. No picture of the partial
 route was drawn, since a second session on it would have shared the
 machine's memory with the router.
+
+Second detailed route
+---------------------
+
+The next session found the build folder kept. The stage resumed from the
+pass-4 database and stopped in its first pass with DRT-1231 on two SDFHx1
+pins (``u_canceller/newest_tent[101]$_DFFE_PP_/SE`` and
+``g_column[0].u_column/g_bank[0].g_slot[16].word[5]$_DFF_P_/D``), so the
+route was started again from the global route (``make top-route
+NUM_CORES=14``). It repeated the first route to the violation: 134,839,
+44,186, 41,085, 7,631 and 4,090 after passes 0 to 4. Its passes took 46,
+46, 35, 23 and 11 minutes (the first route's 35, 41, 28, 24 and about 10),
+at 35.1 GB at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - violations after pass
+     - 4
+     - 5
+     - 6
+     - 7
+   * - r23, second route
+     - 4,090
+     - 2,927
+     - 2,480
+     - 2,006
+
+Passes 5 to 7 took 11, 11 and 10 minutes each, but used only 29 to 45
+minutes of processor time each at 14 threads: the few routing windows
+that still hold violations set each pass's time. The count fell by 15% to
+28% a pass. The route was stopped 3 minutes into pass 8 (1,955 violations
+at 40%) to try the resume with the change below; pass 7's database is its
+resume point.
+
+.. image:: img/top_route_r23_pass7.png
+   :width: 700
+
+Where the violations are
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's report after pass 5 (``5_route_drc.rpt-5.rpt``, 2,927
+violations; 1,304 end-of-line keep-out, 721 shorts, 332 spacing, 271
+end-of-line spacing, 194 cut spacing; 983 on M2, 743 on M4, 685 on M3)
+puts 1,843 of them in the 100 x 50 um from x 400 to 500 um and y 200 to
+250 um, the middle of column 2, and 837 in the one 10 um square from x 430
+to 440 um and y 210 to 220 um. The 50 um squares with the most::
+
+    x, y (um)   violations
+    400, 200    1,363
+    450, 200      480
+     50, 200      435
+    350, 200      257
+      0, 200       54
+
+That square lies below the mouth of the pin channel between column 2's
+SRAMs 0 and 1 (x 425.4 to 435.6 um, from y 239.9 um up): SRAM 0 is
+mirrored, so the channel holds the pins of both macros, 138 signal pins
+each. Every column has such a channel between its SRAMs 0 and 1 (column 0
+at x 91.0 to 101.2 um, under the second-worst square above; column 1 at
+242.5 to 252.7 um and column 3 at 608.3 to 618.5 um, with few
+violations), so the channel alone does not explain column 2. Read on the
+databases of this run (one thread, beside the route):
+
+- In the 10 um squares at x 430 to 440 um the cells take 74.6% of the area
+  at y 210 to 220 um after placement (``3_5_place_dp.odb``) and 90.2%
+  after the tree stage (``4_cts.odb``, and the same at the global route).
+  17 squares of the band reach 80% after the tree stage and none after
+  placement. Two are denser than this one, at the west edge (x 0 to
+  10 um, 93.8%, where the port registers sit) and in column 0 (x 130 to
+  140 um, 90.3%), and neither holds many violations, so density alone
+  does not explain the square either.
+- The strip from y 200 to 230 um holds 1,279 cells after placement and
+  1,424 after the tree stage. The 161 added are 83 buffers of the trees
+  of column 2's slot clock gates, 43 of the tree builder's dummy loads and
+  25 hold buffers (the tree builder adds 3,885 dummy loads over the top,
+  on 301 nets).
+- 343 of the strip's cells are the placement repair's BUFx6f repeaters,
+  305 of them on nets of tile 2's and tile 6's decision stores. These nets
+  run from about x 368 um to about x 500 um, and the repair puts their
+  middle repeater at the same x on each, in this strip.
+- Padding those repeaters by 2 sites on each side in the placement's
+  legalization (a scratch run of the flow's two stages on this run's
+  global placement, not committed; the repair itself reproduced the run's
+  database to the bit) moved the square's density from 74.6% to 74.0%, so
+  it was not taken up.
+
+The strips of 20 x 50 um under each column's channel mouth (y 190 to
+240 um, the channel's x range widened by 5 um on each side), read on the
+tree stage's database and on pass 5's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip
+     - cells
+     - density
+     - placement repeaters
+     - tree buffers / dummy loads
+     - hold buffers
+     - violations after pass 5
+   * - column 0, x 86.0 to 106.0 um
+     - 4,544
+     - 56.8%
+     - 312
+     - 53 / 36
+     - 1
+     - 493
+   * - column 1, x 237.5 to 257.5 um
+     - 3,635
+     - 60.0%
+     - 360
+     - 194 / 78
+     - 46
+     - 0
+   * - column 2, x 420.4 to 440.6 um
+     - 4,202
+     - 65.8%
+     - 909
+     - 178 / 120
+     - 54
+     - 1,158
+   * - column 3, x 603.3 to 623.5 um
+     - 3,587
+     - 53.0%
+     - 302
+     - 113 / 56
+     - 42
+     - 0
+
+Column 2's strip holds about three times the placement repeaters of the
+others. Of 47 buffers drawn at random in the 10 x 30 um at x 430 to
+440 um and y 200 to 230 um, 24 are repeaters on nets of tile 2's and tile
+6's stores, 4 repeaters on nets from about y 150 um to y 280 um, 3 on nets
+of column 2's SRAM read registers (which stand in the channel), 9 in the
+trees of column 2's slot gates and of a leaf, and the rest on the
+scheduler's nets and fanout trees. Five were traced back and forward through their buffers: four sit on the merge
+bus's hop from tile 1's store to tile 2's and from tile 5's to tile 6's
+(448 bits each, from store cells at about x 343 um to store cells at about
+x 500 um), and one on a net from column 2's south logic to one of its
+north output registers, which stand in the channel itself
+(``north_sw0_data[16]``, from y 121 um to y 281 um). This is the
+likeliest cause and the next change to judge at placement: the repeaters
+of those buses kept off the channel's mouth, or the hop made shorter. It
+has not been tried.
+
+Resume with the named nets cut
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stopped resume of r20 and r23 stopped on an SDFHx1 pin of a net
+whose wires came from the database. The stage took the wires off every
+net on the same pin of the same cell, which on r20 undid most of its
+route. It now takes off only the nets that the stop names
+(``route_cut_net.tcl``), and starts again, for at most eight stops.
+
+From pass 7's database (``make top-route NUM_CORES=14``, 14 threads) the
+stage stopped four times, each time early in the first pass: on the two
+pins above, then on three more SE pins as the first pass went further
+(at 10%, 10% and 20% of it), and its cuts took the wires off six nets
+(five scan-enable fanout nets on SE pins, one data net on a D pin). Each
+attempt cost about 3 minutes of track assignment and data preparation
+before the pass. The fifth attempt went through its first pass in 27
+minutes, at 34.7 GB at most, and left 2,099 violations (pass 7 left
+2,006, and the six nets had no wires), and went on into its second pass.
+
