@@ -329,11 +329,20 @@ route. It now takes off only the nets that the stop names
 
 From pass 7's database (``make top-route NUM_CORES=14``, 14 threads) the
 stage stopped four times, each time early in the first pass: on the two
-pins above, then on three more SE pins as the first pass went further
-(at 10%, 10% and 20% of it), and its cuts took the wires off six nets
-(five scan-enable fanout nets on SE pins, one data net on a D pin). Each
+pins above, then on one, two and one more SE pins as the first pass went
+further (past 10%, 10% and 20% of it), and its cuts took the wires off six
+nets (five scan-enable fanout nets on SE pins, one data net on a D pin). Each
 attempt cost about 3 minutes of track assignment and data preparation
 before the pass. The fifth attempt went through its first pass in 27
 minutes, at 34.7 GB at most, and left 2,099 violations (pass 7 left
-2,006, and the six nets had no wires), and went on into its second pass.
+2,006, and the six nets had no wires). Its second and third passes left
+1,990 and 1,984 in 24 and 1.4 minutes, as the router's first three passes
+do little on a routed database (``route_resumable.sh`` gives the reason),
+and its fourth began at 03:55 UTC. So a resume costs about 50 minutes of
+first passes and 3 minutes a stop, against about 3 hours 25 minutes to
+reach pass 7 from the global route.
+
+The router also has a single-step mode (``detailed_route -single_step_dr``
+with ``drt::step_dr``, each pass with its own settings), with which a
+resume could start at the repairing passes. It has not been tried.
 
