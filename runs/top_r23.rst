@@ -337,8 +337,12 @@ before the pass. The fifth attempt went through its first pass in 27
 minutes, at 34.7 GB at most, and left 2,099 violations (pass 7 left
 2,006, and the six nets had no wires). Its second and third passes left
 1,990 and 1,984 in 24 and 1.4 minutes, as the router's first three passes
-do little on a routed database (``route_resumable.sh`` gives the reason),
-and its fourth began at 03:55 UTC. So a resume costs about 50 minutes of
+do little on a routed database (``route_resumable.sh`` gives the reason).
+Its passes 3 to 6, the first that repair, left 1,628, 1,390, 1,238 and
+1,167 in about 6 to 7 minutes each (the first route's passes 5 to 7 took
+10 to 11), and the route was stopped in pass 7 at 04:23 UTC to land. Its
+pass-6 database (1,167 violations) is the stage's resume point in the
+build folder, with the six cuts in its ``cut.log``. So a resume costs about 50 minutes of
 first passes and 3 minutes a stop, against about 3 hours 25 minutes to
 reach pass 7 from the global route.
 
