@@ -1,22 +1,13 @@
 # PINS WITHOUT AN ACCESS POINT
 # The router stops with DRT-1231 on a pin that has no access point in one of
 # its routing windows, which happens on nets whose wires it read from the
-# database: a resumed detailed route (route_cut_net.tcl) and the timing ECO's
-# route (eco_timing.tcl) both take that net's wires off and route again. The
-# error's own text is only its id, so the pin is read from the router's
-# output.
+# database: a resumed detailed route (route_cut_net.tcl, every pin named)
+# and the timing ECO's route (eco_timing.tcl, the last pin named) take
+# those nets' wires off and route again. The error's own text is only its
+# id, so the pins are read from the router's output.
 
-# The pin named by the last DRT-1231 in OUTPUT, as the router names it, or
-# an empty string.
-proc access_stop_pin {output} {
-    set pin ""
-    foreach {match name} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
-        set pin $name
-    }
-    return $pin
-}
-
-# Every pin named by a DRT-1231 in OUTPUT, each once, in the order named.
+# Every pin named by a DRT-1231 in OUTPUT, as the router names it, each
+# once, in the order named.
 proc access_stop_pins {output} {
     set pins {}
     foreach {match name} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
@@ -25,6 +16,11 @@ proc access_stop_pins {output} {
         }
     }
     return $pins
+}
+
+# The pin named by the last DRT-1231 in OUTPUT, or an empty string.
+proc access_stop_pin {output} {
+    return [lindex [access_stop_pins $output] end]
 }
 
 # The net of PIN in BLOCK, which must have wires to take off.
