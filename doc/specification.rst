@@ -265,10 +265,12 @@ values.
 
 While the core is out of reset, a load 1 to 5 ``ring_clk`` cycles after an
 accepted load is refused, and one 8 or more cycles after it is accepted (6 or
-more at 10 ns). These counts take every synchronizer's first flop to sample a
-settled input. A first flop that samples its input as it changes can add a
-cycle of its own clock, which below a ``ring_clk`` period of four ``clk``
-periods can refuse a load up to two cycles later.
+more at 10 ns). A load accepted before the core can take it counts from the
+edge at which the core takes it, 8 cycles after the band leaves reset. These
+counts take every synchronizer's first flop to sample a settled input. A first
+flop that samples its input as it changes can add a cycle of its own clock,
+which below a ``ring_clk`` period of four ``clk`` periods can refuse a load up
+to two cycles later.
 
 The ``ring_clk`` period may be any value from twice the ``clk`` period up, 10
 ns nominal. A ring reset clears the request while the core may still take it
