@@ -849,6 +849,9 @@ scaled up with the same layout.
   (columns 0 and 1 in the first, 2 and 3 in the third) and run down them to
   the band, because over a tile the router finds no free M7 track beside the
   reserved ones and the supply pairs.
+* Every signal pin's track keeps clear of the supply wires and via landings of
+  its layer, by the spacing that the layer's spacing table gives beside them,
+  from the die's edge to 1 um into the die.
 
 Routing layers
 --------------

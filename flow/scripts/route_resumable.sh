@@ -37,6 +37,24 @@ run=$snaps/run
 rm -rf "$run"
 mkdir -p "$run"
 
+# Pins whose track a supply shape blocks at the die's edge move to a free
+# track before the route, and their nets lose their wires (pin_escape.tcl
+# gives the reason). A route from the global route starts from a copy of it,
+# so that the global route's sum still names the resume point's origin.
+if [ "$input" = 5_1_grt.odb ]; then
+    cp "$grt" "$snaps/start.odb"
+    input=5_2_route_snapshots/start.odb
+fi
+PIN_ESCAPE_ODB=$results/$input openroad -no_init -no_splash -exit "$(dirname "$0")/pin_escape.tcl" \
+    > "$snaps/pins.tmp" 2>&1 || { cat "$snaps/pins.tmp" >&2; exit 1; }
+grep -q "FLW-0917" "$snaps/pins.tmp" || { cat "$snaps/pins.tmp" >&2; exit 1; }
+grep -E "FLW-091[467]" "$snaps/pins.tmp" >> "$snaps/pins.log"
+tail -1 "$snaps/pins.log"
+# A moved pin has no access point in the database, so a resume that moved
+# pins runs the router's pin access again.
+pin_access=0
+grep -q "FLW-0916" "$snaps/pins.tmp" && pin_access=1
+
 seal() {
     local files f keep=1 newest started
     mapfile -t files < <(ls -tr "$run"/drt_iter*.odb 2>/dev/null)
@@ -73,7 +91,7 @@ while :; do
     rm -f "$results/5_2_route.odb"
     status=0
     "$@" run RUN_SCRIPT="$script" RUN_LOG_NAME_STEM=5_2_route \
-        ROUTE_INPUT="$input" ROUTE_SNAPSHOT_DIR="$run" 2>&1 | tee "$snaps/attempt.log" || status=$?
+        ROUTE_INPUT="$input" ROUTE_PIN_ACCESS=$pin_access ROUTE_SNAPSHOT_DIR="$run" 2>&1 | tee "$snaps/attempt.log" || status=$?
     [ -f "$results/5_2_route.odb" ] && break
     # The stopped attempt's complete passes are kept, the rest dropped, so
     # that the next attempt's snapshots are the only ones in the folder.

@@ -15,9 +15,11 @@ set_propagated_clock [all_clocks]
 # wrote into the database, and skips the router's own pin access (about 10
 # minutes at the top). On top r20's pass-8 database the router stopped in
 # its first pass with DRT-1231 with and without it: that stop comes from a
-# routing window, and route_resumable.sh deals with it.
+# routing window, and route_resumable.sh deals with it. A resume point whose
+# pins pin_escape.tcl moved (ROUTE_PIN_ACCESS=1) has the router's pin access
+# run again, since a moved pin has no access point in it.
 set resume_args {}
-if {[file tail $::env(ROUTE_INPUT)] eq "resume.odb"} {
+if {[file tail $::env(ROUTE_INPUT)] eq "resume.odb" && !$::env(ROUTE_PIN_ACCESS)} {
     lappend resume_args -no_pin_access
 }
 

@@ -238,7 +238,8 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.sha
 # The detailed route resumes from the router's last complete pass when a run
 # of the stage was stopped (route_resumable.sh gives the rules).
 $(TOP_STAMPS)/detail_route.sha: FORCE
-	$(call content_stamp,flow/scripts/route_resumable.sh flow/scripts/route_resumable.tcl flow/scripts/route_cut_net.tcl flow/scripts/access_pins.tcl)
+	$(call content_stamp,flow/scripts/route_resumable.sh flow/scripts/route_resumable.tcl flow/scripts/route_cut_net.tcl flow/scripts/access_pins.tcl \
+		flow/scripts/pin_escape.tcl)
 
 $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/detail_route.sha
 	flow/scripts/route_resumable.sh $(TOP_RESULTS) $(CURDIR)/flow/scripts/route_resumable.tcl $(TOP_ORFS)
