@@ -350,3 +350,29 @@ The router also has a single-step mode (``detailed_route -single_step_dr``
 with ``drt::step_dr``, each pass with its own settings), with which a
 resume could start at the repairing passes. It has not been tried.
 
+
+Pins at the die's edge
+~~~~~~~~~~~~~~~~~~~~~~
+
+The router's report after the resume's pass 5 (1,238 violations) held 132
+within 3 um of the west edge, almost all between an input pin's net and
+VSS or VDD: shorts, spacing and end-of-line keep-outs on M4 at x 0.248 to
+0.352 um, and spacing on M6 from x 0. The band's grid puts an M5 strap pair
+at x 0.24 to 0.36 and 0.43 to 0.55 um, with an M2-to-M5 via stack on each
+rail, so a landing on M4 every 0.27 um in each column. The pin picker
+(``top_pins.tcl``) keeps a pin off the supply wires of its own layer by the
+minimum spacing, but not off those landings, nor by the spacing table's
+0.072 um beside a wide shape: an M4 pin whose track runs into a landing can
+leave the edge only by a jog in the few tracks before it, and an M6 pin
+0.063 um from a 0.288 um strap breaks the rule by itself, which no route
+can mend. The clusters were otherwise 389 violations in the 10 um square
+at x 430, y 210 um (column 2's mouth), 310 at x 90, y 230 um (column 0's),
+98 at x 470, y 210 um and 80 at x 390, y 220 um.
+
+``pin_escape.tcl`` (commit 68cb343) now runs on the route's input before
+each route and resume. On r23's resume point it found 174 of the 1,091
+edge pins blocked within 1 um of the edge (141 west on M4, 22 west and 11
+east on M6), moved each to the nearest free track (78 by -0.048 um, 63 by
++0.048 um, the rest by 0.064 to 0.384 um), took the wires off their nets,
+and a second run on the result found none. The resume then ran the
+router's pin access again, since the moved pins had no access point.

@@ -54,6 +54,9 @@ tail -1 "$snaps/pins.log"
 # pins runs the router's pin access again.
 pin_access=0
 grep -q "FLW-0916" "$snaps/pins.tmp" && pin_access=1
+# Cells that route_spread.tcl moved (make top-route-spread) have no access
+# points in the resume point either; its mark stays with the resume point.
+[ -f "$snaps/spread.mark" ] && pin_access=1
 
 seal() {
     local files f keep=1 newest started

@@ -322,3 +322,20 @@ top-final: $(TOP_RESULTS)/6_final.gds $(TOP_FLOW)/final/timing.rpt
 top-bumps: $(TOP_RESULTS)/2_floorplan.odb
 	BUMP_ODB=$< BUMP_TOML=signoff/mlse_top.bumps.toml \
 		openroad -no_splash -exit flow/scripts/bump_sources.tcl
+
+# CELLS SPREAD UNDER THE DETAILED ROUTE'S HOTSPOTS
+# Run by hand between two runs of a stopped detailed route (route_spread.tcl
+# gives the reason): the cells under the newest report's violations in the
+# resume point get room, and the mark beside it has the resumed route run
+# the router's pin access again.
+TOP_SPREAD_SETTINGS = SPREAD_HALO=0.2 SPREAD_MARKERS=2 SPREAD_PADDING=4 SPREAD_DISPLACEMENT=10
+.PHONY: top-route-spread
+top-route-spread:
+	@snaps=$(TOP_RESULTS)/5_2_route_snapshots; \
+	report=$$(ls -t $(TOP_WORK)/reports/asap7/mlse_top/base/5_route_drc.rpt-*.rpt 2>/dev/null | head -1); \
+	test -f $$snaps/resume.odb -a -n "$$report" || { echo "No resume point or router report to spread by."; exit 1; }; \
+	$(TOP_SPREAD_SETTINGS) SPREAD_ODB=$$snaps/resume.odb SPREAD_DRC=$$report \
+		openroad -no_init -no_splash -exit $(CURDIR)/flow/scripts/route_spread.tcl > $$snaps/spread.log 2>&1 \
+		|| { cat $$snaps/spread.log; exit 1; }; \
+	grep "FLW-09" $$snaps/spread.log; \
+	echo "$$(basename $$report) on $$(cat $$snaps/resume.from)" >> $$snaps/spread.mark
