@@ -817,3 +817,26 @@ the change for C14 after its RTL and bench were committed.
      - Each column's copies and those of its two decision stores join the
        column's region by their flops' names.
      - No placement has run on it.
+   * - CR17
+     - From a random start (``+verilator+rand+reset+2``), 24 of 200 seeds of
+       ``test=resets`` stop at the third ``clk`` edge, before the reset has
+       reached the band. Twenty stop on the tile commit check in
+       ``mlse_top``: Verilator 5.046 builds one ``$past`` register for the
+       per-tile wire ``commit_reset`` and samples column 0's copy for every
+       tile, so tiles 1 to 3 and 5 to 7 are checked against the wrong reset
+       (a 20-line case shows the same for any wire declared inside a
+       generate loop). Two stop on the column store's block base parity
+       check, whose ``reset_seen`` takes a random 1 in the reset copy for a
+       reset. The designs are right in every case traced. ``reset_seen``
+       guards the same way in the decision store, configuration segment,
+       output buffer, canceller and packer, where no run failed.
+     - Not applied, since the RTL's sums feed the layout's stamps. The
+       check reads ``$past(~commit_rst_n[x % 4])`` in place of the wire,
+       and ``reset_seen`` is set only by a reset that has lasted four edges
+       (a random start fakes at most three, through the synchronizer and
+       the copy).
+     - A probe build with both changes passed all twelve bench runs at
+       seeds 1 to 40, and ``test=resets`` and ``test=workload`` at seeds 1
+       to 200, from a random start. Tile 5's commit made a cycle late and
+       column 2's bank flipped still failed there. The listed bench runs
+       start from zero, so neither the bench nor CI sees the failures.

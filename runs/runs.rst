@@ -453,6 +453,6 @@ Runs
      - -4,779.6 placed; -9.8 (tree stage report); -5,878.0 on the global route's parasitics
      - +10.0 (own view), 4,118 hold buffers in one round; +9.2 (FF, stage report); -2.2 (BC, global route's parasitics)
      - 0 after 11 extra iterations, 41 detours
-     - 1,167 after pass 7 and a resume's pass 6 (134,839 violations after pass 0, 44,186 after pass 1, 41,085 after pass 2, 7,631 after pass 3 and 4,090 after pass 4, stopped in pass 5 with the session; a second route from the global route repeated these and left 2,927, 2,480 and 2,006 after passes 5 to 7, stopped in pass 8; its resume from pass 7 left 1,167 after its pass 6, stopped in pass 7 with the session)
+     - 694 after pass 7 and two resumes' passes 6 (134,839 violations after pass 0, 44,186 after pass 1, 41,085 after pass 2, 7,631 after pass 3 and 4,090 after pass 4, stopped in pass 5 with the session; a second route from the global route repeated these and left 2,927, 2,480 and 2,006 after passes 5 to 7, stopped in pass 8; its resume from pass 7 left 1,167 after its pass 6, stopped in pass 7 with the session; with 174 edge pins moved off the supply vias' tracks, a resume from that point left 694 after its pass 6, none at the edges; a resume after spreading 687 cells under the hotspots left 5,466 after its pass 5 and was dropped)
      - not read
      - Top r23

@@ -376,3 +376,97 @@ east on M6), moved each to the nearest free track (78 by -0.048 um, 63 by
 +0.048 um, the rest by 0.064 to 0.384 um), took the wires off their nets,
 and a second run on the result found none. The resume then ran the
 router's pin access again, since the moved pins had no access point.
+
+From the resume point with the pins moved (``make top-route
+NUM_CORES=14``), the stage ran the router's pin access again (about 10
+minutes) and went through without a stop. Its passes left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - resume from pass 7's database, 2,006 (previous record)
+     - 2,099
+     - 1,990
+     - 1,984
+     - 1,628
+     - 1,390
+     - 1,238
+     - 1,167
+   * - resume with the edge pins moved
+     - 1,291
+     - 1,082
+     - 1,072
+     - 841
+     - 806
+     - 748
+     - 694
+
+After its pass 5 no violation lay at either edge. The 748 left were all in
+the middles of columns 0 and 2: 258 in the 10 um square at x 430, y 210
+um, 230 and 34 at x 90 and 100, y 230 um, 75 at x 470, y 210 um, 42 at
+x 430, y 220 um, 35 at x 390, y 220 um and 33 at x 430, y 200 um. The
+repairing passes took 6 to 7 minutes each and 4 to 7% of the count.
+
+Cells spread under the hotspots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Column 0's spot (x 97 to 99.5, y 231 to 235.5 um) holds 60 cells of
+column 0's scheduler, nearly all AO32, AO221 and OR5 of six pins, whose
+nets run among each other. Its rows are only 55% full, so the spot is
+short of wiring rather than of room. Column 2's spot (x 432 to 435.5, y 214
+to 219 um) is 95% full, with SDFHx1 store flops, AO221 and OAI22 cells and
+the placement repair's BUFx6f repeaters. Both lie in the stripes below
+their column's SRAM pin channels.
+
+``route_spread.tcl`` (commit 0f73a80, ``make top-route-spread``) was run
+on the pass-6 database: it padded the 319 cells that touch two or more of
+pass 5's violations by 4 sites a side and legalized with at most 10 um of
+movement. It moved 687 cells by at most 6.6 um and took the wires off
+1,617 nets. The spots' rows went from 55, 95, 80 and 56% to 48, 78, 72
+and 50%. The resume after it stopped once in its first pass with DRT-1231
+on the SE pin of ``g_slot[17].word[4]`` in column 2 (the same pin as the
+resume before the pins moved; one net cut) and then left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - resume after the spread
+     - 30,515
+     - 12,013
+     - 9,917
+     - 7,768
+     - 6,552
+     - 5,466
+
+Pass 1 took 33 minutes and passes 3 to 5 took 14 to 17. After pass 5 the
+square at x 430, y 210 um held 1,969 violations (258 before), x 430, y
+220 um 1,059 (42), x 470, y 210 um 863 (75) and column 0's spot 618
+(230). Rerouting the moved cells' nets through the same stripes added far
+more violations than the room took away, which fits the spots being short
+of tracks for the nets that cross them rather than of cell area. The
+spread was dropped: the route was stopped in pass 6 at 10:07 UTC, and the
+pass-6 database of the resume before it (694 violations, kept in the build
+folder as ``old/r23e_pass6.odb``) was put back as the resume point. The
+step and its make target stay in the tree, unused by the flow.
+
+.. image:: img/top_route_r23e_pass6_column2.png
+   :alt: Column 2's middle (x 380 to 500 um, y 180 to 250 um) in the pass-6 database of the resume with the edge pins moved; the SRAMs' lower edges at the top
+
+The picture shows column 2's middle in the resume point (supply nets
+hidden). The vertical wiring is densest in the stripes below the SRAM pin
+channels at x 425 to 436 um and 469 to 479 um, where the violations are.

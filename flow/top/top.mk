@@ -327,7 +327,9 @@ top-bumps: $(TOP_RESULTS)/2_floorplan.odb
 # Run by hand between two runs of a stopped detailed route (route_spread.tcl
 # gives the reason): the cells under the newest report's violations in the
 # resume point get room, and the mark beside it has the resumed route run
-# the router's pin access again.
+# the router's pin access again. On r23 it made the spots worse (the
+# densest 10 um square went from 258 violations to 1,969 after the next
+# pass 5), so no route of the flow uses it.
 TOP_SPREAD_SETTINGS = SPREAD_HALO=0.2 SPREAD_MARKERS=2 SPREAD_PADDING=4 SPREAD_DISPLACEMENT=10
 .PHONY: top-route-spread
 top-route-spread:
