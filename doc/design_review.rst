@@ -819,24 +819,23 @@ the change for C14 after its RTL and bench were committed.
      - No placement has run on it.
    * - CR17
      - From a random start (``+verilator+rand+reset+2``), 24 of 200 seeds of
-       ``test=resets`` stop at the third ``clk`` edge, before the reset has
-       reached the band. Twenty stop on the tile commit check in
+       ``test=resets`` stopped at the third ``clk`` edge, before the reset
+       had reached the band. Twenty-one stopped on the tile commit check in
        ``mlse_top``: Verilator 5.046 builds one ``$past`` register for the
        per-tile wire ``commit_reset`` and samples column 0's copy for every
-       tile, so tiles 1 to 3 and 5 to 7 are checked against the wrong reset
-       (a 20-line case shows the same for any wire declared inside a
-       generate loop). Two stop on the column store's block base parity
-       check, whose ``reset_seen`` takes a random 1 in the reset copy for a
-       reset. The designs are right in every case traced. ``reset_seen``
-       guards the same way in the decision store, configuration segment,
-       output buffer, canceller and packer, where no run failed.
-     - Not applied, since the RTL's sums feed the layout's stamps. The
-       check reads ``$past(~commit_rst_n[x % 4])`` in place of the wire,
-       and ``reset_seen`` is set only by a reset that has lasted four edges
-       (a random start fakes at most three, through the synchronizer and
-       the copy).
-     - A probe build with both changes passed all twelve bench runs at
-       seeds 1 to 40, and ``test=resets`` and ``test=workload`` at seeds 1
-       to 200, from a random start. Tile 5's commit made a cycle late and
-       column 2's bank flipped still failed there. The listed bench runs
-       start from zero, so neither the bench nor CI sees the failures.
+       tile, so tiles 1 to 3 and 5 to 7 were checked against the wrong
+       reset. Three stopped on the column store's block base parity check,
+       whose ``reset_seen`` took a random 1 in the reset copy for a reset.
+       The design was right in every case traced. The decision store,
+       configuration segment, output buffer, canceller and packer guarded
+       their checks the same way.
+     - The tile commit check reads ``$past(~commit_rst_n[x % 4])``, and in
+       all six units a reset enables the checks only once it has lasted
+       eight edges. A random start fakes a shorter one, and ``rst_n`` lasts
+       at least 16 cycles. The count is cleared by an unknown reset, so the
+       reset X-check keeps every check that does not use ``$past``.
+     - From a random start, ``test=resets`` and ``test=workload`` at seeds
+       1 to 200 and the other ten bench runs at seeds 1 to 40 pass. With
+       tile 5's commit a cycle late or column 2's bank bit inverted, the
+       intended check fails. The listed bench runs start from zero, so
+       neither the bench nor CI runs from a random start.

@@ -66,11 +66,20 @@ module block_packer (
     // The benches start every register at a random value, so the checks wait
     // for an edge that resets the stream start and every column. Icarus has
     // no $past, so the reset X-check runs without the valid checks.
-    reg reset_seen = 1'b0;
+    // A random start fakes a reset of a few edges through the synchronizer
+    // and the reset copies, and rst_n lasts at least sixteen, so a reset
+    // counts once it has lasted eight edges. An unknown reset clears the count
+    // in Icarus, which takes the else branch.
+    reg [3:0] reset_edges = 4'd0;
+    wire      reset_seen  = reset_edges[3];
 
     always @(posedge clk) begin
-        if (rst & (&column_rst)) begin
-            reset_seen <= 1'b1;
+        if (!reset_seen) begin
+            if (rst & (&column_rst)) begin
+                reset_edges <= reset_edges + 4'd1;
+            end else begin
+                reset_edges <= 4'd0;
+            end
         end
     end
 

@@ -366,7 +366,7 @@ module mlse_top (
 `ifndef __ICARUS__
             always @(posedge clk) begin
                 if (loaded_edges[1]) begin
-                    assert ($past(commit_reset) | $past(commit_reset, 2) | (tile_commit == $past(cfg_commit, 2)))
+                    assert ($past(~commit_rst_n[x % 4]) | $past(~commit_rst_n[x % 4], 2) | (tile_commit == $past(cfg_commit, 2)))
                         else $error("tile %0d would change its levels out of step with the other tiles or not at the fourth edge after the commit", x);
                 end
             end

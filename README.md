@@ -338,10 +338,9 @@ is read with its script; tile 4's decision store sets the registers'
 spread after the tree (51.5 ps, every column within 34.7 ps); the history
 taps' `window_newest` still selects 200 bits from one register; a slice
 copy of the taps' select loaded a cycle late is caught by its RTL assertion
-but not by the bench; from a random start 24 of 200 seeds of the resets run
-stop on two RTL checks at the third edge, one built wrongly by Verilator
-and one with too weak a reset guard (Design review CR17, fix not applied
-because the RTL's sums feed the layout's stamps); the floorplan's pin
+but not by the bench; the listed bench runs start every register from
+zero, and runs from a random start (`+verilator+rand+reset+2`, Design
+review CR17) are made by hand only; the floorplan's pin
 picker still puts pins on blocked tracks, which the route stage then
 moves; the route stage's spreading step made r23's spots worse and is not
 used.
