@@ -38,27 +38,3 @@ proc global_route {args} {
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     $::env(TOP_GRT_LAYER_ADJUSTMENT)
 utl::info FLW 991 "Layer adjustment $::env(TOP_GRT_LAYER_ADJUSTMENT) on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)."
-
-# PIN CHANNEL STRIPES
-# Every net of an SRAM pin channel runs straight down or up the band's middle
-# below its channel, because the global router sees room there. In top r23
-# nearly all the violations that the detailed router's repairs left lay in
-# those stripes, in rows that were short of tracks and not of room, and
-# spreading the cells there made them worse. The router therefore gets a part
-# of M3 and M5 there only, and takes part of that traffic sideways.
-source [file join [file dirname [info script]] pin_channel_stripes.tcl]
-
-set stripe_adjustment $::env(TOP_GRT_STRIPE_ADJUSTMENT)
-if {$stripe_adjustment > 0} {
-    set stripes [pin_channel_stripes 1.0]
-    if {![llength $stripes]} {
-        utl::error FLW 996 "No facing SRAM pair found for the pin channel stripes."
-    }
-    foreach stripe $stripes {
-        foreach layer {M3 M5} {
-            set_global_routing_region_adjustment $stripe -layer $layer -adjustment $stripe_adjustment
-        }
-    }
-    lassign [lindex $stripes 0] x0 y0 x1 y1
-    utl::info FLW 995 "Adjustment $stripe_adjustment on M3 and M5 in [llength $stripes] pin channel stripes from y $y0 to $y1 um."
-}

@@ -18,10 +18,6 @@ export ENABLE_RESISTANCE_AWARE = 1
 # router on r18 advised 19% in place of the platform's 25% (GRT-0704).
 export TOP_GRT_LAYER_ADJUSTMENT = 0.19
 
-# Below the SRAM pin channels the hook keeps this share of M3 and M5 off
-# (0 sets none).
-export TOP_GRT_STRIPE_ADJUSTMENT = 0.5
-
 # The stock stage repairs timing on the global route with an incremental
 # route after every move. On r9's tree stage repair_design took 34 minutes
 # (1,402 buffers on 696 nets) and repair_timing then ran 40 minutes for

@@ -211,7 +211,6 @@ $(TOP_STAMPS)/cts.sha: FORCE
 
 TOP_ROUTE_INPUTS := flow/top/route.mk \
 	flow/scripts/top_global_route_pre.tcl \
-	flow/scripts/pin_channel_stripes.tcl \
 	flow/scripts/top_global_route_post.tcl \
 	flow/scripts/route_detours.tcl \
 	flow/scripts/corner_timing.tcl
