@@ -456,3 +456,13 @@ Runs
      - 694 after pass 7 and two resumes' passes 6 (134,839 violations after pass 0, 44,186 after pass 1, 41,085 after pass 2, 7,631 after pass 3 and 4,090 after pass 4, stopped in pass 5 with the session; a second route from the global route repeated these and left 2,927, 2,480 and 2,006 after passes 5 to 7, stopped in pass 8; its resume from pass 7 left 1,167 after its pass 6, stopped in pass 7 with the session; with 174 edge pins moved off the supply vias' tracks, a resume from that point left 694 after its pass 6, none at the edges; a resume after spreading 687 cells under the hotspots left 5,466 after its pass 5 and was dropped)
      - not read
      - Top r23
+   * - top r24
+     - top
+     - the RTL checks of commit cd26434 with r23's flow, from an empty build folder at 8 threads (the global route's stripe adjustment of 74136cf stopped and taken out by 04cc7bd)
+     - -133.5 placed; -26.1 (SS, tree stage report); -37.5 on the global route's parasitics
+     - -2,149.9 placed; -66.0 (tree stage report); -4,287.3 on the global route's parasitics
+     - +27.3 (SS) and +9.5 (FF), stage report, 4,160 hold buffers in one round; +4.5 (BC, global route's parasitics)
+     - 0 after 17 extra iterations, 112 detours
+     - not routed in detail
+     - not read
+     - Top r24
