@@ -463,6 +463,6 @@ Runs
      - -2,149.9 placed; -66.0 (tree stage report); -4,287.3 on the global route's parasitics
      - +27.3 (SS) and +9.5 (FF), stage report, 4,160 hold buffers in one round; +4.5 (BC, global route's parasitics)
      - 0 after 17 extra iterations, 112 detours
-     - not routed in detail
+     - 136,383 after pass 0, stopped there with the session
      - not read
      - Top r24

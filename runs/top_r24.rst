@@ -219,4 +219,10 @@ them before the router started::
 
     [INFO FLW-0917] 1091 edge pins, 174 blocked, 174 moved.
 
-The route was stopped when the session landed, before the end of its pass 0.
+The router's pin access and track assignment took about 8 minutes and its
+pass 0 about 38 minutes at 34.0 GB at most. Pass 0 left 136,383
+violations (r23 134,839, r22 134,857). The route was then stopped at 20:02
+UTC to land. Its pass-0 database stays in the build folder as the stage's
+resume point (``5_2_route_snapshots/resume.odb``), which a new machine
+does not keep. Where the violations lay was not read, and no picture of
+the partial route was drawn.
