@@ -366,7 +366,7 @@ used.
 | decided symbols per cycle, top | >= 100 | 100.0 | top bench `test=workload`, a6e71e9 |
 | decided symbols per cycle, tile | >= 12.5 | 12.645 | tile route r3 sign-off, 9008812 |
 | line and branch coverage | >= 90% | 100% / 100% at both levels | `signoff run --only coverage`, a6e71e9 |
-| mutants, top (all / control) | >= 85% / >= 70% | 83.3% / 85% (25 of 30, survivor 24 unreached, listed); 86.7% / 85% before the scheduler change | `signoff run --only mutants`, 9cf31a2, 47ac4c7, b7a87d8, bac7ee6 (same survivors); a6e71e9 |
+| mutants, top (all / control) | >= 85% / >= 70% | 83.3% / 85% (25 of 30, survivor 24 unreached, listed); 86.7% / 85% before the scheduler change | `signoff run --only mutants`, 9cf31a2, 47ac4c7, b7a87d8, bac7ee6, cd26434 (same survivors); a6e71e9 |
 | tile whole sign-off run | PASS | SIGNOFF PASS, 27 checks, before and after recovery | tile route r3, 9008812; tile recovery r3, 45d39d9 |
 | tile routed setup / hold (SS / FF) | >= 0 | +27.7 ps / +13.6 ps | tile route r3, 9008812 |
 | tile static drop (sign-off) | <= 0.5% | 0.21% (VDD) | tile route r3, 9008812 |
