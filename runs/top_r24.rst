@@ -206,8 +206,10 @@ in column 3 with 273 and 192. Column 0's first stripe (x 90.0 um, r23's
 other spot) holds 232 and 145, no more than its west neighbour on M3.
 These are guides of the global route, whose shares of the stripes the
 detailed router then has to realise beside the cells' own pin access; the
-count gives a figure to compare when a means of steering traffic out of
+count gives a figure to compare when a means of keeping traffic out of
 the stripes is tried.
+On the tree stage's database, which holds no global route, the script
+stops with FLW-0998.
 
 Detailed route
 --------------
@@ -222,7 +224,7 @@ them before the router started::
 The router's pin access and track assignment took about 8 minutes and its
 pass 0 about 38 minutes at 34.0 GB at most. Pass 0 left 136,383
 violations (r23 134,839, r22 134,857). The route was then stopped at 20:02
-UTC to land. Its pass-0 database stays in the build folder as the stage's
+UTC, at the end of the session. Its pass-0 database stays in the build folder as the stage's
 resume point (``5_2_route_snapshots/resume.odb``), which a new machine
 does not keep. Where the violations lay was not read, and no picture of
 the partial route was drawn.

@@ -4,14 +4,46 @@
 # guides of each vertical layer that cross the stripe's middle height are
 # counted against the layer's tracks there.
 read_db $::env(STRIPE_ODB)
-source [file join [file dirname [info script]] pin_channel_stripes.tcl]
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 if {[$block getGCellGrid] eq "NULL"} {
     utl::error FLW 998 "The database holds no global route to measure."
 }
-set stripes [pin_channel_stripes 1.0]
+
+# STRIPES
+# A stripe is a channel's width and 1 um a side, from the south SRAM row's
+# top edge to the north row's bottom edge. The mirrored macro of each facing
+# pair has its pins on its east edge, and its partner on its west edge.
+set die_middle [expr {[ord::dbu_to_microns [[$block getDieArea] yMax]] / 2}]
+set south_top 0.0
+set north_bottom 1e9
+set pin_edges {}
+set facing_edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[ord::dbu_to_microns [$box yMax]] < $die_middle} {
+        set south_top [expr {max($south_top, [ord::dbu_to_microns [$box yMax]])}]
+    } else {
+        set north_bottom [expr {min($north_bottom, [ord::dbu_to_microns [$box yMin]])}]
+    }
+    if {[$inst getOrient] eq "MY"} {
+        lappend pin_edges [ord::dbu_to_microns [$box xMax]]
+    } else {
+        lappend facing_edges [ord::dbu_to_microns [$box xMin]]
+    }
+}
+set stripes {}
+foreach x0 [lsort -real -unique $pin_edges] {
+    set partners [lmap x [lsort -real -unique $facing_edges] {expr {$x > $x0 ? $x : [continue]}}]
+    if {![llength $partners]} {
+        utl::error FLW 997 "The SRAM with its pins at x $x0 um faces no other."
+    }
+    lappend stripes [list [expr {$x0 - 1.0}] $south_top [expr {[lindex $partners 0] + 1.0}] $north_bottom]
+}
 if {![llength $stripes]} {
     utl::error FLW 996 "No facing SRAM pair found for the pin channel stripes."
 }
