@@ -35,6 +35,20 @@ proc global_route {args} {
 # setup at SS where the placement estimate read -0.3 ps. The route's
 # GRT-0704 message named 19%, and at 19% the same tree stage routed with 14
 # extra iterations instead of 31, 139 detours and -34.8 ps at SS.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    $::env(TOP_GRT_LAYER_ADJUSTMENT)
-utl::info FLW 991 "Layer adjustment $::env(TOP_GRT_LAYER_ADJUSTMENT) on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)."
+#
+# One adjustment on every layer left the lower layers full and the upper
+# ones half empty: top r24's route used 34.8% of M3 and 32.5% of M2 against
+# 21.2% of M5 and 16.0% of M7, and in the band's middle its M3 guides took
+# 64 to 85% of the tracks (route_stripes.tcl), up to the 81% that 19% left,
+# where M5 took about half and M7 a fifth. The detailed routes of r23 and
+# r24 kept their last violations in those middles, where the cells' pins
+# need M2 and M3 too. Each layer therefore gets its own adjustment (route.mk),
+# heavier on M2 and M3 and lighter above, so that the global route lifts the
+# longer wires to M4 to M7.
+foreach {layer adjustment} $::env(TOP_GRT_LAYER_ADJUSTMENTS) {
+    if {[[[ord::get_db] getTech] findLayer $layer] eq "NULL" || ![string is double -strict $adjustment]} {
+        utl::error FLW 922 "TOP_GRT_LAYER_ADJUSTMENTS names layer $layer with adjustment $adjustment."
+    }
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+utl::info FLW 991 "Layer adjustments $::env(TOP_GRT_LAYER_ADJUSTMENTS)."

@@ -14,9 +14,10 @@ export GLOBAL_ROUTE_ARGS       = -congestion_iterations 50 -congestion_report_it
 	-critical_nets_percentage 10 -allow_congestion -verbose
 export ENABLE_RESISTANCE_AWARE = 1
 
-# The hook before the route sets this adjustment (it gives the reason); the
-# router on r18 advised 19% in place of the platform's 25% (GRT-0704).
-export TOP_GRT_LAYER_ADJUSTMENT = 0.19
+# The hook before the route sets these adjustments (it gives the reason); the
+# router on r18 advised 19% on every layer in place of the platform's 25%
+# (GRT-0704), and r25 takes more off M2 and M3 and less off M5 to M7.
+export TOP_GRT_LAYER_ADJUSTMENTS = M2 0.30 M3 0.35 M4 0.19 M5 0.10 M6 0.10 M7 0.10
 
 # The stock stage repairs timing on the global route with an incremental
 # route after every move. On r9's tree stage repair_design took 34 minutes
