@@ -371,6 +371,39 @@ reset-xcheck-break:
 		grep -m 3 "^FAIL cycle .*: dw_data has unknown bits" $(XCHECK_WORK)/break_tile/mlse_tile.log; \
 	fi
 
+# RESET RANDOM START
+# The top bench runs test=resets and test=powerup with every register and
+# unassigned bit at its own random value from the run's seed, at seeds 1 to
+# 100 (RANDOM_SEEDS) and ring_clk periods of 1.882, 10, 30 and 100 ns. The
+# kit's clock gate model works only through its timing checks, which
+# Verilator drops, so the check builds its own. The break starts the ring out
+# of reset with its request at 1 over random settings and takes the core's
+# wait for ring_rst_n away until the port first rises, and every run must
+# fail on output word 0, which follows the random settings. It runs at 10 ns
+# and above only, because at 1.882 ns the ring reset clears the request
+# before the core is awake.
+RANDOM_WORK  := build/checks_random
+RANDOM_SEEDS ?=
+
+.PHONY: reset-random reset-random-break
+
+reset-random:
+	@mkdir -p $(RANDOM_WORK)
+	@flow/checks/random_start.sh $(RANDOM_WORK)/pass $(RANDOM_SEEDS) > $(RANDOM_WORK)/pass.log 2>&1; status=$$?; \
+		grep -v "^PASS " $(RANDOM_WORK)/pass.log; exit $$status
+
+reset-random-break:
+	@mkdir -p $(RANDOM_WORK)
+	@if RANDOM_BREAK=request_start RANDOM_RING_PERIODS="10 30 100" flow/checks/random_start.sh $(RANDOM_WORK)/break 1 2 3 4 \
+		> $(RANDOM_WORK)/break.log 2>&1; then \
+		echo "The random-start check passed a power-up request committed during the ring reset."; exit 1; \
+	elif ! grep -q "^FAIL: [0-9]* of [0-9]* runs" $(RANDOM_WORK)/break.log || grep "^\(PASS\|FAIL\) " $(RANDOM_WORK)/break.log | \
+		grep -v "^FAIL .*: ERROR cycle .*: output word 0 .* decisions differ"; then \
+		tail -3 $(RANDOM_WORK)/break.log; echo "The random-start break did not fail every run on its first output words."; exit 1; \
+	else \
+		grep -m 3 "^FAIL " $(RANDOM_WORK)/break.log; grep "^FAIL: " $(RANDOM_WORK)/break.log; \
+	fi
+
 # ==============================================================================
 # TIMING AND LAYOUT CHECKS
 # ==============================================================================
@@ -483,7 +516,8 @@ signoff-top: top-final
 	signoff run signoff/mlse_top.toml -j $(NUM_CORES) $(RECORD) --out $(SIGNOFF_OUT)/mlse_top
 
 own-checks: tile-check top-check tile-scan-sim tile-scan-break top-scan-sim top-scan-break reset-xcheck reset-xcheck-break \
-	flat-timing flat-timing-break vt-mix vt-mix-break reserved-tracks reserved-tracks-break clock-summary clock-summary-break
+	reset-random reset-random-break flat-timing flat-timing-break vt-mix vt-mix-break reserved-tracks reserved-tracks-break \
+	clock-summary clock-summary-break
 
 signoff: signoff-tile signoff-top own-checks
 
@@ -494,4 +528,4 @@ include flow/handoff.mk
 # ==============================================================================
 
 clean:
-	rm -rf $(TILE_WORK) $(TILE_FLOW) $(TILE_BACKEND) $(TOP_WORK) $(TOP_FLOW) $(TILE_VIEWS) $(CHECKS_WORK) $(SCAN_WORK) $(XCHECK_WORK) $(HANDOFF)
+	rm -rf $(TILE_WORK) $(TILE_FLOW) $(TILE_BACKEND) $(TOP_WORK) $(TOP_FLOW) $(TILE_VIEWS) $(CHECKS_WORK) $(SCAN_WORK) $(XCHECK_WORK) $(RANDOM_WORK) $(HANDOFF)

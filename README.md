@@ -355,11 +355,12 @@ spread after the tree (51.5 ps, every column within 34.7 ps); the history
 taps' `window_newest` still selects 200 bits from one register; a slice
 copy of the taps' select loaded a cycle late is caught by its RTL assertion
 but not by the bench; the listed bench runs start every register from
-zero, and runs from a random start (`+verilator+rand+reset+2`, Design
-review CR17) are made by hand only; the floorplan's pin
-picker still puts pins on blocked tracks, which the route stage then
-moves; the route stage's spreading step made r23's spots worse and is not
-used.
+zero, and from a random start (`+verilator+rand+reset+2`, Design review
+CR17) `make reset-random` runs only `test=resets` and `test=powerup`, so
+the other tests, `test=handshake` among them, start at random by hand only;
+the floorplan's pin picker still puts pins on blocked tracks, which the
+route stage then moves; the route stage's spreading step made r23's spots
+worse and is not used.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -406,6 +407,7 @@ checks in `flow/checks/`, each with a break run that must fail:
 | floorplan rules | `floorplan_rules.tcl` | outline grid, utilization of the rows, routing layers, pin edges and layers, macro orientation and keep-outs, reserved M7 tracks, scan chains |
 | scan shift | `scan_shift.sh`, `scan_shift.tcl` | a shift through all 40 chains in the kit's cell models |
 | reset | `reset_xcheck.sh` | Icarus four-state simulation of the RTL from an all-unknown start, and at the top also from a power-up request with known settings. From the fourth cycle of `rst_n` at the top, `dec_valid`, `scan_out`, the commit and its copies down to each tile's registered one (that one from the fifth) are known, and `dec_data` is 0 without `dec_valid` and has no unknown bit with it. From the third cycle in the tile, `dw_valid`, the error flags, `scan_out` and the registered commit are known, `dw_eng`, `dw_index` and `dw_data` have no unknown bit with `dw_valid`, and `ring_out` is known once the segment is shifted through. The top's `ring_out` is not judged, because the run shifts 88 of the ring's 808 bits. Icarus takes the `else` branch of an unknown `if`, so an unknown that reaches neither an output nor a commit goes unseen. |
+| random start | `random_start.sh`, `icg_model.v` | Verilator runs of the top bench's `test=resets` and `test=powerup` with every register and unassigned bit at a random start value drawn from the run's seed, at seeds 1 to 100 and `ring_clk` periods of 1.882, 10, 30 and 100 ns, four at a time. Each run must print `BENCH PASS` with no error or assertion message within 600 s. `icg_model.v` stands in for the kit's clock gate cell, whose model works only through timing checks that Verilator drops. The break starts the ring out of reset with its request at 1 over random settings and takes the core's wait for `ring_rst_n` away until the port first rises. |
 | flat timing | `flat_timing.sh`, `flat_timing.tcl` | both levels' netlists and SPEFs together, both modes at SS and FF |
 | Vt mix | `vt_mix.tcl` | RVT at least 35% and SLVT at most 25% of the cells |
 | reserved tracks | `reserved_tracks.tcl` | no shape of the top on a reserved M7 track |
@@ -425,7 +427,7 @@ make top-synth        # the top's synthesis, on the placed tile's views
 make top-place        # top placement on the routed tile's abstract and views
 make top-final        # top clock tree, routing and GDS
 make signoff          # both levels to GDS, both whole sign-off runs, own checks
-make own-checks       # floorplan rules, scan shift, reset, flat timing, Vt mix, tracks, clocks
+make own-checks       # floorplan rules, scan shift, reset, random start, flat timing, Vt mix, tracks, clocks
 ```
 
 CI (`.ci/run`) runs three groups side by side: the tile's chain (synthesis
