@@ -466,3 +466,13 @@ Runs
      - 136,383 after pass 0, stopped there with the session
      - not read
      - Top r24
+   * - top r25
+     - top
+     - r24's tree stage with a layer adjustment of its own on each layer in the global route (commit b120c4f); global route at 8 threads, detailed route at 14 threads
+     - -38.5 on the global route's parasitics (WC)
+     - -4,260.4 on the global route's parasitics
+     - +24.5 (WC) and +5.2 (BC), global route's parasitics
+     - 0 after 15 extra iterations, 86 detours
+     - the router's count 0 after pass 21 (116,273 after pass 0, 4,106 after pass 3, 905 after pass 5); sign-off's drc not run
+     - not read
+     - Top r25
