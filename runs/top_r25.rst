@@ -164,3 +164,50 @@ After pass 10, 116 of the 131 left lay in the two squares at x 430 um, y
 
 .. image:: img/top_route_r25.png
    :alt: Top r25 after its detailed route, supply nets hidden
+
+Routed timing
+-------------
+
+The stage report (``tile_route_report.tcl``, run by hand on
+``5_3_fillcell.odb`` with the SPEF that the ECO extracted first,
+``eco_before.spef``; func mode, propagated clocks, SRAMs on their typical
+view)::
+
+    corner  setup WNS  setup TNS   hold WNS   hold TNS
+    SS         -149.7   -31334.2        3.7        0.0
+    FF          253.1        0.0      -13.0     -192.7
+
+       slack  startpoint                                                 endpoint
+      -149.7  g_column[2].u_column/u_scheduler/write_slot[16]$_SDFF_PP0_/QN  g_column[2].u_column/g_macro[0].write_data[39]$_DFF_P_/D
+      -130.1  g_column[2].u_column/u_scheduler/write_slot[2]$_SDFF_PP0_/QN   g_column[2].u_column/g_macro[2].write_data[24]$_DFF_P_/D
+      -116.7  g_tile[0].u_store/select[5]$_DFF_P_/QN                     u_output/dec_data[5]$_DFF_P_/D
+
+    worst hold at FF
+       -13.0  u_output/line[228]$_DFF_P_/QN                              u_output/line[229]$_DFF_P_/D
+        -6.0  g_tile[0].u_tile/err_overrun                               tile_overrun[0]$_DFF_P_/D
+
+The worst setup paths run from column 2's scheduler into its SRAM write
+data registers, across the middle that the router cleared last, and from
+the decision stores' select registers to the output buffer, as in the tree
+stage (-26.1 ps there). Register clock arrivals at SS are 709.7 to 787.6 ps
+(mean 741.6 ps, 46.0 ps from it at most, in column 2), 31.1 ps at FF. Vt
+mix RVT 61.4%, LVT 36.0%, SLVT 2.6%. Cell area 215,891 um2 in a core of
+291,015 um2 (74.2%, taps in, fill and decap out), 255,041 cells, of them
+3,134 hold buffers and 10,240 clock buffers.
+
+Timing ECO
+----------
+
+``make top-route`` went on from the route to the fill and the timing ECO
+(``eco_timing.tcl``) at 14 threads. The ECO read the same figures before
+its repair (``FLW-0965``), and the setup repair took the worst slack to
+-8.7 ps (TNS -49.1 ps in its own view) in 1,811 moves (948 resizes, one
+buffer, 11 pin swaps). It then stopped the stage in a rebuffering move::
+
+    [WARNING RSZ-0075] makeBufferedNet failed for driver g_column\[3\].u_column/u_scheduler/_25082_/Y
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'fanout_3117/Y' and net 'fanout_3117_net' at grid (235695, 175275): found route to 1 pins, expected 24
+
+Rebuffering builds its trees from the incremental global route, which on a
+detail-routed database does not hold every net's route. The setup repair
+now sizes and swaps pins only (``-skip_buffering``), since nearly every
+move was a resize, and the ECO was started again from the filled database.
