@@ -211,3 +211,19 @@ Rebuffering builds its trees from the incremental global route, which on a
 detail-routed database does not hold every net's route. The setup repair
 now sizes and swaps pins only (``-skip_buffering``), since nearly every
 move was a resize, and the ECO was started again from the filled database.
+
+Reserved tracks
+---------------
+
+``reserved_tracks.tcl`` (run by hand with ``CHECK_ROUTED=1`` on
+``5_2_route.odb``, before the ECO)::
+
+    PASS: reserved_tracks 5_2_route.odb: 347747 M7 shapes clear of 3758 reserved tracks
+    M7 shape             checked  on track
+    signal wire            21611         0
+    signal via             43691         0
+    special wire            2506         0
+    special via           279930         0
+    pin                        9         0
+
+The ECO's rerouted nets and the finished layout have not been checked.
