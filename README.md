@@ -321,7 +321,8 @@ Closed: the specification and review table, the bit-exact and schedule
 models, the RTL of both levels with both benches (all runs pass, both
 throughput goals met, 100% line and branch coverage), the tile's mutants draw,
 the tile (SIGNOFF PASS), scan at both levels with a shift simulation of all
-40 chains, the reset, Vt mix and clock-summary checks, flat timing of the
+40 chains, the reset checks from an unknown and from a random start, the Vt
+mix and clock-summary checks, flat timing of the
 routed tile, the floorplan rules at both levels, and CI (9 steps, 21
 minutes on commit ae6d081).
 
