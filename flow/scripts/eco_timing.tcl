@@ -94,12 +94,14 @@ global_route -start_incremental -allow_congestion
 # the top's tree stage (top_cts_repair.tcl gives the reason).
 set scan_flops [get_lib_cells */SDFH*]
 unset_dont_use $scan_flops
-# Rebuffering builds its trees from the incremental global route, and on
-# top r25's routed database it stopped the stage with RSZ-0074 (a fanout
-# net whose route reached 1 of its 24 pins) after 1,811 moves, of which 948
-# were resizes and one a buffer. The setup repair therefore only sizes and
-# swaps pins.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -verbose
+# On top r25's routed database the setup repair stopped the stage with
+# RSZ-0074 (a fanout net whose incremental global route reached 1 of its 24
+# pins) once its main loop had ended, after 1,811 moves that were nearly all
+# resizes, both with and without rebuffering. Buffer removal and the last
+# gasp phase are left out as well, since which step stopped it is not known,
+# and the repair only sizes and swaps pins.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+    -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
 set_dont_use $scan_flops
 set hold_cells [get_lib_cells [lmap cell $::env(HOLD_BUFFER_CELLS) {string cat */ $cell}]]
 unset_dont_use $hold_cells
