@@ -207,10 +207,14 @@ buffer, 11 pin swaps). It then stopped the stage in a rebuffering move::
     [WARNING RSZ-0075] makeBufferedNet failed for driver g_column\[3\].u_column/u_scheduler/_25082_/Y
     [ERROR RSZ-0074] Failed to build tree from global routes for pin 'fanout_3117/Y' and net 'fanout_3117_net' at grid (235695, 175275): found route to 1 pins, expected 24
 
-Rebuffering builds its trees from the incremental global route, which on a
-detail-routed database does not hold every net's route. The setup repair
-now sizes and swaps pins only (``-skip_buffering``), since nearly every
-move was a resize, and the ECO was started again from the filled database.
+The ECO ran again with ``-skip_buffering`` (commit 8c0d78f), since nearly
+every move was a resize. It read the same figures, reached the same -8.7
+ps after 1,812 moves (949 resizes, 12 pin swaps, no buffer) and stopped
+again on the same net with RSZ-0074, once its main loop had ended. So the
+stop does not come from rebuffering. Which later step builds the net's tree
+from the global route was not found. The setup repair now also skips buffer
+removal and its last gasp phase (commit fb2a0ec), and the ECO was started
+a third time at 01:24 UTC.
 
 Reserved tracks
 ---------------
