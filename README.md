@@ -441,8 +441,9 @@ the model tests with a short schedule run and the random-start reset check
 with its break (`make reset-random`, `make reset-random-break`), and
 `signoff run --only lock,design,bench,coverage,mutants` at each level at four
 threads. The two random-start steps were added after the last local run of
-the script and have run only as make targets (6 min 38 s and 1 min 9 s at
-four threads). A local run of the committed script in a clean clone at commit
+the script and have run only as make targets, the last time in a clean
+clone with an empty HOME (both in 6 min 10 s at four threads, beside the
+top's timing ECO). A local run of the committed script in a clean clone at commit
 6a6f21e passed all 9 steps it then had in 22 minutes while the machine was also routing the top and building
 its clock tree (commit ac95986: 15 minutes beside a global route), most of it
 in the top's mutants.
