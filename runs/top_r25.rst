@@ -231,3 +231,21 @@ Reserved tracks
     pin                        9         0
 
 The ECO's rerouted nets and the finished layout have not been checked.
+
+The third run went through both repairs. In its own view (the extracted
+wires, with the incremental global route for the nets that changed)::
+
+    setup   final |  0 | 1214 | 0 | 0 | 13 | +0.0% |  4.343 |  0.0 |  0.0 |  1 | u_output/dec_data\[2\]$_DFF_P_/D
+    [INFO RSZ-0051] Resized 1214 instances: 257 up, 0 up match, 0 down, 957 VT
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    hold    iteration 0: WNS -12.985 TNS -192.702, final: WNS 5.016 TNS 0.000
+    [INFO FLW-0967] 1332 new or resized cells; 0 wires taken off here, 3877 signal nets to route (changed).
+
+Setup ends at +4.3 ps, 0.7 ps short of the repair's 5 ps margin (hence
+RSZ-0062), and hold at +5.0 ps. Of the 1,332 new or resized cells 1,214
+were resized by the setup repair, so the hold repair added about 118
+buffers, though its closing message (RSZ-0032) counts 4 and the two were
+not reconciled. The ECO then legalized the cells and began to route the
+3,877 changed nets. The session landed with that route still running, so
+r25 has no ECO database, extracted timing after the ECO, finish or GDS
+yet.
