@@ -382,7 +382,7 @@ worse and is not used.
 | top floorplan rules | pass | pass (utilization 34.1% of the rows) | top r8, fa17db5 |
 | top placed WNS at SS | >= -47 ps | -83.4 ps (TNS -594.8 ps) after the placement's Vt recovery, bound by column 0's write path (synthesis sizes); r17 -84.9 ps; r16 -182.4 ps before its recovery; r14 -247.2 ps after a recovery that read no wires; r22 (stores' blockages) -122.2 ps (TNS -2,959.2 ps); r23 (RTL of a80a030) -169.5 ps (TNS -4,779.6 ps), column 0's scheduler; r24 (RTL checks of cd26434, rebuilt) -133.5 ps (TNS -2,149.9 ps), the output buffer's `dec_data` from tile 0's select register | top r18, 4ea3ce3 (4 threads); top r22, c061f15; top r23, a80a030; top r24, 04cc7bd; top r17, 26467bb; top r16, 9917751; open after ten attempts |
 | top clock tree, register arrivals at SS | within 47 ps of the mean | 694.1 / 732.6 / 771.9 ps (39.3 ps off the mean); port registers within 24.8 ps (SS) / 16.4 ps (FF); placement estimate (r17: 51.5 ps, tile 4's decision store); r24: 727.3 / 759.4 / 794.2 ps (34.7 ps off the mean), port registers within 33.6 ps at SS in the stage report's row, which also takes the reset synchronizers and scan ports' flops; r25 routed (extracted, before its ECO): 709.7 / 741.6 / 787.6 ps (46.0 ps off the mean, column 2), 31.1 ps at FF | top r18 tree stage, 4ea3ce3 (4 threads); top r24 tree stage, cd26434; top r25 routed, b120c4f; met on r25's extracted routed wires before its ECO, with 1 ps to spare |
-| top setup / hold after the tree and repair (SS) | >= 0 | -2.6 ps (TNS -3.2 ps) / +7.0 ps; FF hold -6.2 ps on two scan shift paths through the stores' select copies; placement estimate (r17: -27.9 ps, TNS -65.7 ps); r21 (chains in clock order, r20's placement, tree stage run again): +0.0 ps / +10.0 ps on its own view, 4,402 hold buffers, stage report not run; r22 (stores' blockages): -0.5 ps (TNS -0.5 ps) / +26.4 ps, FF hold +8.9 ps, 3,890 hold buffers, stage report; r23 (RTL of a80a030): -2.2 ps (TNS -9.8 ps) on the refill's read address / +14.4 ps, FF hold +9.2 ps, 4,118 hold buffers, stage report; r24: -26.1 ps (TNS -66.0 ps) on the output buffer's `dec_data` / +27.3 ps, FF hold +9.5 ps, 4,160 hold buffers, stage report; r25 routed, extracted, before its ECO: -149.7 ps (TNS -31,334.2 ps) from column 2's scheduler into its SRAM write data registers / +3.7 ps, FF hold -13.0 ps (TNS -192.7 ps); its ECO's first setup repair reached -8.7 ps before it stopped on RSZ-0074 | top r18 tree stage, 4ea3ce3; top r21 tree stage, 53dfa54; top r22 tree stage, c061f15; top r23 tree stage, a80a030 (8 threads); top r24 tree stage, cd26434 (8 threads); top r25 routed, b120c4f; open |
+| top setup / hold after the tree and repair (SS) | >= 0 | -2.6 ps (TNS -3.2 ps) / +7.0 ps; FF hold -6.2 ps on two scan shift paths through the stores' select copies; placement estimate (r17: -27.9 ps, TNS -65.7 ps); r21 (chains in clock order, r20's placement, tree stage run again): +0.0 ps / +10.0 ps on its own view, 4,402 hold buffers, stage report not run; r22 (stores' blockages): -0.5 ps (TNS -0.5 ps) / +26.4 ps, FF hold +8.9 ps, 3,890 hold buffers, stage report; r23 (RTL of a80a030): -2.2 ps (TNS -9.8 ps) on the refill's read address / +14.4 ps, FF hold +9.2 ps, 4,118 hold buffers, stage report; r24: -26.1 ps (TNS -66.0 ps) on the output buffer's `dec_data` / +27.3 ps, FF hold +9.5 ps, 4,160 hold buffers, stage report; r25 routed, extracted, before its ECO: -149.7 ps (TNS -31,334.2 ps) from column 2's scheduler into its SRAM write data registers / +3.7 ps, FF hold -13.0 ps (TNS -192.7 ps); its ECO stopped twice on RSZ-0074 at -8.7 ps, and its third run, sizing only, repaired setup to +4.3 ps and hold to +5.0 ps in its own view before rerouting the 3,877 changed nets (not yet extracted again) | top r18 tree stage, 4ea3ce3; top r21 tree stage, 53dfa54; top r22 tree stage, c061f15; top r23 tree stage, a80a030 (8 threads); top r24 tree stage, cd26434 (8 threads); top r25 routed, b120c4f; open |
 | SRAM clock lead at SS / FF | 50 +/- 15 ps / >= 30 ps | r17: +32.3 to +63.7 ps / +21.7 to +41.5 ps, five pins miss at FF; with the chain changes of cc8c09e and 190fce3 on r17's placement two pins miss (+22.4 / +14.9 ps on a late tap, and +28.3 ps at FF); r18: +9.9 to +63.7 / +9.9 to +44.4 ps; r20 (main's chains on r18's placement): +10.5 to +64.7 / +10.2 to +61.6 ps, three pins miss; r23: +45.3 to +63.8 / +32.7 to +56.6 ps in the chain model, no pin misses; r24: +41.7 to +60.0 / +28.5 to +48.3 ps in the chain model, two pins under 30 ps at FF | top r17, 26467bb; top r18, 4ea3ce3; top r20, e44f202; top r23 tree stage, a80a030; top r24 tree stage, cd26434; met in r23's chain model, missed by two pins in r24's, open until a routed top reads it |
 | top global route overflow | 0 before detailed routing | 0 after 14 extra iterations at a layer adjustment of 19%, 139 detours, -34.8 ps of setup at SS on its own parasitics; at 25% 0 after 31, but by 526 detours that read -1,159.9 ps; r20 (main's flow): 0 after 15, 145 detours, -33.4 ps; r21 (chains in clock order): 0 after 14, 222 detours, -56.3 ps; r22 (stores' blockages): 0 after 10, 25 detours, -67.1 ps; r23 (RTL of a80a030): 0 after 11, 41 detours, -38.9 ps; r24: 0 after 17, 112 detours, -37.5 ps; r25 (own adjustment on each layer): 0 after 15, 86 detours, -38.5 ps | top r18 second global route, 4ea3ce3 with 1054845; top r18, 4ea3ce3; top r20, e44f202; top r21, 53dfa54; top r22, c061f15; top r23, a80a030; top r24, 04cc7bd; top r25, b120c4f; met at 19% and with r25's adjustments |
 | top routed layout and GDS | exists, clean | r25 (r24's tree stage, the global route's own adjustment on each layer, 14 threads): no router violation after pass 21 (116,273 after pass 0, 905 after pass 5), no GDS yet and sign-off's drc not run; r24 (rebuilt, 14 threads): 136,383 violations after pass 0, stopped there with the session; r23 (RTL of a80a030, 14 threads): 134,839 violations after pass 0, 44,186 after pass 1, 41,085 after pass 2, 7,631 after pass 3 and 4,090 after pass 4, stopped in pass 5 with the session; its second route repeated those and left 2,927, 2,480 and 2,006 after passes 5 to 7, stopped in pass 8, and its resume from pass 7 left 2,099, 1,990, 1,984, 1,628, 1,390, 1,238 and 1,167 after its passes 0 to 6, stopped in pass 7 with the session; a resume from there with 174 edge pins moved left 1,291, 1,082, 1,072, 841, 806, 748 and 694 after its passes 0 to 6, none at the edges; a resume after spreading the cells under the remaining spots left 5,466 after its pass 5 and was dropped; r22 (the stores spread, 14 threads): 134,857 after pass 0 and 41,490 after pass 1, stopped in pass 2 with the session; r20's resume: 86,577 after its third attempt's pass 0, with the wires of every SDFHx1 SE, D and SI net taken off; r21 (10 threads): 88,681 after pass 1, stopped in pass 2 with the session; r20 (14 threads): 12,479 violations after pass 8, stopped with the session, most in column 2's middle; r18 on its 19% route: 30,125 after pass 3, stopped in pass 4; r9: 3,916 after pass 4, stopped in pass 5; r7: GDS with 101,657 after pass 0 | top r25, b120c4f (14 threads); top r24, 04cc7bd (14 threads); top r23, a80a030 (14 threads), its resume with the cuts of 0986d67, its resume with the pins moved by 68cb343 and the dropped spread of 0f73a80; top r22, c061f15 (14 threads); top r21, 53dfa54 (10 threads); top r20, e44f202 with the ECO changes 887938f and 851dc27; top r18, 4ea3ce3 with its branch's flow changes; top r9 route, dbb70d6; top r7 route, 4f0fcf9; open |
