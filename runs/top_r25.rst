@@ -246,6 +246,9 @@ RSZ-0062), and hold at +5.0 ps. Of the 1,332 new or resized cells 1,214
 were resized by the setup repair, so the hold repair added about 118
 buffers, though its closing message (RSZ-0032) counts 4 and the two were
 not reconciled. The ECO then legalized the cells and began to route the
-3,877 changed nets. The session landed with that route still running, so
+3,877 changed nets. Its detailed route stopped once in its setup with
+DRT-1231 on the SE pin of column 0's scheduler register ``handed[15]``,
+and the stage took the wires of ``fanout_489_net`` off and started it again
+(``FLW-0960``). The session landed with that route still running, so
 r25 has no ECO database, extracted timing after the ECO, finish or GDS
 yet.
