@@ -249,6 +249,6 @@ not reconciled. The ECO then legalized the cells and began to route the
 3,877 changed nets. Its detailed route stopped once in its setup with
 DRT-1231 on the SE pin of column 0's scheduler register ``handed[15]``,
 and the stage took the wires of ``fanout_489_net`` off and started it again
-(``FLW-0960``). The session landed with that route still running, so
-r25 has no ECO database, extracted timing after the ECO, finish or GDS
+(``FLW-0960``). That route was stopped
+when the session landed, so r25 has no ECO database, extracted timing after the ECO, finish or GDS
 yet.
