@@ -11,36 +11,7 @@ if {$::env(ECO_LEFTOVER_CELL) ni $::env(HOLD_BUFFER_CELLS)} {
 }
 
 # PARASITICS
-# The routed wires are extracted in a session of their own and read for each
-# corner. The SDC takes its port references from the clock arrivals, so it
-# is read again once the wires are in.
-proc load_extracted {odb spef} {
-    set ::env(EXTRACT_INPUT) $odb
-    set ::env(EXTRACT_SDC) $::env(ECO_INPUT_SDC)
-    set ::env(EXTRACT_SPEF) $spef
-    file delete $spef
-    exec {*}$::env(OPENROAD_CMD) $::env(FLOW_SCRIPTS)/extract_spef.tcl >& [file rootname $spef].log
-    if {![file exists $spef]} {
-        utl::error FLW 969 "Extraction of $odb wrote no $spef."
-    }
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
-    }
-    set ::clock_tree_built 1
-    read_sdc $::env(ECO_SDC)
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
-    }
-}
-
-source $::env(FLOW_SCRIPTS)/corner_timing.tcl
-proc timing_rows {label} {
-    foreach corner $::env(CORNERS) {
-        utl::info FLW 965 [format "%-7s %-3s setup WNS %8.1f TNS %10.1f  hold WNS %8.1f TNS %10.1f ps" \
-            $label $corner {*}[corner_timing $corner]]
-    }
-}
-
+source $::env(FLOW_SCRIPTS)/eco_parasitics.tcl
 load_extracted $::env(ECO_INPUT) $::env(RESULTS_DIR)/eco_before.spef
 timing_rows before
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -188,44 +159,8 @@ utl::info FLW 967 "$changed new or resized cells; $destroyed wires taken off her
 
 global_route -end_incremental -allow_congestion
 
-# The router can stop in its setup with DRT-1231 (a pin without an access
-# point) on a net whose wires were kept (access_pins.tcl). That net's wires
-# are taken off and the route starts again, for at most eight such pins.
-source $::env(FLOW_SCRIPTS)/access_pins.tcl
-proc eco_detailed_route {block} {
-    for {set attempt 1} {1} {incr attempt} {
-        set route [list detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-        if {![catch {tee -variable output $route} err]} {
-            return
-        }
-        set pin [access_stop_pin $output]
-        if {$attempt > 8 || $pin eq ""} {
-            error $err
-        }
-        set net [access_stop_net $block $pin]
-        utl::info FLW 960 "DRT-1231 on $pin: the wires of [$net getName] are taken off and the route starts again."
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-eco_detailed_route $block
-# Rerouted nets can break antenna rules again, so the stage repairs them as
-# the flow's route does, with its limit on the rounds. The kit has no
-# antenna rules, so the top's route.mk turns the repair off
-# (SKIP_ANTENNA_REPAIR_POST_DRT) and only the report is written.
-if {![env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1] && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
-    set antenna_rounds 0
-    while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-        repair_antennas
-        eco_detailed_route $block
-        incr antenna_rounds
-    }
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
 # RESULT
+# The detailed route of the changed nets is a stage of its own
+# (eco_route.sh), which starts again from this database when the router
+# stops.
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
-load_extracted $::env(ECO_OUTPUT) $::env(RESULTS_DIR)/eco_after.spef
-timing_rows after

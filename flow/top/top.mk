@@ -251,21 +251,55 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_2_route.odb
 # Setup and then hold are repaired on the extracted routed database, where
 # the estimates of the earlier stages no longer count. Only new and resized
 # cells move, and only the nets whose pins changed or moved are routed again
-# (TOP_ECO_WIRES = all routes every signal net again). The flow's run target
-# passes no exit status through, so the stage is judged by its output.
+# (TOP_ECO_WIRES = all routes every signal net again). The repair and the
+# route of the changed nets are stages of their own, so that a stopped route
+# starts again from the repair's database (eco_route.sh). The flow's run
+# target passes no exit status through, so each stage is judged by its
+# output.
+
+# 1 runs the timing ECO after the detailed route, 0 leaves it out.
+TOP_ECO ?= 1
+$(if $(filter-out 0 1,$(TOP_ECO)),$(error TOP_ECO is 0 or 1, not '$(TOP_ECO)'))
+
 $(TOP_STAMPS)/eco.sha: FORCE
-	$(call content_stamp,flow/scripts/eco_timing.tcl flow/scripts/access_pins.tcl flow/scripts/extract_spef.tcl flow/scripts/corner_timing.tcl flow/top/cts.mk flow/top/mlse_top.sdc,\
+	$(call content_stamp,flow/scripts/eco_timing.tcl flow/scripts/eco_parasitics.tcl flow/scripts/extract_spef.tcl flow/scripts/corner_timing.tcl flow/top/cts.mk flow/top/mlse_top.sdc,\
 		setup=$(TOP_ECO_SETUP_MARGIN) hold=$(TOP_ECO_HOLD_MARGIN) wires=$(TOP_ECO_WIRES) leftover=$(TOP_ECO_LEFTOVER_CELL))
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sha
+$(TOP_RESULTS)/5_4_eco_grt.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sha
 	rm -f $@
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_INPUT=5_3_fillcell.odb ECO_INPUT_SDC=5_1_grt.sdc ECO_OUTPUT=5_route.odb \
+		ECO_INPUT=5_3_fillcell.odb ECO_INPUT_SDC=5_1_grt.sdc ECO_OUTPUT=5_4_eco_grt.odb \
 		ECO_SDC=$(CURDIR)/flow/top/mlse_top.sdc ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 		ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_WIRES=$(TOP_ECO_WIRES) \
 		ECO_LEFTOVER_CELL=$(TOP_ECO_LEFTOVER_CELL)
-	@test -f $@ || { echo "The timing ECO wrote no database."; exit 1; }
+	@test -f $@ || { echo "The timing ECO's repair wrote no database."; exit 1; }
+
+# With TOP_ECO = 0 the routed and filled database goes to the finish as it
+# is, as in the stock flow, so that the finish and sign-off's routed checks
+# can run on a layout whose timing ECO has not ended. The stamp then names
+# only the setting, since no ECO script runs.
+ifeq ($(TOP_ECO),0)
+$(TOP_STAMPS)/eco_route.sha: FORCE
+	@mkdir -p $(@D)
+	@echo 'eco=0' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco_route.sha
+	rm -f $@
+	cp $(TOP_RESULTS)/5_3_fillcell.odb $@
 	$(TOP_ORFS) do-5_route.sdc
+else
+$(TOP_STAMPS)/eco_route.sha: FORCE
+	$(call content_stamp,flow/scripts/eco_route.sh flow/scripts/eco_route.tcl flow/scripts/route_cut_net.tcl flow/scripts/access_pins.tcl flow/scripts/eco_parasitics.tcl flow/scripts/extract_spef.tcl flow/scripts/corner_timing.tcl flow/top/mlse_top.sdc,\
+		eco=1 restarts=$(TOP_ECO_ROUTE_CUTS))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_4_eco_grt.odb $(TOP_STAMPS)/eco_route.sha
+	rm -f $@
+	ECO_ROUTE_CUTS=$(TOP_ECO_ROUTE_CUTS) flow/scripts/eco_route.sh $(TOP_RESULTS) $(CURDIR)/flow/scripts/eco_route.tcl \
+		$(TOP_ORFS) ECO_INPUT_SDC=5_1_grt.sdc ECO_OUTPUT=5_route.odb ECO_SDC=$(CURDIR)/flow/top/mlse_top.sdc
+	@test -f $@ || { echo "The timing ECO's route wrote no database."; exit 1; }
+	$(TOP_ORFS) do-5_route.sdc
+endif
 
 # Margins of the ECO, in ps: the extracted wires are sign-off's own, so a
 # few ps cover the difference between the flow's timer and sign-off's.
@@ -275,6 +309,8 @@ TOP_ECO_WIRES        ?= changed
 # The hold buffer that each endpoint left by the hold repair takes; it must be
 # one of the tree stage's HOLD_BUFFER_CELLS.
 TOP_ECO_LEFTOVER_CELL ?= HB2xp67_ASAP7_75t_R
+# Restarts of the ECO's route after a stop on a pin without an access point.
+TOP_ECO_ROUTE_CUTS ?= 12
 
 # FINISH
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/finish.sha $(TOP_STAMPS)/tile_layout.sha
@@ -305,13 +341,15 @@ $(TOP_FLOW)/grt/timing.rpt: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/stage_repor
 $(TOP_FLOW)/final/timing.rpt: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/stage_report.sha
 	$(call top_stage_report,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef)
 
-.PHONY: top-cts top-grt top-route top-final
+.PHONY: top-cts top-grt top-route top-eco-repair top-final
 
 top-cts: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/cts/timing.rpt
 
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
 top-route: $(TOP_RESULTS)/5_route.odb
+
+top-eco-repair: $(TOP_RESULTS)/5_4_eco_grt.odb
 
 top-final: $(TOP_RESULTS)/6_final.gds $(TOP_FLOW)/final/timing.rpt
 
