@@ -152,13 +152,26 @@ proc arrival_row {name corner times} {
     return [list $name $corner [llength $times] $low $mean $high [expr {$high - $low}]]
 }
 
+# Hardened blocks leave the rows, as in the stage report: a tile's clock pin
+# comes early by the tile's own insertion delay, so it is no register of
+# the tree (on top r25 the tiles' clk pins arrived at 408.7 ps at SS
+# against the band's mean of 741.5 ps).
+set blocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set blocks [string map {\\ {}} [$inst getName]] 1
+    }
+}
+
 # Adds a row a corner for the registers of BY_PIN (pin, then corner and
 # seconds), or for those of them in the cells of ONLY when it is given.
 proc add_rows {label by_pin {only ""}} {
-    global rows corners
+    global rows corners blocks
     set arrivals {}
     dict for {pin by_corner} $by_pin {
-        if {$only ne "" && ![dict exists $only [get_full_name [$pin instance]]]} continue
+        set cell [get_full_name [$pin instance]]
+        if {[dict exists $blocks $cell]} continue
+        if {$only ne "" && ![dict exists $only $cell]} continue
         dict for {corner seconds} $by_corner {
             dict lappend arrivals $corner [sta::time_sta_ui $seconds]
         }
@@ -254,7 +267,7 @@ if {![dict size $skew_limits]} {
         puts [format "Skew limit   %s = %.1f ps" $key $limit]
     }
 }
-puts "Register clock arrivals (ps, mean of early and late, macros left out)"
+puts "Register clock arrivals (ps, mean of early and late, macros and hardened blocks left out)"
 puts [format "Targets      clk latency at SS %d ps, registers within %d ps of the mean, port registers within %d ps" \
     $latency_target $spread_target $port_target]
 puts [format "%-9s %-6s %7s %8s %8s %8s %8s" clock corner sinks min mean max skew]
