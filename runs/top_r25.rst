@@ -244,11 +244,95 @@ wires, with the incremental global route for the nets that changed)::
 Setup ends at +4.3 ps, 0.7 ps short of the repair's 5 ps margin (hence
 RSZ-0062), and hold at +5.0 ps. Of the 1,332 new or resized cells 1,214
 were resized by the setup repair, so the hold repair added about 118
-buffers, though its closing message (RSZ-0032) counts 4 and the two were
-not reconciled. The ECO then legalized the cells and began to route the
+buffers, though its closing message (RSZ-0032) counts 4. The hold
+repair's table starts its Buffers column again at several iterations (after
+130 at iteration 290 it reads 2 at 300, then restarts near 340, 470 and
+later), and RSZ-0032 gives the last of those counts; summed, the restarts
+give more than 118, so the column and the cell count were still not
+reconciled. The ECO then legalized the cells and began to route the
 3,877 changed nets. Its detailed route stopped once in its setup with
 DRT-1231 on the SE pin of column 0's scheduler register ``handed[15]``,
 and the stage took the wires of ``fanout_489_net`` off and started it again
-(``FLW-0960``). That route was stopped
-when the session landed, so r25 has no ECO database, extracted timing after the ECO, finish or GDS
-yet.
+(``FLW-0960``). That route was stopped when the session landed.
+
+ECO route, fourth run
+---------------------
+
+In the next session the build folder had survived, and ``make top-route
+NUM_CORES=14`` ran the same ECO again from ``5_3_fillcell.odb`` (02:57 UTC).
+Its repair repeated the third run to the figure (1,214 resizes, 13 pin
+swaps, hold +5.016 ps, 1,332 new or resized cells, 3,877 nets to route).
+Its route then stopped five times with DRT-1231, each time about 10% to
+60% into pass 0 and about 15 minutes after the previous start, all on SE
+pins of SDFHx1 flops on the scan enable's fanout nets (25 pins each)::
+
+    attempt  stopped at           pins named (net cut)
+    1        setup                column 0 scheduler handed[15]/SE (fanout_489_net)
+    2        10% of pass 0        column 0 bank 1 slot 20 word[51]/SE, column 1 bank 1 slot 9 word[55]/SE (fanout_923_net only)
+    3        10%                  column 0 bank 1 slot 20 word[51]/SE (fanout_630_net)
+    4        30%                  column 0 bank 1 slot 4 word[52]/SE (fanout_634_net)
+    5        50% to 60%           column 0 bank 1 slot 23 word[45]/SE, column 1 land_data[650]/SE (fanout_882_net only)
+
+The stage cut only the net of the last pin that a stop named, so attempt 3
+stopped on a pin that attempt 2 had already named. Inside the one session
+the router also kept the violations of every stopped attempt: the count at
+10% of pass 0 read 1,125, 2,250, 3,375, then 27,489 in attempt 6 (26,364
+at the stop of attempt 5 plus 1,125). With two pins named by attempt 5
+still to come, and at most three more stops allowed, the run was stopped in
+its sixth attempt (05:10 UTC, 2 h 13 min after it started). The pins lie in
+the stores' second banks of columns 0 and 1 and in their schedulers; why
+they lose their access points only when their nets' wires are kept was not
+found.
+
+The stage is now two (commit f8f31db). The repair ends by writing
+``5_4_eco_grt.odb`` after the incremental global route (``make
+top-eco-repair``), and ``eco_route.sh`` routes from a copy of it in a
+session of its own each attempt, taking the wires of every net that a stop
+names off that copy (``route_cut_net.tcl``) for at most 12 restarts. The
+repair stage ran (05:14 to 05:41 UTC, 14 threads) and wrote
+``5_4_eco_grt.odb`` with the same figures. The route stage has not run.
+
+Finish without the ECO
+----------------------
+
+``make top-final TOP_ECO=0 NUM_CORES=14`` (commit f8f31db's setting,
+05:10 to 05:36 UTC) took the routed and filled database as ``5_route.odb``,
+as the stock flow does, and ran the finish, the GDS merge (1 minute, 617 MB)
+and the stage report on ``6_final.odb`` with the flow's own SPEF. The
+report repeats the routed figures above to the 0.1 ps, since no cell or
+wire changed::
+
+    corner  setup WNS  setup TNS   hold WNS   hold TNS
+    SS         -149.7   -31334.2        3.7        0.0
+    FF          253.1        0.0      -13.0     -192.7
+
+    Core area         291014.5 um2
+    Cell area         215891.3 um2 (taps in, fill and decap out)
+    Utilization           74.2 %
+    Cells               255041 (taps, fill and decap out)
+    clock buffer 10240, clock gate 288, hold buffer 3134, scan flop 39142,
+    flop 97, logic 140209, inverter 39018, other buffer 21287
+
+.. image:: img/top_final_r25.png
+   :alt: Top r25 finished without its timing ECO: the eight tiles and the band
+
+The project's checks on ``6_final.odb`` (``make vt-mix reserved-tracks
+clock-summary``)::
+
+    PASS: vt_mix top: RVT 61.4%, LVT 36.0%, SLVT 2.6% of 254993 cells
+    PASS: reserved_tracks 6_final.odb: 347747 M7 shapes clear of 3758 reserved tracks
+    FAIL: clock_summary top: clk/ports registers 38.5 ps from their mean at SS, target 30 ps
+    clock     corner   sinks      min     mean      max     skew
+    clk       SS       39148    709.7    741.6    787.6     77.9
+    clk       FF       39148    421.4    442.3    473.4     52.0
+    ring_clk  SS          91    327.0    330.7    334.3      7.3
+    ring_clk  FF          91    204.4    207.4    210.3      5.9
+    clk/ports SS        1002    709.7    720.6    759.1     49.3
+    clk/ports FF        1002    421.4    429.7    453.2     31.8
+
+The clock summary's first run counted the tiles' clock pins as registers
+(408.7 ps at SS, the tiles' own insertion delay early) and failed with
+332.7 ps; it now leaves hardened blocks out, as the stage report does
+(commit 28e8afc). The registers lie within 46.0 ps of their mean at
+SS (target 47 ps); the port registers within 38.5 ps of theirs, against the
+30 ps target, so the check fails there.
