@@ -315,7 +315,7 @@ structure and flow towards closure without a new routed top:
   the SRAM pin channels, raised their capacity in OpenROAD instead (M3's
   derated resources rose from 4.0 to 6.0 million) and was taken out
   (commit 04cc7bd). Its global route has no overflow after 17 extra iterations (112 detours) and reads -37.5 ps of setup at WC with hold met at both corners (r23 -38.9 ps, -2.2 ps of hold at BC). Its detailed route left 136,383 violations after pass 0 (r23 134,839) and was stopped there to try the change below (see `runs/top_r24.rst`).
-- One adjustment on every layer had left the lower layers full and the upper ones half empty (r24: 34.8% of M3 against 21.2% of M5 and 16.0% of M7, and in the band's middle M3 up to the 81% that 19% leaves). The global route now takes 0.30 off M2, 0.35 off M3, 0.19 off M4 and 0.10 off M5 to M7 (commit b120c4f). Top r25 is r24's tree stage routed so: no overflow after 15 extra iterations, 86 detours, -38.5 ps at WC on the global route's parasitics, and hold met at both corners. Its detailed route at 14 threads ended with no violation after pass 21 (116,273 after pass 0, 905 after pass 5), 3 hours 6 minutes from the global route. It is the first complete detailed route of the top. On its extracted wires it reads -149.7 ps of setup at SS and -13.0 ps of hold at FF. The timing ECO's setup repair stopped twice there with RSZ-0074 and now only sizes and swaps pins (commits 8c0d78f, fb2a0ec). Its third run repaired setup to +4.3 ps and hold to +5.0 ps in its own view and was stopped at landing while it rerouted the changed nets (see `runs/top_r25.rst`).
+- One adjustment on every layer had left the lower layers full and the upper ones half empty (r24: 34.8% of M3 against 21.2% of M5 and 16.0% of M7, and in the band's middle M3 up to the 81% that 19% leaves). The global route now takes 0.30 off M2, 0.35 off M3, 0.19 off M4 and 0.10 off M5 to M7 (commit b120c4f). Top r25 is r24's tree stage routed so: no overflow after 15 extra iterations, 86 detours, -38.5 ps at WC on the global route's parasitics, and hold met at both corners. Its detailed route at 14 threads ended with no violation after pass 21 (116,273 after pass 0, 905 after pass 5), 3 hours 6 minutes from the global route. It is the first complete detailed route of the top. On its extracted wires it reads -149.7 ps of setup at SS and -13.0 ps of hold at FF. The timing ECO's setup repair stopped twice there with RSZ-0074 and now only sizes and swaps pins (commits 8c0d78f, fb2a0ec). Its third and fourth runs repaired setup to +4.3 ps and hold to +5.0 ps in its own view, and its route of the changed nets stopped on SE pins of scan-enable fanout nets (DRT-1231) five times in the fourth run, which was stopped. The ECO is now two stages, the repair (`make top-eco-repair`, which has run on r25) and a route that starts again in a session of its own from the repair's database after each such stop (commit f8f31db, not yet run). r25 was finished without the ECO (`make top-final TOP_ECO=0`): the GDS exists, and sign-off's checks ran on it in groups with `--only` (see the sign-off table in `runs/top_r25.rst`): placement, grid, power, gatesim, equiv, rtl, structure, crossings, size, corners and parasitics pass, lvs passes every item, setup misses by 149.7 ps at SS and hold by 13.0 ps at FF, and 427 pins miss the slew limit at SS.
 
 Closed: the specification and review table, the bit-exact and schedule
 models, the RTL of both levels with both benches (all runs pass, both
