@@ -1,7 +1,8 @@
 # DETAILED ROUTE OF THE TIMING ECO
-# The second stage of the timing ECO: the nets that the repair changed
-# (eco_timing.tcl) are routed among the kept wires, the rows are filled, and
-# the routed wires are extracted again for the timing after the ECO.
+# The second stage of the timing ECO: the nets without wires after the
+# repair (eco_timing.tcl) are routed, every signal net or only the changed
+# ones among the kept wires (ECO_WIRES), the rows are filled, and the routed
+# wires are extracted again for the timing after the ECO.
 # eco_route.sh runs it from ECO_ROUTE_INPUT, a copy of the repair's database
 # from which it takes the wires of any net that stopped the router.
 source $::env(SCRIPTS_DIR)/load.tcl

@@ -250,12 +250,10 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_2_route.odb
 # TIMING ECO
 # Setup and then hold are repaired on the extracted routed database, where
 # the estimates of the earlier stages no longer count. Only new and resized
-# cells move, and only the nets whose pins changed or moved are routed again
-# (TOP_ECO_WIRES = all routes every signal net again). The repair and the
-# route of the changed nets are stages of their own, so that a stopped route
-# starts again from the repair's database (eco_route.sh). The flow's run
-# target passes no exit status through, so each stage is judged by its
-# output.
+# cells move. The repair and the route are stages of their own, so that a
+# stopped route starts again from the repair's database (eco_route.sh). The
+# flow's run target passes no exit status through, so each stage is judged
+# by its output.
 
 # 1 runs the timing ECO after the detailed route, 0 leaves it out.
 TOP_ECO ?= 1
@@ -265,14 +263,27 @@ $(TOP_STAMPS)/eco.sha: FORCE
 	$(call content_stamp,flow/scripts/eco_timing.tcl flow/scripts/eco_parasitics.tcl flow/scripts/extract_spef.tcl flow/scripts/corner_timing.tcl flow/top/cts.mk flow/top/mlse_top.sdc,\
 		setup=$(TOP_ECO_SETUP_MARGIN) hold=$(TOP_ECO_HOLD_MARGIN) wires=$(TOP_ECO_WIRES) leftover=$(TOP_ECO_LEFTOVER_CELL))
 
+# The ECO's two stages, for the flow's command $(1) with the results folder
+# $(2), the SDC $(3) and the setup and hold margins $(4) and $(5) in ps.
+# The tile's trial below runs the same recipes.
+define eco_repair
+rm -f $(2)/5_4_eco_grt.odb
+$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	ECO_INPUT=5_3_fillcell.odb ECO_INPUT_SDC=5_1_grt.sdc ECO_OUTPUT=5_4_eco_grt.odb \
+	ECO_SDC=$(3) ECO_SETUP_MARGIN=$(4) ECO_HOLD_MARGIN=$(5) ECO_WIRES=$(TOP_ECO_WIRES) \
+	ECO_LEFTOVER_CELL=$(TOP_ECO_LEFTOVER_CELL)
+@test -f $(2)/5_4_eco_grt.odb || { echo "The timing ECO's repair wrote no database."; exit 1; }
+endef
+
+define eco_route
+rm -f $(2)/5_route.odb
+ECO_ROUTE_CUTS=$(TOP_ECO_ROUTE_CUTS) flow/scripts/eco_route.sh $(2) $(CURDIR)/flow/scripts/eco_route.tcl \
+	$(1) ECO_INPUT_SDC=5_1_grt.sdc ECO_OUTPUT=5_route.odb ECO_SDC=$(3)
+@test -f $(2)/5_route.odb || { echo "The timing ECO's route wrote no database."; exit 1; }
+endef
+
 $(TOP_RESULTS)/5_4_eco_grt.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sha
-	rm -f $@
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_INPUT=5_3_fillcell.odb ECO_INPUT_SDC=5_1_grt.sdc ECO_OUTPUT=5_4_eco_grt.odb \
-		ECO_SDC=$(CURDIR)/flow/top/mlse_top.sdc ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-		ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_WIRES=$(TOP_ECO_WIRES) \
-		ECO_LEFTOVER_CELL=$(TOP_ECO_LEFTOVER_CELL)
-	@test -f $@ || { echo "The timing ECO's repair wrote no database."; exit 1; }
+	$(call eco_repair,$(TOP_ORFS),$(TOP_RESULTS),$(CURDIR)/flow/top/mlse_top.sdc,$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN))
 
 # With TOP_ECO = 0 the routed and filled database goes to the finish as it
 # is, as in the stock flow, so that the finish and sign-off's routed checks
@@ -294,10 +305,7 @@ $(TOP_STAMPS)/eco_route.sha: FORCE
 		eco=1 restarts=$(TOP_ECO_ROUTE_CUTS))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_4_eco_grt.odb $(TOP_STAMPS)/eco_route.sha
-	rm -f $@
-	ECO_ROUTE_CUTS=$(TOP_ECO_ROUTE_CUTS) flow/scripts/eco_route.sh $(TOP_RESULTS) $(CURDIR)/flow/scripts/eco_route.tcl \
-		$(TOP_ORFS) ECO_INPUT_SDC=5_1_grt.sdc ECO_OUTPUT=5_route.odb ECO_SDC=$(CURDIR)/flow/top/mlse_top.sdc
-	@test -f $@ || { echo "The timing ECO's route wrote no database."; exit 1; }
+	$(call eco_route,$(TOP_ORFS),$(TOP_RESULTS),$(CURDIR)/flow/top/mlse_top.sdc)
 	$(TOP_ORFS) do-5_route.sdc
 endif
 
@@ -305,12 +313,66 @@ endif
 # few ps cover the difference between the flow's timer and sign-off's.
 TOP_ECO_SETUP_MARGIN ?= 5
 TOP_ECO_HOLD_MARGIN  ?= 5
-TOP_ECO_WIRES        ?= changed
+# all takes the wires off every signal net and routes the top again from
+# its global route, as its first detailed route did; changed routes only
+# the nets whose pins changed or moved, among the kept wires of the others.
+# The router stops with DRT-1231 when a pin of a net in one of its routing
+# windows has none of its access points inside that window. Top r25's route
+# among kept wires stopped so five times in 75 minutes, on SE pins of SDFHx1
+# flops, each stop costing a new start; no route of the top from its global
+# route has stopped so.
+TOP_ECO_WIRES        ?= all
+$(if $(filter-out all changed,$(TOP_ECO_WIRES)),$(error TOP_ECO_WIRES is all or changed, not '$(TOP_ECO_WIRES)'))
 # The hold buffer that each endpoint left by the hold repair takes; it must be
 # one of the tree stage's HOLD_BUFFER_CELLS.
 TOP_ECO_LEFTOVER_CELL ?= HB2xp67_ASAP7_75t_R
 # Restarts of the ECO's route after a stop on a pin without an access point.
 TOP_ECO_ROUTE_CUTS ?= 12
+
+# TRIAL OF THE TIMING ECO ON THE TILE
+# Both of the ECO's stages run on a copy of the routed tile, in a work
+# folder of their own, with margins above the tile's own slack (+27.7 ps of
+# setup and +13.6 ps of hold in tile route r3) so that the repair has cells
+# to change. The tile's route takes minutes where the top's takes hours.
+# The break starts the route stage from that repair with an SDC that does
+# not exist: it must stop with the attempt's own error and cut no net.
+ECO_TRIAL_WORK   ?= $(CURDIR)/build/eco_trial
+ECO_TRIAL_SETUP  ?= 40
+ECO_TRIAL_HOLD   ?= 20
+eco_trial_results = $(1)/results/asap7/mlse_tile/base
+# $(1) the trial's work folder. The hold buffers are the top's tree stage's
+# (cts.mk), which the tile's flow does not set.
+eco_trial_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
+	WORK_HOME=$(1) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TILE_DONT_USE)' \
+	HOLD_BUFFER_CELLS='HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R'
+ECO_TRIAL_ORFS    = $(call eco_trial_orfs,$(ECO_TRIAL_WORK))
+ECO_TRIAL_RESULTS = $(call eco_trial_results,$(ECO_TRIAL_WORK))
+
+.PHONY: eco-trial eco-trial-break
+eco-trial: $(TILE_RESULTS)/5_route.odb
+	rm -rf $(ECO_TRIAL_WORK)
+	mkdir -p $(ECO_TRIAL_RESULTS)
+	cp $(TILE_RESULTS)/5_3_fillcell.odb $(TILE_RESULTS)/5_1_grt.sdc $(ECO_TRIAL_RESULTS)
+	$(call eco_repair,$(ECO_TRIAL_ORFS),$(ECO_TRIAL_RESULTS),$(CURDIR)/flow/tile/mlse_tile.sdc,$(ECO_TRIAL_SETUP),$(ECO_TRIAL_HOLD))
+	$(call eco_route,$(ECO_TRIAL_ORFS),$(ECO_TRIAL_RESULTS),$(CURDIR)/flow/tile/mlse_tile.sdc)
+	@grep -h "FLW-096[57]\|FLW-0923" $(ECO_TRIAL_WORK)/logs/asap7/mlse_tile/base/5_4_eco.log \
+		$(ECO_TRIAL_WORK)/logs/asap7/mlse_tile/base/5_5_eco_route.log
+
+eco-trial-break:
+	@test -f $(ECO_TRIAL_RESULTS)/5_4_eco_grt.odb || { echo "Run make eco-trial first."; exit 1; }
+	rm -rf $(ECO_TRIAL_WORK)_break
+	mkdir -p $(call eco_trial_results,$(ECO_TRIAL_WORK)_break)
+	cp $(ECO_TRIAL_RESULTS)/5_4_eco_grt.odb $(call eco_trial_results,$(ECO_TRIAL_WORK)_break)
+	@if flow/scripts/eco_route.sh $(call eco_trial_results,$(ECO_TRIAL_WORK)_break) $(CURDIR)/flow/scripts/eco_route.tcl \
+		$(call eco_trial_orfs,$(ECO_TRIAL_WORK)_break) ECO_INPUT_SDC=no_such.sdc ECO_OUTPUT=5_route.odb \
+		ECO_SDC=$(CURDIR)/flow/tile/mlse_tile.sdc > $(ECO_TRIAL_WORK)_break/break.log 2>&1; then \
+		echo "The ECO's route passed without an SDC."; exit 1; \
+	elif ! grep -q "^eco_route: attempt 0 wrote no database and stopped on no pin without an access point" \
+		$(ECO_TRIAL_WORK)_break/break.log || grep -q "FLW-0924\|FLW-0928" $(ECO_TRIAL_WORK)_break/break.log; then \
+		tail -5 $(ECO_TRIAL_WORK)_break/break.log; echo "The ECO's route did not stop on the attempt's own error."; exit 1; \
+	else \
+		grep -A3 "^eco_route:" $(ECO_TRIAL_WORK)_break/break.log; \
+	fi
 
 # FINISH
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/finish.sha $(TOP_STAMPS)/tile_layout.sha
