@@ -504,6 +504,9 @@ clock-summary-break:
 
 # Both levels from a clean checkout to GDS, then the whole sign-off run of each
 # level and the project's own checks. RECORD=--record renews runs/signoff.csv.
+# Each part runs even when another has failed (make -k), so that a failed
+# check at one level leaves the other level's sign-off run; the target still
+# ends with an error if any part failed.
 SIGNOFF_OUT := build/signoff
 RECORD ?=
 
@@ -519,7 +522,8 @@ own-checks: tile-check top-check tile-scan-sim tile-scan-break top-scan-sim top-
 	reset-random reset-random-break flat-timing flat-timing-break vt-mix vt-mix-break reserved-tracks reserved-tracks-break \
 	clock-summary clock-summary-break
 
-signoff: signoff-tile signoff-top own-checks
+signoff:
+	$(MAKE) -k signoff-tile signoff-top own-checks
 
 include flow/handoff.mk
 
