@@ -476,3 +476,13 @@ Runs
      - the router's count 0 after pass 21 (116,273 after pass 0, 4,106 after pass 3, 905 after pass 5); sign-off's drc not run
      - not read
      - Top r25
+   * - tile ECO trial (route stage)
+     - tile
+     - make eco-trial at commit da91bdd: both ECO stages on the rebuilt tile's route, 40 / 20 ps margins, every net routed again
+     - +33.9 (SS)
+     - 0
+     - +16.5 (FF)
+     - 0
+     - 0 (router)
+     - not recorded
+     - Timing ECO stage, first trials on the tile

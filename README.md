@@ -316,6 +316,7 @@ structure and flow towards closure without a new routed top:
   derated resources rose from 4.0 to 6.0 million) and was taken out
   (commit 04cc7bd). Its global route has no overflow after 17 extra iterations (112 detours) and reads -37.5 ps of setup at WC with hold met at both corners (r23 -38.9 ps, -2.2 ps of hold at BC). Its detailed route left 136,383 violations after pass 0 (r23 134,839) and was stopped there to try the change below (see `runs/top_r24.rst`).
 - One adjustment on every layer had left the lower layers full and the upper ones half empty (r24: 34.8% of M3 against 21.2% of M5 and 16.0% of M7, and in the band's middle M3 up to the 81% that 19% leaves). The global route now takes 0.30 off M2, 0.35 off M3, 0.19 off M4 and 0.10 off M5 to M7 (commit b120c4f). Top r25 is r24's tree stage routed so: no overflow after 15 extra iterations, 86 detours, -38.5 ps at WC on the global route's parasitics, and hold met at both corners. Its detailed route at 14 threads ended with no violation after pass 21 (116,273 after pass 0, 905 after pass 5), 3 hours 6 minutes from the global route. It is the first complete detailed route of the top. On its extracted wires it reads -149.7 ps of setup at SS and -13.0 ps of hold at FF. The timing ECO's setup repair stopped twice there with RSZ-0074 and now only sizes and swaps pins (commits 8c0d78f, fb2a0ec). Its third and fourth runs repaired setup to +4.3 ps and hold to +5.0 ps in its own view, and its route of the changed nets stopped on SE pins of scan-enable fanout nets (DRT-1231) five times in the fourth run, which was stopped. The ECO is now two stages, the repair (`make top-eco-repair`, which has run on r25) and a route that starts again in a session of its own from the repair's database after each such stop (commit f8f31db, not yet run). r25 was finished without the ECO (`make top-final TOP_ECO=0`): the GDS exists, and sign-off's checks ran on it in groups with `--only` (see the sign-off table in `runs/top_r25.rst`): placement, grid, power, gatesim, equiv, rtl, structure, crossings, size, corners and parasitics pass, lvs passes every item, setup misses by 149.7 ps at SS and hold by 13.0 ps at FF, and 427 pins miss the slew limit at SS.
+- The timing ECO's route stage gives its input relative to the results folder, and an attempt that writes no database and names no pin without an access point stops the stage with that attempt's own errors (commit da91bdd). It routes every signal net again from the global route by default (`TOP_ECO_WIRES=all`), since r25's route among kept wires stopped five times with DRT-1231 and no route of the top from its global route has stopped so. `make eco-trial` runs both ECO stages with the top's recipes on a copy of the routed tile: the repair changed 143 cells (one Vt swap, 67 hold buffers), the route of all 89,080 signal nets ended with no router violation after 1 h 50 min at 6 threads (14,092 violations after pass 0), and setup rose from +27.7 to +33.9 ps at SS and hold from +13.6 to +16.5 ps at FF on the extracted wires, as in the first full-reroute trial. `make eco-trial-break` stops on a missing SDC as it must (see `runs/eco_stage.rst`). Neither ECO stage has run on a top with this route.
 
 Closed: the specification and review table, the bit-exact and schedule
 models, the RTL of both levels with both benches (all runs pass, both
@@ -327,9 +328,10 @@ routed tile, the floorplan rules at both levels, and CI (9 steps, 21
 minutes on commit ae6d081).
 
 Open: everything in `signoff/pending`. The largest items are the top's
-timing (the first routed top, r25, has no finished timing ECO, finish or
-extracted timing after repair), its sign-off checks on a routed layout (r25's detailed route
-ends with no router violation, but sign-off's drc has not run; before r25, r20's stopped after pass 8 with 12,479
+timing (the first routed top, r25, was finished without its timing ECO and
+reads -149.7 ps of setup at SS and -13.0 ps of hold at FF on its extracted
+wires; the ECO's route has run on the tile only), its sign-off checks on a routed layout (r25's detailed route
+ends with no router violation, but sign-off's drc has not run to its end; before r25, r20's stopped after pass 8 with 12,479
 violations, most in column 2's middle, and its resumes stop on SDFHx1 pins;
 r22, with the stores spread, 41,490 after pass 1; r23, the first layout of the RTL
 of a80a030, 694 after pass 7 and two resumes of seven passes each, all of
@@ -385,8 +387,8 @@ worse and is not used.
 | top setup / hold after the tree and repair (SS) | >= 0 | -2.6 ps (TNS -3.2 ps) / +7.0 ps; FF hold -6.2 ps on two scan shift paths through the stores' select copies; placement estimate (r17: -27.9 ps, TNS -65.7 ps); r21 (chains in clock order, r20's placement, tree stage run again): +0.0 ps / +10.0 ps on its own view, 4,402 hold buffers, stage report not run; r22 (stores' blockages): -0.5 ps (TNS -0.5 ps) / +26.4 ps, FF hold +8.9 ps, 3,890 hold buffers, stage report; r23 (RTL of a80a030): -2.2 ps (TNS -9.8 ps) on the refill's read address / +14.4 ps, FF hold +9.2 ps, 4,118 hold buffers, stage report; r24: -26.1 ps (TNS -66.0 ps) on the output buffer's `dec_data` / +27.3 ps, FF hold +9.5 ps, 4,160 hold buffers, stage report; r25 routed, extracted, before its ECO: -149.7 ps (TNS -31,334.2 ps) from column 2's scheduler into its SRAM write data registers / +3.7 ps, FF hold -13.0 ps (TNS -192.7 ps); its ECO stopped twice on RSZ-0074 at -8.7 ps, and its third run, sizing only, repaired setup to +4.3 ps and hold to +5.0 ps in its own view before rerouting the 3,877 changed nets (not yet extracted again) | top r18 tree stage, 4ea3ce3; top r21 tree stage, 53dfa54; top r22 tree stage, c061f15; top r23 tree stage, a80a030 (8 threads); top r24 tree stage, cd26434 (8 threads); top r25 routed, b120c4f; open |
 | SRAM clock lead at SS / FF | 50 +/- 15 ps / >= 30 ps | r17: +32.3 to +63.7 ps / +21.7 to +41.5 ps, five pins miss at FF; with the chain changes of cc8c09e and 190fce3 on r17's placement two pins miss (+22.4 / +14.9 ps on a late tap, and +28.3 ps at FF); r18: +9.9 to +63.7 / +9.9 to +44.4 ps; r20 (main's chains on r18's placement): +10.5 to +64.7 / +10.2 to +61.6 ps, three pins miss; r23: +45.3 to +63.8 / +32.7 to +56.6 ps in the chain model, no pin misses; r24: +41.7 to +60.0 / +28.5 to +48.3 ps in the chain model, two pins under 30 ps at FF | top r17, 26467bb; top r18, 4ea3ce3; top r20, e44f202; top r23 tree stage, a80a030; top r24 tree stage, cd26434; met in r23's chain model, missed by two pins in r24's, open until a routed top reads it |
 | top global route overflow | 0 before detailed routing | 0 after 14 extra iterations at a layer adjustment of 19%, 139 detours, -34.8 ps of setup at SS on its own parasitics; at 25% 0 after 31, but by 526 detours that read -1,159.9 ps; r20 (main's flow): 0 after 15, 145 detours, -33.4 ps; r21 (chains in clock order): 0 after 14, 222 detours, -56.3 ps; r22 (stores' blockages): 0 after 10, 25 detours, -67.1 ps; r23 (RTL of a80a030): 0 after 11, 41 detours, -38.9 ps; r24: 0 after 17, 112 detours, -37.5 ps; r25 (own adjustment on each layer): 0 after 15, 86 detours, -38.5 ps | top r18 second global route, 4ea3ce3 with 1054845; top r18, 4ea3ce3; top r20, e44f202; top r21, 53dfa54; top r22, c061f15; top r23, a80a030; top r24, 04cc7bd; top r25, b120c4f; met at 19% and with r25's adjustments |
-| top routed layout and GDS | exists, clean | r25 (r24's tree stage, the global route's own adjustment on each layer, 14 threads): no router violation after pass 21 (116,273 after pass 0, 905 after pass 5), no GDS yet and sign-off's drc not run; r24 (rebuilt, 14 threads): 136,383 violations after pass 0, stopped there with the session; r23 (RTL of a80a030, 14 threads): 134,839 violations after pass 0, 44,186 after pass 1, 41,085 after pass 2, 7,631 after pass 3 and 4,090 after pass 4, stopped in pass 5 with the session; its second route repeated those and left 2,927, 2,480 and 2,006 after passes 5 to 7, stopped in pass 8, and its resume from pass 7 left 2,099, 1,990, 1,984, 1,628, 1,390, 1,238 and 1,167 after its passes 0 to 6, stopped in pass 7 with the session; a resume from there with 174 edge pins moved left 1,291, 1,082, 1,072, 841, 806, 748 and 694 after its passes 0 to 6, none at the edges; a resume after spreading the cells under the remaining spots left 5,466 after its pass 5 and was dropped; r22 (the stores spread, 14 threads): 134,857 after pass 0 and 41,490 after pass 1, stopped in pass 2 with the session; r20's resume: 86,577 after its third attempt's pass 0, with the wires of every SDFHx1 SE, D and SI net taken off; r21 (10 threads): 88,681 after pass 1, stopped in pass 2 with the session; r20 (14 threads): 12,479 violations after pass 8, stopped with the session, most in column 2's middle; r18 on its 19% route: 30,125 after pass 3, stopped in pass 4; r9: 3,916 after pass 4, stopped in pass 5; r7: GDS with 101,657 after pass 0 | top r25, b120c4f (14 threads); top r24, 04cc7bd (14 threads); top r23, a80a030 (14 threads), its resume with the cuts of 0986d67, its resume with the pins moved by 68cb343 and the dropped spread of 0f73a80; top r22, c061f15 (14 threads); top r21, 53dfa54 (10 threads); top r20, e44f202 with the ECO changes 887938f and 851dc27; top r18, 4ea3ce3 with its branch's flow changes; top r9 route, dbb70d6; top r7 route, 4f0fcf9; open |
-| top whole sign-off run | PASS | SIGNOFF FAIL: 14 checks pass, 14 fail | top r6 route, 5bef1ff, open |
+| top routed layout and GDS | exists, clean | r25 (r24's tree stage, the global route's own adjustment on each layer, 14 threads): no router violation after pass 21 (116,273 after pass 0, 905 after pass 5), finished without its timing ECO into a GDS, sign-off's drc and routing checks not run to their end; r24 (rebuilt, 14 threads): 136,383 violations after pass 0, stopped there with the session; r23 (RTL of a80a030, 14 threads): 134,839 violations after pass 0, 44,186 after pass 1, 41,085 after pass 2, 7,631 after pass 3 and 4,090 after pass 4, stopped in pass 5 with the session; its second route repeated those and left 2,927, 2,480 and 2,006 after passes 5 to 7, stopped in pass 8, and its resume from pass 7 left 2,099, 1,990, 1,984, 1,628, 1,390, 1,238 and 1,167 after its passes 0 to 6, stopped in pass 7 with the session; a resume from there with 174 edge pins moved left 1,291, 1,082, 1,072, 841, 806, 748 and 694 after its passes 0 to 6, none at the edges; a resume after spreading the cells under the remaining spots left 5,466 after its pass 5 and was dropped; r22 (the stores spread, 14 threads): 134,857 after pass 0 and 41,490 after pass 1, stopped in pass 2 with the session; r20's resume: 86,577 after its third attempt's pass 0, with the wires of every SDFHx1 SE, D and SI net taken off; r21 (10 threads): 88,681 after pass 1, stopped in pass 2 with the session; r20 (14 threads): 12,479 violations after pass 8, stopped with the session, most in column 2's middle; r18 on its 19% route: 30,125 after pass 3, stopped in pass 4; r9: 3,916 after pass 4, stopped in pass 5; r7: GDS with 101,657 after pass 0 | top r25, b120c4f (14 threads); top r24, 04cc7bd (14 threads); top r23, a80a030 (14 threads), its resume with the cuts of 0986d67, its resume with the pins moved by 68cb343 and the dropped spread of 0f73a80; top r22, c061f15 (14 threads); top r21, 53dfa54 (10 threads); top r20, e44f202 with the ECO changes 887938f and 851dc27; top r18, 4ea3ce3 with its branch's flow changes; top r9 route, dbb70d6; top r7 route, 4f0fcf9; open |
+| top whole sign-off run | PASS | SIGNOFF FAIL: 14 checks pass, 14 fail; the `mlse_top` rows of `runs/signoff.csv` are this run's figures. No whole run of the top since; r25, finished without its timing ECO, ran in `--only` groups (`runs/top_r25.rst`) | top r6 route, 5bef1ff, open |
 | top flat timing, both levels (func SS) | >= 0 | setup -1,087.5 ps, hold -206.5 ps | top r7 route, 4f0fcf9, open |
 | top power at the workload (sign-off) | reported | 138.2 mW without the tiles | top r7 route, 4f0fcf9 |
 | top static drop (sign-off) | <= 2.5% | 0.96% / 1.06% (tiles' current left out) | top r7 route, 4f0fcf9 |
@@ -429,7 +431,8 @@ make tile-views       # the tile's abstract and one Liberty view a corner
 make top-synth        # the top's synthesis, on the placed tile's views
 make top-place        # top placement on the routed tile's abstract and views
 make top-final        # top clock tree, routing and GDS
-make signoff          # both levels to GDS, both whole sign-off runs, own checks
+make signoff          # both levels to GDS, both whole sign-off runs, own checks (every part runs; fails if any part failed)
+make eco-trial        # the top's timing ECO stages on a copy of the routed tile
 make own-checks       # floorplan rules, scan shift, reset, random start, flat timing, Vt mix, tracks, clocks
 ```
 
