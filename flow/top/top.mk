@@ -340,11 +340,11 @@ ECO_TRIAL_WORK   ?= $(CURDIR)/build/eco_trial
 ECO_TRIAL_SETUP  ?= 40
 ECO_TRIAL_HOLD   ?= 20
 eco_trial_results = $(1)/results/asap7/mlse_tile/base
-# $(1) the trial's work folder. The hold buffers are the top's tree stage's
-# (cts.mk), which the tile's flow does not set.
-eco_trial_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
-	WORK_HOME=$(1) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TILE_DONT_USE)' \
-	HOLD_BUFFER_CELLS='HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R'
+# $(1) the trial's work folder, which takes the place of the tile's (the
+# last setting on a make command line counts). The hold buffers are read
+# from the top's tree stage (cts.mk), since the tile's flow sets none.
+eco_trial_orfs = $(TILE_ORFS) WORK_HOME=$(1) \
+	HOLD_BUFFER_CELLS='$(shell sed -n 's/^export HOLD_BUFFER_CELLS *= *//p' flow/top/cts.mk)'
 ECO_TRIAL_ORFS    = $(call eco_trial_orfs,$(ECO_TRIAL_WORK))
 ECO_TRIAL_RESULTS = $(call eco_trial_results,$(ECO_TRIAL_WORK))
 
