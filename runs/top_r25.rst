@@ -336,3 +336,80 @@ The clock summary's first run counted the tiles' clock pins as registers
 (commit 28e8afc). The registers lie within 46.0 ps of their mean at
 SS (target 47 ps); the port registers within 38.5 ps of theirs, against the
 30 ps target, so the check fails there.
+
+Sign-off groups on the finished layout
+--------------------------------------
+
+After the finish, sign-off's groups ran on r25's ``6_final`` files a few
+at a time (``signoff run signoff/mlse_top.toml --only ...``, each with an
+``--out`` of its own in the build folder). Their reports (``report.json``
+and each tool's log) stayed in that build folder, which was lost with the
+machine before this record was written, and no line of the tool's output
+was copied out of it. No file in the repository holds those lines. The
+table gives what the pending list, the README and the message of commit
+1e8a180 took from the runs at the time; it cannot be checked against the
+tool's own output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - result as taken from the run
+     - figures as taken from the run
+   * - placement, grid, power, gatesim, equiv, structure, crossings, size,
+       corners, parasitics
+     - pass
+     - none kept
+   * - rtl
+     - pass, every item; nothing failed under the pending row
+       ``mlse_top:rtl:registers``
+     - none kept
+   * - lvs
+     - pass, every item, shorts among them
+     - none kept
+   * - macros
+     - the item ``lef/mlse_tile`` passed; the group's other items and its
+       result were not kept
+     - none kept
+   * - slack
+     - fail: setup at SS, hold at FF and TT
+     - setup -149.7 ps at SS in func, 1,076 of 82,587 endpoints (TNS
+       -31.33 ns), worst from column 2's scheduler (``write_slot``) into its
+       SRAM write data registers, and the decision stores' select registers
+       into the output buffer at -116.7 ps; TT, FF and shift setup met.
+       Hold -13.0 ps at FF (110 of 82,579 endpoints, TNS -0.19 ns) and
+       -7.6 ps at TT (7 endpoints) in func and shift, worst from
+       ``u_output`` ``line[228]`` to ``line[229]``; SS met (+3.7 ps)
+   * - electrical
+     - fail: slew at every corner; the capacitance items passed; the fanout
+       and port items were not kept
+     - 427 pins over 320 ps at SS, 142 at TT and 130 at FF, in func and
+       shift alike, worst 852 ps at SS on the inputs of column 2's
+       fanout-tree buffers ``fanout_3603`` and ``fanout_3604``
+   * - ir
+     - fail: VSS
+     - with the tiles' Liberty power in: VSS 2.57% (18.0 mV) against
+       2.5%, on the band's row 4 at its south edge between x 600 and 720 um
+       (96 rail points over 2.36%, worst at ``clkbuf_ring_85``); VDD 0.96%
+       (6.7 mV) at most, at the history taps' register files
+   * - drc, routing
+     - started, not run to their end; no result
+     - none
+   * - lock, design, bench, coverage, mutants, frozen, antenna, clocks, sdc,
+       constrained, exceptions, rebuilt, levels, goals, faults, record
+     - not run on r25: no result of theirs was taken into any file
+     - none
+
+The slack figures at SS and FF agree with the project's stage report on the
+same database (WNS -149.7 and -13.0 ps, TNS -31,334.2 and -192.7 ps, in
+"Finish without the ECO" above), which is the only part of the table that a
+kept report shows. The clock summary's miss on the port registers (38.5 ps
+against 30 ps) is the project's own check, shown above, not sign-off's
+clocks group.
+
+Four rows had left the pending list on these runs: ``mlse_top:lvs:shorts``,
+``mlse_top:electrical:capacitance/*``, ``mlse_top:macros:lef/mlse_tile`` and
+``mlse_top:rtl:registers``. Since no record shows the runs that passed them,
+they are back on the list with their last recorded figures (top r6), until a
+run whose output is kept passes them. The rows for setup, hold, slew and the
+VSS drop give the figures in the table and keep those items open.

@@ -315,7 +315,7 @@ structure and flow towards closure without a new routed top:
   the SRAM pin channels, raised their capacity in OpenROAD instead (M3's
   derated resources rose from 4.0 to 6.0 million) and was taken out
   (commit 04cc7bd). Its global route has no overflow after 17 extra iterations (112 detours) and reads -37.5 ps of setup at WC with hold met at both corners (r23 -38.9 ps, -2.2 ps of hold at BC). Its detailed route left 136,383 violations after pass 0 (r23 134,839) and was stopped there to try the change below (see `runs/top_r24.rst`).
-- One adjustment on every layer had left the lower layers full and the upper ones half empty (r24: 34.8% of M3 against 21.2% of M5 and 16.0% of M7, and in the band's middle M3 up to the 81% that 19% leaves). The global route now takes 0.30 off M2, 0.35 off M3, 0.19 off M4 and 0.10 off M5 to M7 (commit b120c4f). Top r25 is r24's tree stage routed so: no overflow after 15 extra iterations, 86 detours, -38.5 ps at WC on the global route's parasitics, and hold met at both corners. Its detailed route at 14 threads ended with no violation after pass 21 (116,273 after pass 0, 905 after pass 5), 3 hours 6 minutes from the global route. It is the first complete detailed route of the top. On its extracted wires it reads -149.7 ps of setup at SS and -13.0 ps of hold at FF. The timing ECO's setup repair stopped twice there with RSZ-0074 and now only sizes and swaps pins (commits 8c0d78f, fb2a0ec). Its third and fourth runs repaired setup to +4.3 ps and hold to +5.0 ps in its own view, and its route of the changed nets stopped on SE pins of scan-enable fanout nets (DRT-1231) five times in the fourth run, which was stopped. The ECO is now two stages, the repair (`make top-eco-repair`, which has run on r25) and a route that starts again in a session of its own from the repair's database after each such stop (commit f8f31db, not yet run). r25 was finished without the ECO (`make top-final TOP_ECO=0`): the GDS exists, and sign-off's checks ran on it in groups with `--only` (see the sign-off table in `runs/top_r25.rst`): placement, grid, power, gatesim, equiv, rtl, structure, crossings, size, corners and parasitics pass, lvs passes every item, setup misses by 149.7 ps at SS and hold by 13.0 ps at FF, and 427 pins miss the slew limit at SS.
+- One adjustment on every layer had left the lower layers full and the upper ones half empty (r24: 34.8% of M3 against 21.2% of M5 and 16.0% of M7, and in the band's middle M3 up to the 81% that 19% leaves). The global route now takes 0.30 off M2, 0.35 off M3, 0.19 off M4 and 0.10 off M5 to M7 (commit b120c4f). Top r25 is r24's tree stage routed so: no overflow after 15 extra iterations, 86 detours, -38.5 ps at WC on the global route's parasitics, and hold met at both corners. Its detailed route at 14 threads ended with no violation after pass 21 (116,273 after pass 0, 905 after pass 5), 3 hours 6 minutes from the global route. It is the first complete detailed route of the top. On its extracted wires it reads -149.7 ps of setup at SS and -13.0 ps of hold at FF. The timing ECO's setup repair stopped twice there with RSZ-0074 and now only sizes and swaps pins (commits 8c0d78f, fb2a0ec). Its third and fourth runs repaired setup to +4.3 ps and hold to +5.0 ps in its own view, and its route of the changed nets stopped on SE pins of scan-enable fanout nets (DRT-1231) five times in the fourth run, which was stopped. The ECO is now two stages, the repair (`make top-eco-repair`, which has run on r25) and a route that starts again in a session of its own from the repair's database after each such stop (commit f8f31db, not yet run). r25 was finished without the ECO (`make top-final TOP_ECO=0`): the GDS exists, and sign-off's groups ran on it with `--only`. Their reports were lost with the build folder and no line of them was kept, so the sign-off table in `runs/top_r25.rst` gives only what was taken from them: placement, grid, power, gatesim, equiv, rtl, structure, crossings, size, corners and parasitics passed, lvs passed every item, and macros passed its tile-abstract item; setup missed by 149.7 ps at SS, hold by 13.0 ps at FF and 7.6 ps at TT, 427 pins missed the slew limit at SS (142 at TT, 130 at FF), and the VSS drop its limit (2.57% against 2.5%); drc and routing did not run to their end, and the other groups did not run. The rows for lvs shorts, capacitance, the tile's abstract and the rtl registers, which had left `signoff/pending` on those runs, are back on it with top r6's figures.
 - The timing ECO's route stage gives its input relative to the results folder, and an attempt that writes no database and names no pin without an access point stops the stage with that attempt's own errors (commit da91bdd). It routes every signal net again from the global route by default (`TOP_ECO_WIRES=all`), since r25's route among kept wires stopped five times with DRT-1231 and no route of the top from its global route has stopped so. `make eco-trial` runs both ECO stages with the top's recipes on a copy of the routed tile: the repair changed 143 cells (one Vt swap, 67 hold buffers), the route of all 89,080 signal nets ended with no router violation after 1 h 50 min at 6 threads (14,092 violations after pass 0), and setup rose from +27.7 to +33.9 ps at SS and hold from +13.6 to +16.5 ps at FF on the extracted wires, as in the first full-reroute trial. `make eco-trial-break` stops on a missing SDC as it must (see `runs/eco_stage.rst`). Neither ECO stage has run on a top with this route.
 
 Closed: the specification and review table, the bit-exact and schedule
@@ -391,7 +391,7 @@ worse and is not used.
 | top whole sign-off run | PASS | SIGNOFF FAIL: 14 checks pass, 14 fail; the `mlse_top` rows of `runs/signoff.csv` are this run's figures. No whole run of the top since; r25, finished without its timing ECO, ran in `--only` groups (`runs/top_r25.rst`) | top r6 route, 5bef1ff, open |
 | top flat timing, both levels (func SS) | >= 0 | setup -1,087.5 ps, hold -206.5 ps | top r7 route, 4f0fcf9, open |
 | top power at the workload (sign-off) | reported | 138.2 mW without the tiles | top r7 route, 4f0fcf9 |
-| top static drop (sign-off) | <= 2.5% | 0.96% / 1.06% (tiles' current left out) | top r7 route, 4f0fcf9 |
+| top static drop (sign-off) | <= 2.5% | 0.96% / 1.06% (tiles' current left out); r25 finished without its timing ECO, tiles' power in: 0.96% (VDD) / 2.57% (VSS), from an `--only ir` run whose report was not kept | top r7 route, 4f0fcf9; top r25 finish, f8f31db, open |
 | Vt mix, top (R / L / SL) | RVT >= 35%, SLVT <= 25% | 65.5 / 32.0 / 2.4 % after the tree; 66.0 / 31.7 / 2.2 % placed after the placement recovery's first pass (27.1% SLVT before it); r24: 61.5 / 35.9 / 2.6 % after the tree; r25 routed, before its ECO: 61.4 / 36.0 / 2.6 % | top r17, 26467bb; top r24 tree stage, cd26434; top r25 routed, b120c4f |
 
 The figures come from the runs named in the run table (`runs/runs.rst`).
